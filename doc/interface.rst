@@ -1,0 +1,325 @@
+Interface of the PPM receiver
+=============================
+
+The block takes photon time tags from the detector's time-to-digital converters, recovers the slot clock, finds the codewords and delivers the decoded information bits as 32-bit words. Software configures it and reads its status over AHB-Lite. A JTAG test access port gives the IDCODE, starts the memory BIST and reads its results, and puts the block into scan mode.
+
+Every rule below is written so that a testbench can check it from the ports alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 103 MHz (9.71 ns). Everything from the tags to the decoded output runs on it.
+   * - ``rst_n``
+     - in
+     - Core reset, active low. Asserted asynchronously, released inside the block through a two-flop synchronizer on ``clk``.
+   * - ``hclk``
+     - in
+     - AHB-Lite clock, 50 MHz, asynchronous to ``clk``.
+   * - ``ahb_hresetn``
+     - in
+     - AHB-Lite reset, active low. It is used as AMBA delivers it, asserted asynchronously and released in step with ``hclk``.
+   * - ``tck``
+     - in
+     - JTAG clock, up to 20 MHz, asynchronous to both.
+   * - ``trst_n``
+     - in
+     - TAP reset, active low, asynchronous. It drives the TAP's flops directly, with no synchronizer.
+
+Time tags
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``tag_valid[3:0]``
+     - in
+     - Lane ``k`` carries a tag in this cycle.
+   * - ``tag_time[63:0]``
+     - in
+     - Lane ``k`` is ``tag_time[16k+15:16k]``, the photon's arrival time in converter units.
+
+The converter time unit is 1/64 of the ``clk`` period. The converters are clocked with the block, so bits [15:6] of a time count ``clk`` cycles and bits [5:0] give the fine time within the cycle. All tags of one cycle have the same coarse count, and the count rises by one from each cycle to the next, wrapping at 1,024 cycles. Among the valid lanes of a cycle, times do not decrease with the lane number. Up to four photons are delivered per cycle and any further photons are lost in the converters.
+
+The slot tracker takes the coarse count of the first tag it sees after it is enabled as its reference. From then on it expects the coarse count to advance by one every cycle. A tag whose coarse count differs from the expected one is dropped and counted. Tags are also dropped and counted while the receiver is disabled (``CONTROL.ENABLE`` low) or a memory BIST run is going. While the core is in reset tags are ignored and not counted.
+
+The tracker produces at most one slot per cycle, so ``SLOT_WIDTH`` is never less than 64 units. A value below 64.0 acts as 64.0.
+
+Decoded output
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``out_data[31:0]``
+     - out
+     - Decoded information bits.
+   * - ``out_valid``
+     - out
+     - ``out_data``, ``out_last`` and ``out_crc_fail`` are valid.
+   * - ``out_ready``
+     - in
+     - The sink takes the word in any cycle in which ``out_valid`` and ``out_ready`` are both high.
+   * - ``out_last``
+     - out
+     - This is the last word of a codeword.
+   * - ``out_crc_fail``
+     - out
+     - With ``out_last``: the CRC-32 of the decoded codeword did not match. Low on every other word.
+
+Each codeword gives 236 words. Information bit ``32w + b`` (``b`` from 0 to 31) of a codeword is ``out_data[31-b]`` of word ``w``. The last word carries bits 7,520 to 7,525 in ``out_data[31:26]`` and zeros below. Once ``out_valid`` is high, the word and its flags stay unchanged until the sink takes it, and ``out_valid`` does not fall before that. Codewords are delivered in the order in which they arrived, never interleaved. While the core is in reset ``out_valid`` is low, and any codeword that was being decoded or delivered is lost.
+
+The sink must take the 236 words of a codeword within about 10,000 cycles on average. A slower sink holds the decoder, the channel buffer fills, and an arriving codeword that finds both halves of the buffer in use is dropped and counted. A codeword that is delivered is always complete and correct as far as the decoder could make it.
+
+AHB-Lite
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - AHB-Lite slave inputs, as in the AMBA AHB-Lite protocol.
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     - AHB-Lite slave outputs.
+   * - ``ahb_irq``
+     - out
+     - Interrupt, active high, level: any bit set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. On ``hclk``.
+
+The slave inserts no wait states on an OKAY transfer. Only 32-bit accesses to word addresses are supported. A transfer of another size, or to an address that is not in the map, ends with a two-cycle ERROR response, and a write then changes nothing. Writes to read-only bits are ignored. A transfer is accepted in the first ``hclk`` cycle after ``ahb_hresetn`` rises.
+
+Registers are of two kinds. Fabric registers are held on ``hclk`` and are always accessible. Core registers show the state of the core. Reads return a copy that is at most a few ``clk`` cycles old, and writes are passed to the core. While the core is in reset, or in the first cycles after ``rst_n`` falls, an access to a core register ends with a two-cycle ERROR response, and a write to it is discarded.
+
+Configuration reaches the core as a whole. A write is seen by the core within 16 ``clk`` cycles after the write ends. After any reset of either domain the core takes the whole configuration once, so its settings are those read back over AHB-Lite, whatever writes came before the reset.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Kind
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - fabric
+     - RO
+     - 0x5050_0001
+     - Block identifier and version.
+   * - 0x004
+     - ``CONTROL``
+     - fabric
+     - RW
+     - 0x0000_0000
+     - [0] ``ENABLE``: slot tracker and acquisition run. [1] ``RESTART``: writing 1 restarts the acquisition. Reads as 0.
+   * - 0x008
+     - ``SLOT_WIDTH``
+     - fabric
+     - RW
+     - 0x0040_0000
+     - Nominal slot width in converter units, unsigned, 16 integer and 16 fraction bits.
+   * - 0x00C
+     - ``LOOP_GAIN``
+     - fabric
+     - RW
+     - 0x0000_0903
+     - [4:0] ``PROP_SHIFT`` and [12:8] ``INT_SHIFT``: the proportional and integral gains of the slot loop are 2 to the minus these values.
+   * - 0x010
+     - ``ACQ_CONFIG``
+     - fabric
+     - RW
+     - 0x0002_1806
+     - [3:0] ``FOLD_LOG2``: the guard gap is found over 2^FOLD_LOG2 symbols. [15:8] ``MARKER_THRESHOLD``: least correlation score that takes a marker. [19:16] ``MISS_LIMIT``: markers missed in a row before the acquisition restarts.
+   * - 0x014
+     - ``MARKER0``
+     - fabric
+     - RW
+     - 0xA590_F6C3
+     - Pulsed slots of marker symbols 0 to 7, symbol ``k`` in [4k+3:4k].
+   * - 0x018
+     - ``MARKER1``
+     - fabric
+     - RW
+     - 0x27D8_4B1E
+     - Pulsed slots of marker symbols 8 to 15, symbol ``k`` in [4(k-8)+3:4(k-8)].
+   * - 0x01C
+     - ``DECODE_CONFIG``
+     - fabric
+     - RW
+     - 0x0000_0408
+     - [3:0] ``ITERATIONS``, 1 to 8; 0 and values above 8 act as 8. [11:8] ``CHANNEL_SCALE``: LLR units per photon count.
+   * - 0x020
+     - ``IRQ_STATUS``
+     - fabric
+     - W1C
+     - 0
+     - [0] codeword delivered, [1] CRC failure, [2] codeword dropped, [3] BIST done, [4] slot lock lost. Set by events of the core, cleared by writing 1.
+   * - 0x024
+     - ``IRQ_ENABLE``
+     - fabric
+     - RW
+     - 0
+     - One enable for each bit of ``IRQ_STATUS``.
+   * - 0x040
+     - ``STATUS``
+     - core
+     - RO
+     - 0
+     - [0] slot tracker locked, [1] guard gap found, [2] marker found, [3] decoder busy (a codeword is stored, decoded or delivered), [4] BIST run going.
+   * - 0x044
+     - ``CODEWORDS``
+     - core
+     - RO
+     - 0
+     - [15:0] codewords delivered, [31:16] codewords dropped. Both saturate.
+   * - 0x048
+     - ``ERRORS``
+     - core
+     - RO
+     - 0
+     - [15:0] codewords with a CRC failure, [31:16] tags dropped. Both saturate.
+   * - 0x04C
+     - ``DECODE_CYCLES``
+     - core
+     - RO
+     - 0
+     - ``clk`` cycles from the start of the first inner pass of the last delivered codeword to the cycle its last word was taken.
+   * - 0x050
+     - ``DECODE_ITERATIONS``
+     - core
+     - RO
+     - 0
+     - [3:0] iterations run on the last delivered codeword.
+   * - 0x060
+     - ``BIST_CONTROL``
+     - core
+     - WO
+     - 
+     - [0] writing 1 requests a BIST run. Reads as 0.
+   * - 0x064
+     - ``BIST_STATUS``
+     - core
+     - RO
+     - 0
+     - [0] done, [1] pass, [2] busy, [3] refused, [27:16] fail flag of macro 0 to 11.
+   * - 0x068
+     - ``BIST_CYCLES``
+     - core
+     - RO
+     - 0
+     - ``clk`` cycles taken by the last completed run.
+   * - 0x080 + 4k
+     - ``BIST_FAIL_ADDR`` k, k = 0 to 11
+     - core
+     - RO
+     - 0
+     - [9:0] first failing address of macro ``k``; valid where its fail flag is set.
+
+The macros are numbered 0 to 3 for the channel buffer (CB0 to CB3), 4 to 7 for LLR memory A (A0 to A3) and 8 to 11 for LLR memory B (B0 to B3).
+
+Memory BIST
+-----------
+
+A run tests all twelve macros at once with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) over 1,024 addresses. The 512-word macros skip the upper half. A run takes at most 12,000 ``clk`` cycles.
+
+A run can be requested from AHB-Lite (``BIST_CONTROL``) or from the TAP (the ``MBIST`` instruction). Each requester keeps its own copy of the status. When a requester issues a request, its copy shows done 0, pass 0 and busy 1 at once, before the core has seen the request. Its copy is then updated only from status that the core sends after it has accepted or refused that request. So a read straight after a request never returns the result of an earlier run.
+
+The core accepts a request only while no run is going and the decoder is idle: no codeword stored, decoded or being delivered. ``STATUS[3]`` shows this, and software clears ``CONTROL.ENABLE`` and waits for ``STATUS[3]`` to fall before it asks for a run. A request that is not accepted is refused: the requester's copy shows refused 1, busy 0 and done 0, and nothing else changes. Requests from both ports in the same ``clk`` cycle take the AHB-Lite one, and refuse the TAP one. At any other time the first to reach the core is accepted and the second refused.
+
+When an accepted run ends, both requesters' copies show done 1, the pass flag, the twelve fail flags and the first failing addresses, and ``IRQ_STATUS[3]`` is set. The requester whose run it was shows busy 0. A run leaves the channel buffer and LLR memories with unknown contents, so the acquisition starts again afterwards. Tags that arrive during a run are dropped and counted.
+
+JTAG test access port
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``jtag_tms``, ``jtag_tdi``
+     - in
+     - Sampled on the rising edge of ``tck``.
+   * - ``jtag_tdo``
+     - out
+     - Changes on the falling edge of ``tck``.
+   * - ``jtag_tdo_en``
+     - out
+     - High while ``jtag_tdo`` carries data (Shift-IR and Shift-DR), changes on the falling edge.
+
+The TAP follows IEEE 1149.1. Its instruction register has 4 bits, captures 0b0001, and holds IDCODE after a reset. Unused codes act as BYPASS.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 0b0001
+     - ``IDCODE``
+     - 32 bits, 0x10A5_C001. The manufacturer field is zero until chip integration sets it.
+   * - 0b1000
+     - ``MBIST``
+     - 136 bits. Capture-DR loads the TAP's status copy: [0] done, [1] pass, [2] busy, [3] refused, [15:4] fail flags of macros 0 to 11, and the first failing address of macro ``k`` in [10k+25:10k+16]. Update-DR with bit 0 set requests a run.
+   * - 0b1001
+     - ``SCAN_MODE``
+     - 1-bit bypass. While this instruction is held, the block is in test mode.
+   * - 0b1111
+     - ``BYPASS``
+     - 1 bit, captures 0.
+
+Data registers shift least significant bit first. The TAP's state, its instruction and test mode are cleared by ``trst_n`` low or by Test-Logic-Reset. The TAP reaches Run-Test/Idle at the first rising edge of ``tck`` with ``jtag_tms`` low after ``trst_n`` rises.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Scan enable. Acts only in test mode.
+   * - ``scan_in[7:0]``
+     - in
+     - Chain inputs.
+   * - ``scan_out[7:0]``
+     - out
+     - Chain outputs. Low outside test mode.
+
+Test mode is entered by loading ``SCAN_MODE`` into the TAP. In test mode ``scan_en`` selects shift, every clock gate is open while it is high, and every reset synchronizer of the core and fabric sides is bypassed, so that each flop's asynchronous reset follows a reset pin alone. Scan shifts at 25 MHz with ``clk`` and ``hclk`` in phase. Capture runs at speed. To leave test mode, hold ``rst_n`` and ``ahb_hresetn`` low, load another instruction or reset the TAP, and keep both resets low for three more cycles of each clock. The chain order is given with the netlist.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The core stops at once. Tags are ignored, ``out_valid`` falls, and stored, decoding and undelivered codewords are lost. A BIST run stops without a result. Core registers answer with ERROR. Fabric registers keep their values and are taken by the core once after the reset ends. Each requester's BIST copy shows busy 0 and done 0.
+   * - ``ahb_hresetn`` alone
+     - The fabric registers return to their reset values, and the core then takes that configuration, so the receiver is disabled. Codewords already stored are still decoded and delivered. A BIST run goes on, and its result reaches the AHB-Lite copy if the request came from the TAP; an AHB-Lite copy starts at done 0 and busy 0.
+   * - ``trst_n`` alone
+     - The TAP returns to Test-Logic-Reset with IDCODE, and test mode ends. A BIST run goes on and its result is readable over AHB-Lite. The TAP's copy starts at done 0 and busy 0.
