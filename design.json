@@ -1,0 +1,34 @@
+{
+  "top": "ppmrx",
+  "files": [
+    "rtl/ppmrx_pkg.sv",
+    "rtl/ppmrx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 9.71, "target_ns": 9.71},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ahb_hresetn", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ppmrx_tb",
+    "files": ["tb/ppmrx_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/scppm.py",
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_codeword_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Optical Communications Coding and Synchronization, sections 3.6 to 3.8"]}
+}
