@@ -40,7 +40,7 @@ package ppmrx_pkg;
   localparam int LLR_LANES = 8;
   localparam int LLR_DEPTH = 512;
   localparam int LLR_ADDR_BITS = 9;
-  localparam int LLR_RD_LATENCY = 4;
+  localparam int LLR_RD_LATENCY = 8;
 
   // decoder sizing
   localparam int DEFAULT_ITERATIONS = 8;
@@ -50,17 +50,21 @@ package ppmrx_pkg;
   localparam int BIST_ADDR_BITS = 10;
   localparam int BIST_STATUS_BITS = 4 + MACROS + MACROS * BIST_ADDR_BITS;
 
-  // broadcast from mbist_ctrl to every SRAM wrapper
+  // Broadcast from mbist_ctrl to every SRAM wrapper, registered again in each slice.
+  // hold keeps the functional A_MEN low, and the compare fields refer to the access
+  // issued two cycles earlier, whose data is then in the wrapper's A_DOUT register.
   typedef struct packed {
+    logic                      hold;
     logic                      enable;
     logic                      men;
     logic                      wen;
     logic                      ren;
     logic [BIST_ADDR_BITS-1:0] addr;
     logic                      data;
+    logic                      clear;
     logic                      compare;
     logic                      expect_data;
-    logic                      clear;
+    logic [BIST_ADDR_BITS-1:0] compare_addr;
   } mbist_cmd_t;
 
   // returned by each SRAM wrapper's slice
