@@ -105,7 +105,7 @@ AHB-Lite
 
 The slave inserts no wait states on an OKAY transfer. Only 32-bit accesses to word addresses are supported. A transfer of another size, or to an address that is not in the map, ends with a two-cycle ERROR response, and a write then changes nothing. Writes to read-only bits are ignored. A transfer is accepted in the first ``hclk`` cycle after ``ahb_hresetn`` rises.
 
-Registers are of two kinds. Fabric registers are held on ``hclk`` and are always accessible. Core registers show the state of the core. Reads return a copy that is at most a few ``clk`` cycles old, and writes are passed to the core. While the core is in reset, or in the first cycles after ``rst_n`` falls, an access to a core register ends with a two-cycle ERROR response, and a write to it is discarded.
+Registers are of two kinds. Fabric registers are held on ``hclk`` and are always accessible. Core registers show the state of the core. Reads return a copy that is at most a few ``clk`` cycles old, and writes are passed to the core. The fall of ``rst_n`` reaches the AHB-Lite logic through two ``hclk`` flops, so an access to a core register whose address phase is sampled at the first two rising edges of ``hclk`` after the fall may still end OKAY with the last copy. From the third edge on, an access to a core register ends with a two-cycle ERROR response, and a write to it is discarded, until the core has left reset and its status has reached the fabric side again, about six ``hclk`` cycles after the core's own release. One more edge can pass before the ERROR responses begin when the synchronizer that sees the fall goes metastable, which simulation does not show. A reset of the fabric side alone does not touch the core registers, which answer OKAY from the first cycle after ``ahb_hresetn`` rises.
 
 Configuration reaches the core as a whole. A write is seen by the core within 16 ``clk`` cycles after the write ends. After any reset of either domain the core takes the whole configuration once, so its settings are those read back over AHB-Lite, whatever writes came before the reset.
 
@@ -140,7 +140,7 @@ Configuration reaches the core as a whole. A write is seen by the core within 16
      - ``LOOP_GAIN``
      - fabric
      - RW
-     - 0x0000_0903
+     - 0x0000_1207
      - [4:0] ``PROP_SHIFT`` and [12:8] ``INT_SHIFT``: the proportional and integral gains of the slot loop are 2 to the minus these values.
    * - 0x010
      - ``ACQ_CONFIG``
@@ -225,7 +225,7 @@ Configuration reaches the core as a whole. A write is seen by the core within 16
      - core
      - RO
      - 0
-     - ``clk`` cycles taken by the last completed run.
+     - ``clk`` cycles taken by the last completed run, counted from the cycle after the core accepts the request to the run's last cycle. A complete run takes 10,249.
    * - 0x080 + 4k
      - ``BIST_FAIL_ADDR`` k, k = 0 to 11
      - core
@@ -240,7 +240,7 @@ Memory BIST
 
 A run tests all twelve macros at once with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) over 1,024 addresses. The 512-word macros skip the upper half. A run takes at most 12,000 ``clk`` cycles.
 
-A run can be requested from AHB-Lite (``BIST_CONTROL``) or from the TAP (the ``MBIST`` instruction). Each requester keeps its own copy of the status. When a requester issues a request, its copy shows done 0, pass 0 and busy 1 at once, before the core has seen the request. Its copy is then updated only from status that the core sends after it has accepted or refused that request. So a read straight after a request never returns the result of an earlier run.
+A run can be requested from AHB-Lite (``BIST_CONTROL``) or from the TAP (the ``MBIST`` instruction). Each requester keeps its own copy of the status. When a requester issues a request, its copy shows done 0, pass 0 and busy 1 at once, before the core has seen the request. Its copy is then updated only from status that the core sends after it has accepted or refused that request. So a read straight after a request never returns the result of an earlier run. A second request from the same port before the core has answered the first is part of the first.
 
 The core accepts a request only while no run is going and the decoder is idle: no codeword stored, decoded or being delivered. ``STATUS[3]`` shows this, and software clears ``CONTROL.ENABLE`` and waits for ``STATUS[3]`` to fall before it asks for a run. A request that is not accepted is refused: the requester's copy shows refused 1, busy 0 and done 0, and nothing else changes. Requests from both ports in the same ``clk`` cycle take the AHB-Lite one, and refuse the TAP one. At any other time the first to reach the core is accepted and the second refused.
 

@@ -79,7 +79,7 @@ Front end
      - Pulses from the decoder: take the oldest full half, and free the half being decoded.
    * - ``busy``
      - out
-     - Some half is filling, full or being decoded.
+     - Some half is full or being decoded. A half being filled does not count, because the acquisition can stop in mid-codeword and leave it unfinished.
    * - ``rd_en``, ``rd_addr[10:0]``, ``rd_data[63:0]``
      - in, in, out
      - Read of word ``rd_addr`` of the half being decoded. ``rd_data`` is valid ``CHBUF_RD_LATENCY`` (2) cycles after ``rd_en`` and holds until the next read returns.
