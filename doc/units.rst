@@ -142,7 +142,7 @@ LLRs are 6-bit two's complement, positive for a bit that is more likely 0, satur
 
 On the last pass, the outer decoder writes the decisions of step ``t`` to bank A0, word ``t / 8``, lane ``t mod 8``: info bit ``2t`` in bit 1 and ``2t+1`` in bit 0.
 
-``decode_control`` (u_ctrl) sequences the passes, counts iterations, drains the decisions from bank A0, checks the CRC-32 and delivers the output words. The drain of one codeword runs while the first inner pass of the next one runs, since that pass does not read memory A. The first outer pass of the next codeword waits for the drain to end. It releases the channel buffer half after the last inner pass. ``busy`` is high while a codeword is stored, decoded or delivered. ``cw_done`` and ``crc_fail`` pulse with the last word taken. ``decode_cycles`` and ``decode_iterations`` are those of the last delivered codeword.
+``decode_control`` (u_ctrl) sequences the passes, counts iterations, drains the decisions from bank A0, checks the CRC-32 and delivers the output words. The drain of one codeword runs while the first inner pass of the next one runs, since that pass does not read memory A. The first outer pass of the next codeword waits for the drain to end. It releases the channel buffer half after the last inner pass. ``busy`` is high while a codeword is stored, decoded or delivered. ``cw_done`` and ``crc_fail`` pulse in the cycle after the last word is taken. ``decode_cycles`` and ``decode_iterations`` are those of the last delivered codeword.
 
 Test and control
 ----------------
