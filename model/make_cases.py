@@ -1,0 +1,134 @@
+"""Writes the time tag streams and expected outputs of the top-level testbench."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+import receiver
+import scppm
+
+PREAMBLE_SYMBOLS = 1000
+TAIL_SYMBOLS = 32
+
+# name, codewords, expected from, SLOT_WIDTH, drift before and from the second marker,
+# jitter, scattered lanes, outage (first slot after the first marker, slots)
+CASES = [
+    ("workload", 3, 0, 64.0, (20e-6, 20e-6), 2.0, False, None),
+    ("drift", 2, 0, 64.0, (100e-6, -100e-6), 4.0, True, None),
+    ("outage", 2, 1, 64.0, (20e-6, 20e-6), 2.0, False, (16 * 20 + 1500 * 20, 3000)),
+    ("slow", 1, 0, 96.0, (20e-6, 20e-6), 2.0, False, None),
+]
+
+
+def build_stream(codewords, width, drift, outage, signal, background, rng):
+    """Slot plan of one stream: symbols, per-slot means and widths, and the codewords' info bits."""
+    info = rng.integers(0, 2, (codewords, scppm.INFO_BITS), dtype=np.uint8)
+    coded = scppm.encode(info)
+    pieces = [rng.integers(0, 16, PREAMBLE_SYMBOLS)]
+    for k in range(codewords):
+        pieces.append(scppm.MARKER)
+        pieces.append(coded[k])
+    pieces.append(rng.integers(0, 16, TAIL_SYMBOLS))
+    symbols = np.concatenate(pieces)
+
+    slots = len(symbols) * scppm.SYMBOL_SLOTS
+    means = np.full(slots, background)
+    pulsed = np.arange(len(symbols)) * scppm.SYMBOL_SLOTS + symbols
+    means[pulsed] += signal
+
+    first_marker = PREAMBLE_SYMBOLS * scppm.SYMBOL_SLOTS
+    if outage is not None:
+        begin = first_marker + outage[0]
+        means[begin:begin + outage[1]] = background
+
+    widths = np.full(slots, width * (1.0 + drift[0]))
+    widths[first_marker + scppm.CODEWORD_SLOTS:] = width * (1.0 + drift[1])
+    return symbols, means, widths, info, first_marker
+
+
+def ideal_counts(delivered, starts, widths, first_marker, codewords):
+    """Saturated counts of the data slots of each codeword, binned on the true slot edges."""
+    edges = np.r_[starts, starts[-1] + widths[-1]]
+    slot = np.searchsorted(edges, delivered, side="right") - 1
+    slot = slot[(slot >= 0) & (slot < len(starts))]
+    per_slot = np.minimum(np.bincount(slot, minlength=len(starts)), scppm.COUNT_MAX)
+    counts = []
+    for k in range(codewords):
+        begin = first_marker + k * scppm.CODEWORD_SLOTS + scppm.MARKER_SYMBOLS * scppm.SYMBOL_SLOTS
+        block = per_slot[begin:begin + scppm.SYMBOLS * scppm.SYMBOL_SLOTS]
+        counts.append(block.reshape(scppm.SYMBOLS, scppm.SYMBOL_SLOTS)[:, :scppm.DATA_SLOTS])
+    return np.array(counts, dtype=np.int32)
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{int(value):0{digits}X}\n")
+
+
+def make_case(case, args, rng):
+    name, codewords, expected_from, width, drift, jitter, scattered, outage = case
+    symbols, means, widths, info, first_marker = build_stream(
+        codewords, width, drift, outage, args.ks, args.kb, rng)
+
+    # first slot a few cycles in, at a random phase
+    start_time = 4 * scppm.TDC_PER_CYCLE + rng.random() * scppm.TDC_PER_CYCLE
+    starts = start_time + np.r_[0.0, np.cumsum(widths[:-1])]
+    times = scppm.photon_times(starts, widths, means, jitter, rng)
+    cycles, mask, fines, delivered = scppm.time_tags(times, scattered, rng)
+
+    lines = (cycles << 28) | (mask << 24)
+    for lane in range(4):
+        lines |= fines[:, lane] << (18 - 6 * lane)
+    write_hex(os.path.join(args.out, f"{name}.tags.hex"), list(lines) + [(1 << 52) - 1], 13)
+
+    words = [scppm.info_words(info[k]) for k in range(expected_from, codewords)]
+    write_hex(os.path.join(args.out, f"{name}.info.hex"), np.concatenate(words), 8)
+
+    last_slot = first_marker + codewords * scppm.CODEWORD_SLOTS - 1
+    last_end = starts[last_slot] + widths[last_slot]
+    stream_end = starts[-1] + widths[-1]
+    meta = [
+        codewords - expected_from,
+        int(round(width * 65536)),
+        len(lines),
+        int(np.ceil(stream_end / scppm.TDC_PER_CYCLE)),
+        args.scale,
+        int(starts[first_marker] // scppm.TDC_PER_CYCLE),
+        int(last_end // scppm.TDC_PER_CYCLE),
+    ]
+    write_hex(os.path.join(args.out, f"{name}.meta.hex"), meta, 8)
+
+    # decode what an ideal slot tracker would count
+    counts = ideal_counts(delivered, starts, widths, first_marker, codewords)
+    sent = np.concatenate([info, scppm.crc32(info)], axis=1)
+    _, right = receiver.decode(counts, args.scale, 8, args.window, True, sent)
+    converged = [int(np.argmax(right[:, k])) + 1 if right[:, k].any() else 0 for k in range(codewords)]
+    lost = len(times) - len(delivered)
+    print(f"{name:9s} cycles {meta[3]:7d} tag lines {meta[2]:6d} photons {len(times):6d} lost {lost:4d} "
+          f"first marker {meta[5]:6d} last slot {meta[6]:7d} decoded at iteration {converged}")
+    return right[-1, expected_from:].all()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench's tag streams and expected outputs.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--ks", type=float, default=2.5)
+    parser.add_argument("--kb", type=float, default=0.2)
+    parser.add_argument("--scale", type=int, default=12, help="CHANNEL_SCALE")
+    parser.add_argument("--window", type=int, default=32)
+    parser.add_argument("--seed", type=int, default=2)
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    rng = np.random.default_rng(args.seed)
+    good = [make_case(case, args, rng) for case in CASES]
+    if not all(good):
+        print("some expected codeword did not decode in the model")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
