@@ -164,7 +164,7 @@ Configuration reaches the core as a whole. A write is seen by the core within 16
      - ``DECODE_CONFIG``
      - fabric
      - RW
-     - 0x0000_0408
+     - 0x0000_0C08
      - [3:0] ``ITERATIONS``, 1 to 8; 0 and values above 8 act as 8. [11:8] ``CHANNEL_SCALE``: LLR units per photon count.
    * - 0x020
      - ``IRQ_STATUS``

@@ -84,6 +84,8 @@ module ppmrx
 
   logic        bist_req_ahb;
   logic        bist_req_tap;
+  logic        bist_accepted_ahb;
+  logic        bist_accepted_tap;
   logic        bist_running;
   logic        bist_done_event;
   logic [BIST_STATUS_BITS-1:0] bist_status;
@@ -103,7 +105,6 @@ module ppmrx
     .ahb_hresp            (ahb_hresp),
     .ahb_irq              (ahb_irq),
     .clk                  (clk),
-    .rst_n                (rst_n),
     .core_rst_n           (core_rst_n),
     .test_mode            (test_mode),
     .cfg_enable           (cfg_enable),
@@ -131,23 +132,24 @@ module ppmrx
     .st_decode_cycles     (st_decode_cycles),
     .st_decode_iterations (st_decode_iterations),
     .bist_req             (bist_req_ahb),
+    .bist_accepted        (bist_accepted_ahb),
     .bist_status          (bist_status)
   );
 
   // JTAG TAP
   jtag_tap u_tap (
-    .tck          (tck),
-    .trst_n       (trst_n),
-    .jtag_tms     (jtag_tms),
-    .jtag_tdi     (jtag_tdi),
-    .jtag_tdo     (jtag_tdo),
-    .jtag_tdo_en  (jtag_tdo_en),
-    .test_mode    (test_mode),
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .core_rst_n   (core_rst_n),
-    .bist_req     (bist_req_tap),
-    .bist_status  (bist_status)
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .jtag_tms      (jtag_tms),
+    .jtag_tdi      (jtag_tdi),
+    .jtag_tdo      (jtag_tdo),
+    .jtag_tdo_en   (jtag_tdo_en),
+    .test_mode     (test_mode),
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .bist_req      (bist_req_tap),
+    .bist_accepted (bist_accepted_tap),
+    .bist_status   (bist_status)
   );
 
   // memory BIST
@@ -167,6 +169,8 @@ module ppmrx
     .result       (bist_result),
     .running      (bist_running),
     .done_event   (bist_done_event),
+    .accepted_ahb (bist_accepted_ahb),
+    .accepted_tap (bist_accepted_tap),
     .status       (bist_status)
   );
 
