@@ -55,6 +55,11 @@ The slot tracker takes the coarse count of the first tag it sees after it is ena
 
 The tracker produces at most one slot per cycle, so ``SLOT_WIDTH`` is never less than 64 units. A value below 64.0 acts as 64.0.
 
+Lock and framing
+----------------
+
+Once enabled, the slot tracker pulls its slot clock onto the photons and reports lock (``STATUS[0]``). The acquisition waits for lock before it folds the slot counts to find the guard gap (``STATUS[1]``), then searches for the marker (``STATUS[2]``) and frames codewords from then on. When photons stop arriving, the slot clock runs on at its last rate and the acquisition keeps its frame, so a short outage costs only the symbols it covers. The tracker may then report lock lost (``IRQ_STATUS[4]``), but the codeword that spans the outage is still decoded and delivered, and its ``out_crc_fail`` shows whether it decoded. The acquisition starts again only after ``MISS_LIMIT`` markers are missed in a row, or on ``CONTROL.RESTART``.
+
 Decoded output
 --------------
 
