@@ -22,7 +22,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=registers +stuck=u_llr_b2:37:0:1", "+test=tap +stuck=u_chbuf.g_macro3:677:63:0",
+                 "+test=resets", "+test=stall", "+test=outage", "+test=drift", "+test=slow"]
   },
   "spec": "doc/plan.rst",
   "model": "model/scppm.py",
