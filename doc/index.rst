@@ -12,6 +12,7 @@ The ``ppmrx`` block receives 16-ary PPM from the detector's time-to-digital conv
    frontend
    decoder_inner
    decoder_outer
+   control
    model
    design_review
    integration

@@ -415,6 +415,38 @@ module jtag_tap_tb;
       check(runs == runs_before && !bist_running, $sformatf("no run from a start cut by rst_n, delay %0d", k));
     end
 
+    // rst_n during an AHB-Lite run after both TAP resets
+    start_bist();
+    wait_answer(data);
+    reset_tap();
+    trst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    #1;
+    trst_n = 1'b1;
+    move(1'b0);
+    runs_before = runs;
+    @(negedge clk);
+    req_ahb = 1'b1;
+    @(negedge clk);
+    req_ahb = 1'b0;
+    repeat (3000) @(negedge clk);
+    check(bist_running, "AHB-Lite run going before rst_n");
+    rst_n = 1'b0;
+    repeat (30) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (60) @(negedge clk);
+    @(negedge tck);
+    #1;
+
+    // The reset instruction is IDCODE, whose low bits read as done 1 and fail 0xc00
+    // in the MBIST layout, so the copy is only read after MBIST is loaded again.
+    shift_dr(BIST_STATUS_BITS, '0, data);
+    check(data[31:0] == 32'h10A5_C001, $sformatf("IDCODE selected after the TAP resets, read %h", data[31:0]));
+    shift_ir(MBIST, ir);
+    read_bist(data);
+    check(data == '0, $sformatf("TAP copy after rst_n during an AHB-Lite run %h", data[15:0]));
+    check(runs == runs_before + 1 && !bist_running, "rst_n stops the AHB-Lite run and starts none");
+
     check(tdo_edge_errors == 0, "TDO changes on the falling edge only");
     if (errors == 0) begin
       $display("BENCH PASS");
