@@ -353,6 +353,17 @@ module ahb_regs
   logic                        bist_request;
   logic [BIST_STATUS_BITS-1:0] bist_copy;
 
+  // core end out of reset, seen on hclk
+  logic core_link_rst_n;
+  logic core_end_up;
+
+  sync_2ff u_core_end_up (
+    .clk   (hclk),
+    .rst_n (fabric_rst_n),
+    .d     (core_link_rst_n),
+    .q     (core_end_up)
+  );
+
   bist_requester u_bist_requester (
     .clk            (hclk),
     .rst_n          (fabric_rst_n),
@@ -361,6 +372,7 @@ module ahb_regs
     .core_status    (status_copy.bist),
     .answered       (status_copy.bist_answered),
     .refused_answer (status_copy.bist_refused),
+    .link_up        (core_end_up),
     .request        (bist_request),
     .status         (bist_copy)
   );
@@ -441,12 +453,26 @@ module ahb_regs
 
   // clk side
 
-  logic core_link_rst_n;
+  // The core end catches a registered copy of the fabric reset. It still asserts at once,
+  // but its release starts on an hclk edge, so the pin's 10 ns input budget does not
+  // count against the 9.71 ns bound on the crossing. In test mode the pin acts directly.
+  logic fabric_up;
+  logic fabric_reset_to_core_n;
+
+  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) begin
+      fabric_up <= 1'b0;
+    end else begin
+      fabric_up <= 1'b1;
+    end
+  end
+
+  assign fabric_reset_to_core_n = test_mode ? ahb_hresetn : fabric_up;
 
   link_reset u_core_reset (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .other_rst_n    (ahb_hresetn),
+    .other_rst_n    (fabric_reset_to_core_n),
     .test_mode      (test_mode),
     .other_caught_n (),
     .other_ready    (),

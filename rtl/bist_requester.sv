@@ -13,10 +13,12 @@ module bist_requester
   input  logic [BIST_STATUS_BITS-1:0] core_status,
   input  logic                        answered,
   input  logic                        refused_answer,
+  input  logic                        link_up,
   output logic                        request,
   output logic [BIST_STATUS_BITS-1:0] status
 );
 
+  logic request_held;
   logic waiting;
   logic closing;
   logic busy;
@@ -32,7 +34,7 @@ module bist_requester
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request <= 1'b0;
+      request_held <= 1'b0;
       waiting <= 1'b0;
       closing <= 1'b0;
       busy <= 1'b0;
@@ -45,14 +47,14 @@ module bist_requester
 
       if (taken) begin
         waiting <= 1'b1;
-        request <= !closing || closed;
+        request_held <= !closing || closed;
         busy <= 1'b1;
         refused <= 1'b0;
         hidden <= 1'b1;
-      end else if (waiting && !request) begin
-        request <= closed;
+      end else if (waiting && !request_held) begin
+        request_held <= closed;
       end else if (waiting && update && answered) begin
-        request <= 1'b0;
+        request_held <= 1'b0;
         waiting <= 1'b0;
         closing <= 1'b1;
         refused <= refused_answer;
@@ -69,6 +71,10 @@ module bist_requester
       end
     end
   end
+
+  // A request waits until the core end is out of reset, because that end only takes a
+  // rising request, and it leaves reset later than this end after a reset of this domain.
+  assign request = request_held && link_up;
 
   always_comb begin
     status = core_status;

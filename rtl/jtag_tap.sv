@@ -194,6 +194,7 @@ module jtag_tap
     .core_status    (status_copy.bist),
     .answered       (status_copy.answered),
     .refused_answer (status_copy.refused),
+    .link_up        (1'b1),
     .request        (bist_request),
     .status         (bist_copy)
   );
