@@ -1,12 +1,49 @@
 # Sign-off configuration of the PPM receiver, flat
-include = "signoff/ppmrx.limits.toml"
+include = ["signoff/ppmrx.limits.toml", "signoff/ppmrx.power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/ppmrx/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/ppmrx/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/ppmrx/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ppmrx/base/6_final.gds"
+
+# modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/jtag.sdc"]
+
+# clock and reset pins, driven like the other ports
+[[timing.port]]
+name = "*clk"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "tck"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 20
 
 # memories, with the bench's own models so that a fault can be injected
 [[macro]]

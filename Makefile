@@ -1,0 +1,133 @@
+# PPM receiver block: flow, checks and CI
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+# Eight threads, fixed so that every run repeats exactly.
+NUM_CORES := 8
+
+WORK = build/flow
+RESULTS = $(WORK)/results/ihp-sg13g2/ppmrx/base
+PLACED = $(RESULTS)/3_place.odb
+CHECKS = $(WORK)/checks
+MODES = func shift capture bist jtag
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -no_splash -threads $(NUM_CORES)
+export TMPDIR = /tmp
+
+RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
+
+.PHONY: synth floorplan place route gds signoff flow-ci check-constraints check-floorplan \
+	check-floorplan-bad power-sources reset-check ci clean-flow
+
+# flow stages
+
+# macro Liberty with the A_DOUT load limit in the library's own unit
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(WORK)/views/$(macro)_$(corner).lib))
+
+$(WORK)/views/%.lib: $(KIT_LIB)/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+synth: $(MACRO_LIBS)
+	$(ORFS) synth
+
+floorplan: $(MACRO_LIBS)
+	$(ORFS) floorplan
+
+place: $(MACRO_LIBS)
+	$(ORFS) place
+
+route: $(MACRO_LIBS)
+	$(ORFS) route
+
+gds: $(MACRO_LIBS)
+	$(ORFS) finish
+
+signoff: gds
+	signoff run signoff/ppmrx.toml
+
+# The taps move with the floorplan, so the committed copy is refreshed from the flow and checked against it.
+power-sources:
+	cp $(RESULTS)/power_sources.toml signoff/ppmrx.power.toml
+
+# checks on the placed design
+
+flow-ci: place check-constraints check-floorplan
+
+check-constraints:
+	mkdir -p $(CHECKS)
+	@for mode in $(MODES); do \
+	  log=$(CHECKS)/constraints_$$mode.log; \
+	  CHECK_DB=$(PLACED) CHECK_SDC=constraints/$$mode.sdc CHECK_LOG=$$log FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit scripts/check_constraints.tcl > $$log 2>&1; status=$$?; \
+	  unmatched=$$(sed -n '/^reading constraints/,/^read constraints/p' $$log | grep -c 'WARNING STA'); \
+	  grep '^unconstrained endpoints' $$log | sed "s/^/$$mode: /"; \
+	  echo "$$mode: $$unmatched warnings while reading the SDC"; \
+	  if [ $$status -ne 0 ] || [ $$unmatched -ne 0 ]; then \
+	    grep -E 'WARNING STA|Error|ERROR' $$log | head -20; exit 1; \
+	  fi; \
+	done
+
+check-floorplan:
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(PLACED) $(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan.log
+	@grep -q '^floorplan check: pass' $(CHECKS)/floorplan.log
+	@cmp -s signoff/ppmrx.power.toml $(RESULTS)/power_sources.toml || \
+	  { echo "the outline moved, so the power taps did too: run make power-sources and commit signoff/ppmrx.power.toml"; exit 1; }
+
+# The check must fail on a placement that breaks the plan (a turned macro, a cell in a halo, a pin on the wrong
+# edge). It takes two minutes, so it runs when the check changes rather than in every CI run.
+check-floorplan-bad:
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(PLACED) BAD_DB=$(CHECKS)/floorplan_bad.odb $(OPENROAD) -exit tests/cases/floorplan_bad.tcl
+	@if CHECK_DB=$(CHECKS)/floorplan_bad.odb $(OPENROAD) -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed a placement that breaks the plan"; exit 1; \
+	fi
+	@grep -q '^floorplan check: [0-9]* failures' $(CHECKS)/floorplan_bad.log
+	@echo "floorplan check on the broken placement: $$(grep -c '^FAIL' $(CHECKS)/floorplan_bad.log) findings, as expected"
+
+# four-state reset check on the RTL as Yosys elaborates it, since Icarus reads none of the SystemVerilog here
+
+RESET = build/reset_check
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+$(RESET)/ppmrx_rtl.v: $(RTL)
+	mkdir -p $(RESET)
+	yosys -q -p "read_liberty -lib $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  read_liberty -lib $(KIT_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib; \
+	  read_liberty -lib $(KIT_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib; \
+	  read_slang --ignore-assertions --top ppmrx $(RTL); \
+	  hierarchy -top ppmrx; proc; bwmuxmap; opt_clean; write_verilog -noattr $@"
+
+$(RESET)/reset_check.vvp: $(RESET)/ppmrx_rtl.v tests/reset_check/reset_check_tb.v
+	rm -f $@
+	iverilog -g2012 -o $@ -s reset_check_tb tests/reset_check/reset_check_tb.v $(RESET)/ppmrx_rtl.v \
+	  $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v 2>&1 \
+	  | grep -v 'sorry: ifnone' || true
+	test -f $@
+
+# The same bench with the core reset left undriven must fail, which shows that the check can fail.
+reset-check: $(RESET)/reset_check.vvp
+	vvp -n $(RESET)/reset_check.vvp
+	@if vvp -n $(RESET)/reset_check.vvp +undriven_core_reset > $(RESET)/undriven_core_reset.log 2>&1; then \
+	  echo "reset check passed with the core reset undriven"; exit 1; \
+	fi
+	@echo "reset check with the core reset undriven: $$(grep -c '^FAIL' $(RESET)/undriven_core_reset.log) outputs unknown, as expected"
+
+# continuous integration
+
+ci:
+	signoff run signoff/ppmrx.toml --only lock,design,bench
+	$(MAKE) flow-ci
+	signoff run signoff/ppmrx.toml --early $(PLACED)
+	$(MAKE) reset-check
+
+clean-flow:
+	rm -rf $(WORK)

@@ -1,0 +1,23 @@
+# Capture mode: at-speed launch and capture after a scan load
+
+create_clock -name clk -period 9.71 [get_ports clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+create_clock -name tck -period 50.0 [get_ports tck]
+set_clock_uncertainty -setup 0.2913 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -setup 1.5 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# test mode, capture
+# The tester holds scan_en low for the capture pulses.
+set_case_analysis 0 [get_ports scan_en]
+# SCAN_MODE has been loaded, and the TAP holds test_mode high while tck stays idle.
+set_case_analysis 1 [get_pins -of_objects [get_cells u_tap.test_mode*] -filter "direction == output"]
+
+# resets held
+# The tester holds every reset pin inactive while it shifts and captures, since the bypassed synchronizers
+# would otherwise put the raw pins on the core and fabric flops of the other domain.
+set_case_analysis 1 [get_ports {rst_n ahb_hresetn trst_n}]
+
+source constraints/common.sdc
+source constraints/fabric_crossing.sdc

@@ -1,0 +1,18 @@
+# JTAG mode: TAP instructions at 20 MHz, with MBIST started and read through the TAP
+
+create_clock -name clk -period 9.71 [get_ports clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+create_clock -name tck -period 50.0 [get_ports tck]
+set_clock_uncertainty -setup 0.2913 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -setup 1.5 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# test logic off, macros free
+# The tester or the chip holds scan_en low outside scan.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode is a TAP register that stays low until SCAN_MODE is loaded.
+set_case_analysis 0 [get_pins -of_objects [get_cells u_tap.test_mode*] -filter "direction == output"]
+
+source constraints/common.sdc
+source constraints/fabric_crossing.sdc

@@ -1,0 +1,72 @@
+# ppmrx on IHP SG13G2, run through OpenROAD-flow-scripts from the repository root
+
+export DESIGN_NAME = ppmrx
+export PLATFORM = ihp-sg13g2
+
+MACRO_LARGE = RM_IHPSG13_1P_1024x64_c2_bm_bist
+MACRO_SMALL = RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The kit's macro Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops repair at any load.
+# The flow reads copies with the 64 fF that is meant, made by the repository Makefile.
+MACRO_LIBS = build/flow/views
+
+export ADDITIONAL_LEFS = $(KIT_VIEWS)/lef/$(MACRO_LARGE).lef \
+                         $(KIT_VIEWS)/lef/$(MACRO_SMALL).lef
+export ADDITIONAL_SLOW_LIBS = $(MACRO_LIBS)/$(MACRO_LARGE)_slow_1p08V_125C.lib \
+                              $(MACRO_LIBS)/$(MACRO_SMALL)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(MACRO_LIBS)/$(MACRO_LARGE)_fast_1p32V_m55C.lib \
+                              $(MACRO_LIBS)/$(MACRO_SMALL)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(MACRO_LIBS)/$(MACRO_LARGE)_typ_1p20V_25C.lib \
+                             $(MACRO_LIBS)/$(MACRO_SMALL)_typ_1p20V_25C.lib
+
+# Pins are placed by our own script, so the platform must not pull in its pad ring views.
+export LOAD_ADDITIONAL_FILES = 0
+
+# both corners repaired, and synthesis maps against the slow one
+export CORNERS = slow fast
+export LIB_FILES = $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= rtl/ppmrx_pkg.sv \
+                        $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) \
+                        rtl/ppmrx.sv
+export SDC_FILE = constraints/flow.sdc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9710
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export FOOTPRINT_TCL = flow/pins.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export TAPCELL_TCL = flow/rows.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/power_buses.tcl
+
+# placement
+# Routability-driven placement took two thirds of a 13 minute global placement, so congestion is judged at global route instead.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
+
+# routing layers for signals
+# Metal1 holds the rails and the cell pins, which the detailed router still reaches from Metal2.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# repair margins
+export HOLD_SLACK_MARGIN = 0.05
+
+# Stage reports are skipped to keep CI short, and the checks report what CI needs.
+export SKIP_REPORT_METRICS = 1

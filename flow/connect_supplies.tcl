@@ -1,0 +1,2 @@
+# Supply pins of the cells that placement added, on the same rules as the grid
+global_connect

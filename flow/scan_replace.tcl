@@ -1,0 +1,37 @@
+# Scan flops in place of every flop but the TAP's
+
+# The TAP stays out of the chains, so its cells are held by dont_touch while the rest are swapped.
+set block [ord::get_db_block]
+set tap_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_tap.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend tap_cells $inst
+  }
+}
+
+scan_replace
+
+foreach inst $tap_cells {
+  $inst setDoNotTouch 0
+}
+
+# Every scan flop shifts on the effective scan enable, which test_control already forms for the clock gates.
+# Until the chains are stitched after global placement, each scan input holds its own flop's output.
+set scan_enable [$block findNet cg_test_en]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 930 "No net cg_test_en for the scan enable"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  [$inst findITerm SCE] connect $scan_enable
+  set output [[$inst findITerm Q] getNet]
+  if {$output ne "NULL"} {
+    [$inst findITerm SCD] connect $output
+  }
+  incr swapped
+}
+utl::report "Scan: $swapped scan flops, [llength $tap_cells] TAP cells left as they are"
