@@ -44,6 +44,9 @@ Front end
    * - ``enable``, ``restart``
      - in
      - Run; a restart pulse forgets the frame and the guard gap.
+   * - ``locked``
+     - in
+     - The tracker's ``locked``. The fold runs only while it is high, and starts over when it falls before the gap is found. It is ignored once the gap is found.
    * - ``fold_log2``, ``marker_threshold``, ``miss_limit``, ``marker[63:0]``
      - in
      - Configuration.

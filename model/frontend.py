@@ -4,16 +4,19 @@
 FRACTION = 8
 CYCLE = 64 << FRACTION
 
-# step integrator: slot width minus 64 units, 24 fraction bits
+# step integrator: slot width minus 64 units, 24 fraction bits, from -1/16 unit up
 STEP_FRACTION = 24
 STEP_UNIT = 64 << 16
+STEP_MIN = -(1 << 20)
 STEP_MAX = (1 << 40) - 1
 
-PROP_LIMIT = 64 << FRACTION
+# the lower limit keeps the boundary after an overdue one in the next cycle at the least width
+PROP_HIGH = (64 << FRACTION) - 1
+PROP_LOW = -((64 << FRACTION) - 32)
 PROP_GAIN_MAX = 1 << 14
 INT_GAIN_MAX = (1 << 25) - 1
 
-QUEUE_DEPTH = 4
+QUEUE_DEPTH = 16
 HALF_COUNT_MAX = 7
 COUNT_MAX = 3
 LOCK_PAIRS = 1024
@@ -67,24 +70,31 @@ class SlotTracker:
         self.lane_valid = 0
         self.lane_upper = 0
         self.lane_late = 0
+        self.lane_head = 0
+        self.lane_tail = 0
         self.closed_overdue = 0
         self.closed_boundary = 0
 
         # coincidence detector
         self.early_count = 0
         self.late_count = 0
+        self.tail_count = 0
         self.early_previous = 0
         self.late_previous = 0
+        self.tail_previous = 0
         self.error = 0
         self.pair_difference = 0
         self.pair_total = 0
 
         # loop filter
         self.prop = 0
+        self.int_step = 0
         self.step = 0
         self.base_step = 0
         self.loaded_step = 0
+        self.quarter_width = 0
         self.half_width = 0
+        self.three_quarter_width = 0
         self.prop_gain = 0
         self.int_gain = 0
 
@@ -129,24 +139,30 @@ class SlotTracker:
         referenced = 1 if enabled and (self.referenced or valid_in) else 0
         expected = (reference + 1) & 1023
 
-        # boundary of this cycle, and the lanes against it and the two centres
+        # boundary of this cycle, and each lane against the quarter points of its slot
         phase = self.phase
         overdue = self.overdue
         in_cycle = phase < CYCLE
         take_boundary = in_cycle and (not overdue or len(self.queue) < QUEUE_DEPTH)
-        low_centre = phase - self.half_width
-        high_centre = phase + self.half_width
+        low_points = (phase - self.three_quarter_width, phase - self.half_width, phase - self.quarter_width)
+        high_points = (phase + self.quarter_width, phase + self.half_width, phase + self.three_quarter_width)
         upper = 0
         late = 0
+        head = 0
+        tail = 0
         for lane in range(TAG_LANES):
             if (valid >> lane) & 1:
                 fine = self.in_fine[lane] << FRACTION
                 is_upper = take_boundary and fine >= phase
-                centre = high_centre if is_upper else low_centre
+                head_end, centre, tail_start = high_points if is_upper else low_points
                 if is_upper:
                     upper |= 1 << lane
+                if fine < head_end:
+                    head |= 1 << lane
                 if fine >= centre:
                     late |= 1 << lane
+                if fine >= tail_start:
+                    tail |= 1 << lane
 
         # slots closed in this cycle, and the queue
         upper_tags = popcount(upper)
@@ -179,13 +195,13 @@ class SlotTracker:
         else:
             next_phase, next_overdue = (candidate1, 1) if candidate0 < 0 else (candidate0, 0)
 
-        # boundary coincidence detector and lock pairs, lanes in time order
+        # edge coincidence detector and lock pairs, lanes in time order
         if self.closed_overdue:
-            early_count, late_count = 0, 0
-            early_previous, late_previous = self.early_count, self.late_count
+            early_count, late_count, tail_count = 0, 0, 0
+            early_previous, late_previous, tail_previous = self.early_count, self.late_count, self.tail_count
         else:
-            early_count, late_count = self.early_count, self.late_count
-            early_previous, late_previous = self.early_previous, self.late_previous
+            early_count, late_count, tail_count = self.early_count, self.late_count, self.tail_count
+            early_previous, late_previous, tail_previous = self.early_previous, self.late_previous, self.tail_previous
         error = 0
         difference = 0
         total = 0
@@ -194,30 +210,34 @@ class SlotTracker:
             if not (self.lane_valid >> lane) & 1:
                 continue
             if (self.lane_upper >> lane) & 1 and not switched:
-                early_previous, late_previous = early_count, late_count
-                early_count, late_count = 0, 0
+                early_previous, late_previous, tail_previous = early_count, late_count, tail_count
+                early_count, late_count, tail_count = 0, 0, 0
                 switched = True
+            if (self.lane_head >> lane) & 1:
+                error += min(early_previous + late_previous, HALF_COUNT_MAX)
+            error -= tail_previous
+            if (self.lane_tail >> lane) & 1:
+                tail_count += 1
             if (self.lane_late >> lane) & 1:
-                error -= late_previous
                 difference += early_count
                 total += early_count + 2 * late_count
                 late_count += 1
             else:
-                error += early_previous
                 difference += late_count - late_previous
                 total += 2 * early_count + late_count + late_previous
                 early_count += 1
         if self.closed_boundary and not switched:
-            early_previous, late_previous = early_count, late_count
-            early_count, late_count = 0, 0
+            early_previous, late_previous, tail_previous = early_count, late_count, tail_count
+            early_count, late_count, tail_count = 0, 0, 0
 
         # loop filter
         reload = not enabled or self.base_step != self.loaded_step
-        prop = saturate(self.error * self.prop_gain, -PROP_LIMIT, PROP_LIMIT - 1)
+        prop = saturate(self.error * self.prop_gain, PROP_LOW, PROP_HIGH)
+        int_step = self.error * self.int_gain
         if reload:
             next_step = self.base_step
         else:
-            next_step = saturate(self.step + self.error * self.int_gain, 0, STEP_MAX)
+            next_step = saturate(self.step + self.int_step, STEP_MIN, STEP_MAX)
         width = (self.step >> (STEP_FRACTION - FRACTION)) + CYCLE
 
         # lock detector
@@ -246,7 +266,9 @@ class SlotTracker:
         self.tags_dropped = dropped
         self.loaded_step = self.base_step
         self.base_step = step_of_width(slot_width)
+        self.quarter_width = width >> 2
         self.half_width = width >> 1
+        self.three_quarter_width = (width >> 1) + (width >> 2)
         self.prop_gain = min(width >> prop_shift, PROP_GAIN_MAX)
         self.int_gain = min((width << (STEP_FRACTION - FRACTION)) >> int_shift, INT_GAIN_MAX)
         self.step = next_step
@@ -263,16 +285,21 @@ class SlotTracker:
             self.lane_valid = valid
             self.lane_upper = upper
             self.lane_late = late
+            self.lane_head = head
+            self.lane_tail = tail
             self.closed_overdue = overdue
             self.closed_boundary = 1 if take_boundary else 0
             self.early_count = min(early_count, HALF_COUNT_MAX)
             self.late_count = min(late_count, HALF_COUNT_MAX)
+            self.tail_count = min(tail_count, HALF_COUNT_MAX)
             self.early_previous = min(early_previous, HALF_COUNT_MAX)
             self.late_previous = min(late_previous, HALF_COUNT_MAX)
+            self.tail_previous = min(tail_previous, HALF_COUNT_MAX)
             self.error = error
             self.pair_difference = difference
             self.pair_total = total
             self.prop = prop
+            self.int_step = int_step
             self.difference_sum = difference_sum
             self.total_sum = total_sum
             self.final_difference = final_difference
@@ -295,16 +322,21 @@ class SlotTracker:
             self.lane_valid = 0
             self.lane_upper = 0
             self.lane_late = 0
+            self.lane_head = 0
+            self.lane_tail = 0
             self.closed_overdue = 0
             self.closed_boundary = 0
             self.early_count = 0
             self.late_count = 0
+            self.tail_count = 0
             self.early_previous = 0
             self.late_previous = 0
+            self.tail_previous = 0
             self.error = 0
             self.pair_difference = 0
             self.pair_total = 0
             self.prop = 0
+            self.int_step = 0
             self.difference_sum = 0
             self.total_sum = 0
             self.final_difference = 0
@@ -357,14 +389,15 @@ class Acquisition:
         return (self.word_valid, self.word_data, self.word_first, self.word_last,
                 1 if self.mode in (HUNT, FRAME) else 0, 1 if self.mode == FRAME else 0)
 
-    def clock(self, enable, restart, slot_valid, slot_count, fold_log2, marker_threshold, miss_limit, marker):
+    def clock(self, enable, restart, locked, slot_valid, slot_count, fold_log2, marker_threshold, miss_limit, marker):
         word_valid = 0
         word_data = self.word_data
         word_first = 0
         word_last = 0
         self.event = None
 
-        if not enable or restart:
+        # the fold starts over until the slot loop is locked
+        if not enable or restart or (self.mode == FOLD and not locked):
             self.clear()
             self.word_valid = 0
             self.word_first = 0
@@ -530,12 +563,13 @@ def run_tracker(cycles, slot_width, prop_shift, int_shift):
 
 
 def run_acquisition(cycles, fold_log2, marker_threshold, miss_limit, marker):
-    """cycles: (enable, restart, slot_valid, slot_count) per cycle. Returns outputs and events per cycle."""
+    """cycles: (enable, restart, locked, slot_valid, slot_count) per cycle. Returns outputs and events per cycle."""
     acquisition = Acquisition()
     seen = []
     events = []
-    for enable, restart, slot_valid, slot_count in cycles:
+    for enable, restart, locked, slot_valid, slot_count in cycles:
         seen.append(acquisition.outputs())
-        acquisition.clock(enable, restart, slot_valid, slot_count, fold_log2, marker_threshold, miss_limit, marker)
+        acquisition.clock(enable, restart, locked, slot_valid, slot_count, fold_log2, marker_threshold, miss_limit,
+                          marker)
         events.append(acquisition.event)
     return seen, events

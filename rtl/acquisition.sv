@@ -1,8 +1,8 @@
-// Acquisition. Slot counts are first folded over the 20 slot phases into a ring of
-// sums, and the 4-phase window with the least sum is taken as the guard gap. From then
-// on the data slots of each symbol feed a transposed correlator against the 16-symbol
-// marker, whose score is checked at every symbol while hunting and at the end of each
-// frame while synced. Codeword symbols are packed two to a word.
+// Acquisition. Once the slot loop is locked, slot counts are folded over the 20 slot
+// phases into a ring of sums, and the 4-phase window with the least sum is taken as the
+// guard gap. From then on the data slots of each symbol feed a transposed correlator
+// against the 16-symbol marker, whose score is checked at every symbol while hunting and
+// at the end of each frame while synced. Codeword symbols are packed two to a word.
 module acquisition
   import ppmrx_pkg::*;
 (
@@ -10,6 +10,7 @@ module acquisition
   input  logic        rst_n,
   input  logic        enable,
   input  logic        restart,
+  input  logic        locked,
   input  logic [3:0]  fold_log2,
   input  logic [7:0]  marker_threshold,
   input  logic [3:0]  miss_limit,
@@ -101,7 +102,9 @@ module acquisition
   assign lose_frame = score_check && mode == FRAME && marker_end && !hit
                     && 5'(misses) + 5'd1 >= (miss_limit == 4'd0 ? 5'd1 : 5'(miss_limit));
   assign hunt_timeout = score_check && mode == HUNT && !hit && frame_position >= 12'(HUNT_SYMBOLS);
-  assign start_over = !enable || restart || lose_frame || hunt_timeout;
+  // A fold waits for lock and starts over if lock is lost before the gap is found. Once
+  // framed, the slot clock runs on through a loss of lock and only missed markers count.
+  assign start_over = !enable || restart || lose_frame || hunt_timeout || (mode == FOLD && !locked);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -218,6 +218,7 @@ module ppmrx
     .rst_n            (core_rst_n),
     .enable           (front_enable),
     .restart          (acq_restart),
+    .locked           (st_locked),
     .fold_log2        (cfg_fold_log2),
     .marker_threshold (cfg_marker_threshold),
     .miss_limit       (cfg_miss_limit),

@@ -1,9 +1,10 @@
 // Slot tracker. An NCO holds the position of the next slot boundary relative to the
-// current cycle, in converter units with 8 fraction bits, and every tag is compared
-// with that boundary and with the centre of its slot. A tag in the early half of a slot
-// adds the early count of the slot before, and one in the late half subtracts its late
-// count. A PI filter scaled by the slot width turns that error into a phase step and a
-// width correction that reach the NCO four cycles after the tag's own cycle.
+// current cycle, in converter units with 8 fraction bits, and every tag is placed in a
+// quarter of its slot. A tag in the first quarter adds the count of the slot before, and
+// every tag subtracts the last-quarter count of the slot before. A PI filter scaled by the
+// slot width turns that error into a phase step and a width correction, which reach the
+// NCO four and five cycles after the tag's own cycle. Closed slots queue and leave one per
+// cycle.
 module slot_tracker
   import ppmrx_pkg::*;
 (
@@ -24,12 +25,14 @@ module slot_tracker
 
   localparam int PHASE_BITS = 25;
   localparam int SUM_BITS = 27;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 3);
   localparam logic [PHASE_BITS-1:0] CYCLE = PHASE_BITS'(64 << 8);
   localparam int STEP_BITS = 40;
   localparam logic [31:0] STEP_UNIT = 32'(64 << 16);
+  localparam int FLOOR_BITS = 20;
   localparam logic signed [21:0] PROP_HIGH = 22'sd16383;
-  localparam logic signed [21:0] PROP_LOW = -22'sd16384;
+  localparam logic signed [21:0] PROP_LOW = -22'sd16352;
   localparam int PROP_GAIN_MAX = 1 << 14;
   localparam int INT_GAIN_MAX = (1 << 25) - 1;
   localparam int LOCK_PAIRS = 1024;
@@ -59,37 +62,44 @@ module slot_tracker
   end
 
   // state
-  logic                  referenced;
-  logic [9:0]            expected;
-  logic [PHASE_BITS-1:0] phase;
-  logic                  overdue;
-  logic [1:0]            open_count;
-  logic [1:0]            queue [QUEUE_DEPTH];
-  logic [2:0]            occupancy;
-  logic [3:0]            lane_valid;
-  logic [3:0]            lane_upper;
-  logic [3:0]            lane_late;
-  logic                  closed_overdue;
-  logic                  closed_boundary;
-  logic [2:0]            early_count;
-  logic [2:0]            late_count;
-  logic [2:0]            early_previous;
-  logic [2:0]            late_previous;
-  logic signed [6:0]     error;
-  logic signed [6:0]     pair_difference;
-  logic [7:0]            pair_total;
-  logic signed [14:0]    prop;
-  logic [STEP_BITS-1:0]  step;
-  logic [STEP_BITS-1:0]  base_step;
-  logic [STEP_BITS-1:0]  loaded_step;
-  logic [23:0]           half_width;
-  logic [14:0]           prop_gain;
-  logic [24:0]           int_gain;
-  logic signed [11:0]    difference_sum;
-  logic [10:0]           total_sum;
-  logic signed [11:0]    final_difference;
-  logic [10:0]           final_total;
-  logic                  judge;
+  logic                      referenced;
+  logic [9:0]                expected;
+  logic [PHASE_BITS-1:0]     phase;
+  logic                      overdue;
+  logic [1:0]                open_count;
+  logic [1:0]                queue [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0]     occupancy;
+  logic [3:0]                lane_valid;
+  logic [3:0]                lane_upper;
+  logic [3:0]                lane_late;
+  logic [3:0]                lane_head;
+  logic [3:0]                lane_tail;
+  logic                      closed_overdue;
+  logic                      closed_boundary;
+  logic [2:0]                early_count;
+  logic [2:0]                late_count;
+  logic [2:0]                tail_count;
+  logic [2:0]                early_previous;
+  logic [2:0]                late_previous;
+  logic [2:0]                tail_previous;
+  logic signed [6:0]         error;
+  logic signed [6:0]         pair_difference;
+  logic [7:0]                pair_total;
+  logic signed [14:0]        prop;
+  logic signed [31:0]        int_step;
+  logic signed [STEP_BITS:0] step;
+  logic [STEP_BITS-1:0]      base_step;
+  logic [STEP_BITS-1:0]      loaded_step;
+  logic [PHASE_BITS-1:0]     quarter_width;
+  logic [PHASE_BITS-1:0]     half_width;
+  logic [PHASE_BITS-1:0]     three_quarter_width;
+  logic [14:0]               prop_gain;
+  logic [24:0]               int_gain;
+  logic signed [11:0]        difference_sum;
+  logic [10:0]               total_sum;
+  logic signed [11:0]        final_difference;
+  logic [10:0]               final_total;
+  logic                      judge;
 
   // coarse check and time reference
   logic [9:0] reference;
@@ -118,41 +128,61 @@ module slot_tracker
                  - 3'(valid[0]) - 3'(valid[1]) - 3'(valid[2]) - 3'(valid[3]);
   assign next_referenced = in_enable && (referenced || in_valid != '0);
 
-  // boundary of this cycle and the two slot centres
+  // boundary of this cycle and the quarter points on either side
   logic                       in_cycle;
   logic                       take_boundary;
-  logic signed [SUM_BITS-1:0] low_centre;
-  logic signed [SUM_BITS-1:0] high_centre;
-  logic [3:0]                 upper;
-  logic [3:0]                 late;
+  logic signed [SUM_BITS-1:0] low_point [3];
+  logic signed [SUM_BITS-1:0] high_point [3];
 
   assign in_cycle = phase < CYCLE;
-  assign take_boundary = in_cycle && (!overdue || occupancy < 3'(QUEUE_DEPTH));
-  assign low_centre = SUM_BITS'(phase) - SUM_BITS'(half_width);
-  assign high_centre = SUM_BITS'(phase) + SUM_BITS'(half_width);
+  assign take_boundary = in_cycle && (!overdue || occupancy < QUEUE_BITS'(QUEUE_DEPTH));
+  assign low_point[0] = SUM_BITS'(phase) - SUM_BITS'(three_quarter_width);
+  assign low_point[1] = SUM_BITS'(phase) - SUM_BITS'(half_width);
+  assign low_point[2] = SUM_BITS'(phase) - SUM_BITS'(quarter_width);
+  assign high_point[0] = SUM_BITS'(phase) + SUM_BITS'(quarter_width);
+  assign high_point[1] = SUM_BITS'(phase) + SUM_BITS'(half_width);
+  assign high_point[2] = SUM_BITS'(phase) + SUM_BITS'(three_quarter_width);
 
-  // Only the low 14 bits of a boundary or centre inside the cycle meet a fine time, so
-  // the range check is made once and each lane compares 14 bits.
-  logic        boundary_inside;
-  logic        low_before;
-  logic        low_inside;
-  logic        high_before;
-  logic        high_inside;
+  // Only the low 14 bits of a point inside the cycle meet a fine time, so the range
+  // check is made once per point and each lane compares 14 bits.
+  logic       boundary_inside;
+  logic [2:0] low_before;
+  logic [2:0] low_inside;
+  logic [2:0] high_before;
+  logic [2:0] high_inside;
 
   assign boundary_inside = phase[PHASE_BITS-1:14] == '0;
-  assign low_before = low_centre < 0;
-  assign low_inside = low_centre[SUM_BITS-1:14] == '0;
-  assign high_before = high_centre < 0;
-  assign high_inside = high_centre[SUM_BITS-1:14] == '0;
+  always_comb begin
+    for (int point = 0; point < 3; point++) begin
+      low_before[point] = low_point[point] < 0;
+      low_inside[point] = low_point[point][SUM_BITS-1:14] == '0;
+      high_before[point] = high_point[point] < 0;
+      high_inside[point] = high_point[point][SUM_BITS-1:14] == '0;
+    end
+  end
+
+  // lanes against the boundary and the quarter points of their slot
+  logic [3:0] upper;
+  logic [3:0] head;
+  logic [3:0] late;
+  logic [3:0] tail;
 
   always_comb begin
+    logic [13:0] fine;
+    logic [2:0]  past_low;
+    logic [2:0]  past_high;
+    logic [2:0]  past;
     for (int lane = 0; lane < TAG_LANES; lane++) begin
-      upper[lane] = valid[lane] && take_boundary && boundary_inside && {in_fine[lane], 8'b0} >= phase[13:0];
-      if (upper[lane]) begin
-        late[lane] = high_before || (high_inside && {in_fine[lane], 8'b0} >= high_centre[13:0]);
-      end else begin
-        late[lane] = valid[lane] && (low_before || (low_inside && {in_fine[lane], 8'b0} >= low_centre[13:0]));
+      fine = {in_fine[lane], 8'b0};
+      for (int point = 0; point < 3; point++) begin
+        past_low[point] = low_before[point] || (low_inside[point] && fine >= low_point[point][13:0]);
+        past_high[point] = high_before[point] || (high_inside[point] && fine >= high_point[point][13:0]);
       end
+      upper[lane] = valid[lane] && take_boundary && boundary_inside && fine >= phase[13:0];
+      past = upper[lane] ? past_high : past_low;
+      head[lane] = valid[lane] && !past[0];
+      late[lane] = valid[lane] && past[1];
+      tail[lane] = valid[lane] && past[2];
     end
   end
 
@@ -164,8 +194,8 @@ module slot_tracker
   logic [1:0] next_open_count;
   logic [1:0] closed_first;
   logic [1:0] closed_second;
-  logic [2:0] pending_count;
-  logic [1:0] pending [QUEUE_DEPTH+1];
+  logic [QUEUE_BITS-1:0] pending_count;
+  logic [1:0]            pending [QUEUE_DEPTH+1];
 
   assign upper_tags = 3'(upper[0]) + 3'(upper[1]) + 3'(upper[2]) + 3'(upper[3]);
   assign lower_tags = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]) - upper_tags;
@@ -173,7 +203,7 @@ module slot_tracker
   assign lower_closed = lower_sum > 4'd3 ? 2'd3 : lower_sum[1:0];
   assign closed_first = overdue ? open_count : lower_closed;
   assign closed_second = lower_closed;
-  assign pending_count = occupancy + 3'(overdue) + 3'(take_boundary);
+  assign pending_count = occupancy + QUEUE_BITS'(overdue) + QUEUE_BITS'(take_boundary);
 
   always_comb begin
     if (take_boundary) begin
@@ -182,9 +212,9 @@ module slot_tracker
       next_open_count = lower_closed;
     end
     for (int index = 0; index <= QUEUE_DEPTH; index++) begin
-      if (3'(index) < occupancy) begin
+      if (QUEUE_BITS'(index) < occupancy) begin
         pending[index] = queue[index];
-      end else if (3'(index) == occupancy) begin
+      end else if (QUEUE_BITS'(index) == occupancy) begin
         pending[index] = closed_first;
       end else begin
         pending[index] = closed_second;
@@ -193,7 +223,7 @@ module slot_tracker
   end
 
   // NCO update
-  logic [23:0]                step_fine;
+  logic signed [SUM_BITS-1:0] step_fine;
   logic signed [SUM_BITS-1:0] candidate0;
   logic signed [SUM_BITS-1:0] candidate1;
   logic signed [SUM_BITS-1:0] candidate2;
@@ -201,15 +231,15 @@ module slot_tracker
   logic [PHASE_BITS-1:0]      next_phase;
   logic                       next_overdue;
 
-  assign step_fine = step[STEP_BITS-1:16];
-  assign width = PHASE_BITS'(step_fine) + CYCLE;
+  assign step_fine = SUM_BITS'($signed(step[STEP_BITS:16]));
+  assign width = PHASE_BITS'(step_fine + SUM_BITS'(CYCLE));
   assign candidate0 = SUM_BITS'(phase) + SUM_BITS'(prop) - SUM_BITS'(CYCLE);
-  assign candidate1 = SUM_BITS'(phase) + SUM_BITS'(prop) + SUM_BITS'(step_fine);
-  assign candidate2 = SUM_BITS'(phase) + SUM_BITS'(prop) + SUM_BITS'({step_fine, 1'b0}) + SUM_BITS'(CYCLE);
+  assign candidate1 = SUM_BITS'(phase) + SUM_BITS'(prop) + step_fine;
+  assign candidate2 = SUM_BITS'(phase) + SUM_BITS'(prop) + (step_fine <<< 1) + SUM_BITS'(CYCLE);
 
   // A boundary that a correction pulls behind the next cycle start stays overdue and
   // closes its slot at that start. If the queue cannot take it, the phase is held at
-  // the cycle start, which lengthens a slot instead of losing one.
+  // the cycle start and a slot is lengthened.
   always_comb begin
     if (!next_referenced) begin
       next_phase = width;
@@ -234,11 +264,13 @@ module slot_tracker
     end
   end
 
-  // boundary coincidence detector and lock pairs, lanes in time order
+  // edge coincidence detector and lock pairs, lanes in time order
   logic [3:0]        walk_early;
   logic [3:0]        walk_late;
+  logic [3:0]        walk_tail;
   logic [3:0]        walk_early_previous;
   logic [3:0]        walk_late_previous;
+  logic [3:0]        walk_tail_previous;
   logic signed [6:0] next_error;
   logic signed [6:0] next_difference;
   logic [7:0]        next_total;
@@ -248,13 +280,17 @@ module slot_tracker
     if (closed_overdue) begin
       walk_early = '0;
       walk_late = '0;
+      walk_tail = '0;
       walk_early_previous = 4'(early_count);
       walk_late_previous = 4'(late_count);
+      walk_tail_previous = 4'(tail_count);
     end else begin
       walk_early = 4'(early_count);
       walk_late = 4'(late_count);
+      walk_tail = 4'(tail_count);
       walk_early_previous = 4'(early_previous);
       walk_late_previous = 4'(late_previous);
+      walk_tail_previous = 4'(tail_previous);
     end
     next_error = '0;
     next_difference = '0;
@@ -265,17 +301,24 @@ module slot_tracker
         if (lane_upper[lane] && !switched) begin
           walk_early_previous = walk_early;
           walk_late_previous = walk_late;
+          walk_tail_previous = walk_tail;
           walk_early = '0;
           walk_late = '0;
+          walk_tail = '0;
           switched = 1'b1;
         end
+        if (lane_head[lane]) begin
+          next_error = next_error + 7'(slot_total(walk_early_previous, walk_late_previous));
+        end
+        next_error = next_error - 7'(walk_tail_previous);
+        if (lane_tail[lane]) begin
+          walk_tail = walk_tail + 4'd1;
+        end
         if (lane_late[lane]) begin
-          next_error = next_error - 7'(walk_late_previous);
           next_difference = next_difference + 7'(walk_early);
           next_total = next_total + 8'(walk_early) + 8'({walk_late, 1'b0});
           walk_late = walk_late + 4'd1;
         end else begin
-          next_error = next_error + 7'(walk_early_previous);
           next_difference = next_difference + 7'(walk_late) - 7'(walk_late_previous);
           next_total = next_total + 8'({walk_early, 1'b0}) + 8'(walk_late) + 8'(walk_late_previous);
           walk_early = walk_early + 4'd1;
@@ -285,8 +328,10 @@ module slot_tracker
     if (closed_boundary && !switched) begin
       walk_early_previous = walk_early;
       walk_late_previous = walk_late;
+      walk_tail_previous = walk_tail;
       walk_early = '0;
       walk_late = '0;
+      walk_tail = '0;
     end
   end
 
@@ -294,20 +339,36 @@ module slot_tracker
     return value > 4'd7 ? 3'd7 : value[2:0];
   endfunction
 
+  function automatic logic [2:0] slot_total(input logic [3:0] first_half, input logic [3:0] second_half);
+    logic [4:0] sum;
+    sum = 5'(first_half) + 5'(second_half);
+    return sum > 5'd7 ? 3'd7 : sum[2:0];
+  endfunction
+
   // loop filter
-  logic                 reload;
-  logic signed [21:0]   prop_product;
-  logic signed [14:0]   next_prop;
-  logic signed [31:0]   int_product;
+  logic                        reload;
+  logic signed [21:0]          prop_product;
+  logic signed [14:0]          next_prop;
+  logic signed [31:0]          next_int_step;
   logic signed [STEP_BITS+1:0] step_sum;
-  logic [STEP_BITS-1:0] next_step;
-  logic [PHASE_BITS-1:0] prop_width;
-  logic [PHASE_BITS+15:0] int_width;
+  logic                        below_floor;
+  logic                        above_ceiling;
+  logic signed [STEP_BITS:0]   next_step;
+  logic [PHASE_BITS-1:0]       prop_width;
+  logic [PHASE_BITS+15:0]      int_width;
 
   assign reload = !in_enable || base_step != loaded_step;
   assign prop_product = error * $signed({1'b0, prop_gain});
-  assign int_product = error * $signed({1'b0, int_gain});
-  assign step_sum = $signed({2'b00, step}) + (STEP_BITS+2)'(int_product);
+
+  // The integral product is registered before it is added, which keeps the multiplier and
+  // the wide accumulator in separate cycles and makes this path one cycle longer.
+  assign next_int_step = error * $signed({1'b0, int_gain});
+  assign step_sum = (STEP_BITS+2)'(step) + (STEP_BITS+2)'(int_step);
+
+  // The width may fall 1/16 unit below 64 units (-2^20 here), so that the loop can follow
+  // a slot clock slightly faster than clk.
+  assign below_floor = step_sum[STEP_BITS+1] && !(&step_sum[STEP_BITS:FLOOR_BITS]);
+  assign above_ceiling = !step_sum[STEP_BITS+1] && step_sum[STEP_BITS];
   assign prop_width = width >> prop_shift;
   assign int_width = {width, 16'b0} >> int_shift;
 
@@ -320,13 +381,13 @@ module slot_tracker
       next_prop = 15'(prop_product);
     end
     if (reload) begin
-      next_step = base_step;
-    end else if (step_sum < 0) begin
-      next_step = '0;
-    end else if (step_sum[STEP_BITS+1:STEP_BITS] != 2'b00) begin
-      next_step = '1;
+      next_step = {1'b0, base_step};
+    end else if (below_floor) begin
+      next_step = {{(STEP_BITS + 1 - FLOOR_BITS){1'b1}}, FLOOR_BITS'(0)};
+    end else if (above_ceiling) begin
+      next_step = {1'b0, {STEP_BITS{1'b1}}};
     end else begin
-      next_step = step_sum[STEP_BITS-1:0];
+      next_step = (STEP_BITS+1)'(step_sum);
     end
   end
 
@@ -349,7 +410,9 @@ module slot_tracker
       base_step <= '0;
       loaded_step <= '0;
       step <= '0;
+      quarter_width <= '0;
       half_width <= '0;
+      three_quarter_width <= '0;
       prop_gain <= '0;
       int_gain <= '0;
       tags_dropped <= '0;
@@ -358,7 +421,9 @@ module slot_tracker
       base_step <= slot_width < STEP_UNIT ? '0 : {slot_width - STEP_UNIT, 8'b0};
       loaded_step <= base_step;
       step <= next_step;
-      half_width <= width[PHASE_BITS-1:1];
+      quarter_width <= width >> 2;
+      half_width <= width >> 1;
+      three_quarter_width <= (width >> 1) + (width >> 2);
       prop_gain <= prop_width > PHASE_BITS'(PROP_GAIN_MAX) ? 15'(PROP_GAIN_MAX) : 15'(prop_width);
       int_gain <= int_width > (PHASE_BITS+16)'(INT_GAIN_MAX) ? 25'(INT_GAIN_MAX) : 25'(int_width);
       tags_dropped <= dropped;
@@ -382,16 +447,21 @@ module slot_tracker
       lane_valid <= '0;
       lane_upper <= '0;
       lane_late <= '0;
+      lane_head <= '0;
+      lane_tail <= '0;
       closed_overdue <= 1'b0;
       closed_boundary <= 1'b0;
       early_count <= '0;
       late_count <= '0;
+      tail_count <= '0;
       early_previous <= '0;
       late_previous <= '0;
+      tail_previous <= '0;
       error <= '0;
       pair_difference <= '0;
       pair_total <= '0;
       prop <= '0;
+      int_step <= '0;
       difference_sum <= '0;
       total_sum <= '0;
       final_difference <= '0;
@@ -410,16 +480,21 @@ module slot_tracker
       lane_valid <= '0;
       lane_upper <= '0;
       lane_late <= '0;
+      lane_head <= '0;
+      lane_tail <= '0;
       closed_overdue <= 1'b0;
       closed_boundary <= 1'b0;
       early_count <= '0;
       late_count <= '0;
+      tail_count <= '0;
       early_previous <= '0;
       late_previous <= '0;
+      tail_previous <= '0;
       error <= '0;
       pair_difference <= '0;
       pair_total <= '0;
       prop <= '0;
+      int_step <= '0;
       difference_sum <= '0;
       total_sum <= '0;
       final_difference <= '0;
@@ -434,27 +509,32 @@ module slot_tracker
       open_count <= next_open_count;
 
       // queue
-      occupancy <= pending_count == 3'd0 ? 3'd0 : pending_count - 3'd1;
+      occupancy <= pending_count == '0 ? '0 : pending_count - QUEUE_BITS'(1);
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         queue[index] <= pending[index+1];
       end
-      slot_valid <= pending_count != 3'd0;
-      slot_count <= pending_count != 3'd0 ? pending[0] : 2'd0;
+      slot_valid <= pending_count != '0;
+      slot_count <= pending_count != '0 ? pending[0] : 2'd0;
 
       // detector
       lane_valid <= valid;
       lane_upper <= upper;
       lane_late <= late;
+      lane_head <= head;
+      lane_tail <= tail;
       closed_overdue <= overdue;
       closed_boundary <= take_boundary;
       early_count <= half_count(walk_early);
       late_count <= half_count(walk_late);
+      tail_count <= half_count(walk_tail);
       early_previous <= half_count(walk_early_previous);
       late_previous <= half_count(walk_late_previous);
+      tail_previous <= half_count(walk_tail_previous);
       error <= next_error;
       pair_difference <= next_difference;
       pair_total <= next_total;
       prop <= next_prop;
+      int_step <= next_int_step;
 
       // lock
       if (window_end) begin

@@ -7,6 +7,7 @@ module acquisition_tb;
   logic        rst_n = 1'b0;
   logic        enable = 1'b0;
   logic        restart = 1'b0;
+  logic        locked = 1'b0;
   logic [3:0]  fold_log2 = '0;
   logic [7:0]  marker_threshold = '0;
   logic [3:0]  miss_limit = '0;
@@ -27,6 +28,7 @@ module acquisition_tb;
     .rst_n            (rst_n),
     .enable           (enable),
     .restart          (restart),
+    .locked           (locked),
     .fold_log2        (fold_log2),
     .marker_threshold (marker_threshold),
     .miss_limit       (miss_limit),
@@ -65,6 +67,7 @@ module acquisition_tb;
     logic [63:0] pattern;
     logic        in_enable;
     logic        in_restart;
+    logic        in_locked;
     logic        in_valid;
     logic [1:0]  in_count;
     logic        want_valid;
@@ -118,9 +121,10 @@ module acquisition_tb;
       words += int'(word_valid);
       codewords += int'(word_valid && word_last);
 
-      fields = $fscanf(input_file, "%h %h %h %h", in_enable, in_restart, in_valid, in_count);
+      fields = $fscanf(input_file, "%h %h %h %h %h", in_enable, in_restart, in_locked, in_valid, in_count);
       enable = in_enable;
       restart = in_restart;
+      locked = in_locked;
       slot_valid = in_valid;
       slot_count = in_count;
     end

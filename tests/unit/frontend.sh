@@ -33,13 +33,13 @@ run() {
   fi
 }
 
-for name in track_latency track_queue track_lock track_wide track_stress track_fast track_wander track_slow; do
+for name in track_latency track_integral track_queue track_lock track_wide track_stress track_fast track_wander track_slow track_step; do
   run "$out/slot_tracker_tb/slot_tracker_tb" +dir="$cases" +case=$name
 done
-for name in acq_chain acq_frames acq_miss acq_timeout acq_limit; do
+for name in acq_chain acq_frames acq_miss acq_timeout acq_limit acq_lock; do
   run "$out/acquisition_tb/acquisition_tb" +dir="$cases" +case=$name
 done
 run "$out/channel_buffer_tb/channel_buffer_tb" +test=functional
-run "$out/channel_buffer_tb/channel_buffer_tb" +test=bist +stuck=g_macro[2]:5:3:1
+run "$out/channel_buffer_tb/channel_buffer_tb" +test=bist +stuck=g_macro2:5:3:1
 
 [ $failed -eq 0 ] && echo "FRONT END PASS" || { echo "FRONT END FAIL"; exit 1; }

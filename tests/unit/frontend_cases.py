@@ -42,14 +42,19 @@ class Frames:
 
 # tag cases
 
-def tag_stream(cycles, true_width, wander, wander_cycles, signal, background, jitter, rng, start_symbol):
-    """Per-cycle lane masks and tag words from a slot clock of width true_width*(1 + wander*sin)."""
-    slots = int(cycles * 64 / (true_width * (1 - abs(wander)))) + 40
+def tag_stream(cycles, true_width, wander, wander_cycles, signal, background, jitter, rng, start_symbol,
+               step_cycle=None, step_width=None):
+    """Per-cycle lane masks and tag words from a slot clock of width true_width*(1 + wander*sin),
+    which changes to step_width from step_cycle on."""
+    narrowest = min(true_width, step_width or true_width)
+    slots = int(cycles * 64 / (narrowest * (1 - abs(wander)))) + 40
     symbols = slots // frontend.SYMBOL_SLOTS + 1
     frames = Frames(symbols, start_symbol, rng)
     slots = symbols * frontend.SYMBOL_SLOTS
     nominal = np.arange(slots) * true_width
     widths = true_width * (1 + wander * np.sin(2 * math.pi * nominal / (64 * wander_cycles)))
+    if step_cycle is not None:
+        widths[nominal >= 64 * step_cycle] = step_width
     offset = rng.random() * true_width
     starts = offset + np.concatenate([[0.0], np.cumsum(widths[:-1])]) - true_width
     means = background + signal * frames.pulsed
@@ -73,7 +78,8 @@ def tag_stream(cycles, true_width, wander, wander_cycles, signal, background, ji
 def run_tracker(enable, valid, words, widths, prop_shift, int_shift):
     tracker = frontend.SlotTracker()
     seen = []
-    stats = {"queue_max": 0, "deferred": 0, "clamped": 0, "double": 0, "lock_cycle": None, "lock_lost": 0}
+    stats = {"queue_max": 0, "deferred": 0, "clamped": 0, "double": 0, "lock_cycle": None, "lock_lost": 0,
+             "locked": []}
     slots = []
     slot_cycles = []
     for cycle in range(len(valid)):
@@ -82,6 +88,7 @@ def run_tracker(enable, valid, words, widths, prop_shift, int_shift):
         if outputs[0]:
             slots.append(outputs[1])
             slot_cycles.append(cycle)
+        stats["locked"].append(outputs[2])
         if outputs[2] and stats["lock_cycle"] is None:
             stats["lock_cycle"] = cycle
         stats["lock_lost"] += outputs[3]
@@ -126,9 +133,11 @@ def write_tracker_case(directory, name, enable, valid, words, widths, prop_shift
 
 
 def tracker_case(directory, name, rng, cycles, slot_width, true_width, signal, background, jitter,
-                 wander=0.0, wander_cycles=1, prop_shift=7, int_shift=18, disturb=False, check=True):
+                 wander=0.0, wander_cycles=1, prop_shift=7, int_shift=18, disturb=False, check=True,
+                 step_cycle=None, step_width=None):
     valid, words, frames, starts = tag_stream(cycles, true_width, wander, wander_cycles, signal, background,
-                                              jitter, rng, start_symbol=int(rng.integers(0, frontend.FRAME_SYMBOLS)))
+                                              jitter, rng, start_symbol=int(rng.integers(0, frontend.FRAME_SYMBOLS)),
+                                              step_cycle=step_cycle, step_width=step_width)
     enable = np.ones(cycles, dtype=np.int64)
     enable[:20] = 0
     widths = np.full(cycles, slot_width, dtype=np.int64)
@@ -169,7 +178,8 @@ def tracker_case(directory, name, rng, cycles, slot_width, true_width, signal, b
 
 
 def latency_case(directory, rng):
-    """A late tag right after a late tag of the slot before, and the first phase register value it changes."""
+    """A tag right after a tag in the last quarter of the slot before, and the first phase register value
+    that it changes, through the proportional path alone and through the integral path alone."""
     cycles = 120
     tag_cycle = 60
     enable = np.ones(cycles, dtype=np.int64)
@@ -185,16 +195,20 @@ def latency_case(directory, rng):
             words[cycle] = (((cycle + COARSE_OFFSET) & 1023) << 6) | fine
         return valid, words
 
-    # the first tag puts the slot boundaries on the cycle starts
-    valid, words = tags([(10, 0), (tag_cycle - 1, 40)])
-    quiet, _, _, _ = run_tracker(enable, valid, words, widths, 0, 31)
-    valid, words = tags([(10, 0), (tag_cycle - 1, 40), (tag_cycle, 50)])
-    seen, _, _, _ = run_tracker(enable, valid, words, widths, 0, 31)
-    first = next(cycle for cycle in range(cycles) if seen[cycle][5:] != quiet[cycle][5:])
-    write_tracker_case(directory, "track_latency", enable, valid, words, widths, 0, 31, seen)
-    print(f"track_latency: tag presented in cycle {tag_cycle}, phase register changed from cycle {first} "
-          f"(loaded at the end of cycle {first - 1}), {first - 1 - tag_cycle} cycles after the tag's own cycle")
-    return [] if first - 1 - tag_cycle == 4 else ["tag to phase latency is not 4 cycles after the tag's cycle"]
+    problems = []
+    for name, prop_shift, int_shift, latency in (("track_latency", 0, 31, 4), ("track_integral", 31, 0, 5)):
+        # the first tag puts the slot boundaries on the cycle starts
+        valid, words = tags([(10, 0), (tag_cycle - 1, 50)])
+        quiet, _, _, _ = run_tracker(enable, valid, words, widths, prop_shift, int_shift)
+        valid, words = tags([(10, 0), (tag_cycle - 1, 50), (tag_cycle, 50)])
+        seen, _, _, _ = run_tracker(enable, valid, words, widths, prop_shift, int_shift)
+        first = next(cycle for cycle in range(cycles) if seen[cycle][5:] != quiet[cycle][5:])
+        write_tracker_case(directory, name, enable, valid, words, widths, prop_shift, int_shift, seen)
+        print(f"{name}: tag presented in cycle {tag_cycle}, phase register changed from cycle {first} "
+              f"(loaded at the end of cycle {first - 1}), {first - 1 - tag_cycle} cycles after the tag's own cycle")
+        if first - 1 - tag_cycle != latency:
+            problems.append(f"{name}: tag to phase latency is not {latency} cycles after the tag's cycle")
+    return problems
 
 
 def queue_case(directory):
@@ -225,8 +239,8 @@ def slot_stream(frames, signal, background, gap, rng):
     cycles = []
     for count in counts:
         while rng.random() < gap:
-            cycles.append((1, 0, 0, 0))
-        cycles.append((1, 0, 1, int(count)))
+            cycles.append((1, 0, 1, 0, 0))
+        cycles.append((1, 0, 1, 1, int(count)))
     return cycles, counts
 
 
@@ -271,8 +285,8 @@ def write_acquisition_case(directory, name, cycles, fold_log2, threshold, miss_l
     with open(os.path.join(directory, name + ".cfg"), "w") as handle:
         handle.write(f"{len(cycles)} {fold_log2} {threshold} {miss_limit} {MARKER_REGISTER:016x}\n")
     with open(os.path.join(directory, name + ".in"), "w") as handle:
-        for enable, restart, slot_valid, slot_count in cycles:
-            handle.write(f"{enable:x} {restart:x} {slot_valid:x} {slot_count:x}\n")
+        for enable, restart, locked, slot_valid, slot_count in cycles:
+            handle.write(f"{enable:x} {restart:x} {locked:x} {slot_valid:x} {slot_count:x}\n")
     with open(os.path.join(directory, name + ".out"), "w") as handle:
         for word_valid, data, first, last, framed, synced in seen:
             handle.write(f"{word_valid:x} {data:016x} {first:x} {last:x} {framed:x} {synced:x}\n")
@@ -280,7 +294,7 @@ def write_acquisition_case(directory, name, cycles, fold_log2, threshold, miss_l
 
 def acquisition_case(directory, name, rng, frames_count, start_symbol, signal, background, gap,
                      fold_log2=6, threshold=24, miss_limit=2, blank_markers=(), controls=None,
-                     expect_events=(), expect_codewords=0):
+                     expect_events=(), expect_codewords=0, framed_after=None):
     symbols = frames_count * frontend.FRAME_SYMBOLS
     frames = Frames(symbols, start_symbol, rng, blank_markers)
     cycles, counts = slot_stream(frames, signal, background, gap, rng)
@@ -297,16 +311,20 @@ def acquisition_case(directory, name, rng, frames_count, start_symbol, signal, b
             problems.append(f"no {event} event")
     if complete < expect_codewords:
         problems.append(f"{complete} complete codewords, {expect_codewords} expected")
+    if framed_after is not None:
+        framed_at = events.index("framed") if "framed" in events else None
+        if framed_at is None or framed_at < framed_after:
+            problems.append(f"gap found at cycle {framed_at}, not after the full fold that follows lock")
     for problem in problems:
         print(f"{name}: FAIL {problem}")
     return problems
 
 
-def chain_case(directory, rng, frames, slots, slot_cycles, cycles):
-    """The tracker model's slots of a tag case, fed to the acquisition."""
-    stream = [(1, 0, 0, 0)] * cycles
+def chain_case(directory, rng, frames, slots, slot_cycles, locked, cycles):
+    """The tracker model's slots and lock of a tag case, fed to the acquisition."""
+    stream = [(1, 0, locked[cycle], 0, 0) for cycle in range(cycles)]
     for count, cycle in zip(slots, slot_cycles):
-        stream[cycle] = (1, 0, 1, count)
+        stream[cycle] = (1, 0, locked[cycle], 1, count)
     seen, events = frontend.run_acquisition(stream, 6, 24, 2, MARKER_REGISTER)
     write_acquisition_case(directory, "acq_chain", stream, 6, 24, 2, seen)
     happened = [event for event in events if event]
@@ -356,12 +374,16 @@ def main():
                              64 * (1 + 1e-4), 3.0, 0.1, 3.0)[4]
     problems += tracker_case(args.directory, "track_wander", rng, 400000, SLOT_WIDTH_64, 64.0, 3.0, 0.1, 3.0,
                              wander=1e-4, wander_cycles=40000)[4]
-    frames, slots, slot_cycles, _, found = tracker_case(args.directory, "track_slow", rng, 400000, SLOT_WIDTH_64,
-                                                        64 * (1 + 1e-4), 3.0, 0.1, 3.0)
+    frames, slots, slot_cycles, stats, found = tracker_case(args.directory, "track_slow", rng, 400000,
+                                                            SLOT_WIDTH_64, 64 * (1 + 1e-4), 3.0, 0.1, 3.0)
     problems += found
+    # later cases draw from their own generators, so that each case keeps its stream
+    problems += tracker_case(args.directory, "track_step", np.random.default_rng(args.seed + 1), 200000,
+                             SLOT_WIDTH_64, 64 * (1 + 1e-4), 2.5, 0.2, 4.0, step_cycle=100000,
+                             step_width=64 * (1 - 1e-4))[4]
 
     # acquisition
-    problems += chain_case(args.directory, rng, frames, slots, slot_cycles, 400000)
+    problems += chain_case(args.directory, rng, frames, slots, slot_cycles, stats["locked"], 400000)
     problems += acquisition_case(args.directory, "acq_frames", rng, 4, 1200, 3.0, 0.05, 0.1,
                                  expect_events=("framed", "synced", "hit"), expect_codewords=2)
     problems += acquisition_case(args.directory, "acq_miss", rng, 8, 3000, 3.0, 0.05, 0.02,
@@ -376,12 +398,23 @@ def main():
             cycles[cycle] = (0,) + cycles[cycle][1:]
         return cycles
 
+    def lock_changes(cycles):
+        # no lock at first, lock lost in mid-fold, and lost again for a while once framed
+        cycles = list(cycles)
+        for first, last in ((0, 3000), (3600, 3700), (40000, 46000)):
+            for cycle in range(first, last):
+                cycles[cycle] = cycles[cycle][:2] + (0,) + cycles[cycle][3:]
+        return cycles
+
     problems += acquisition_case(args.directory, "acq_timeout", rng, 3, 500, 3.0, 0.05, 0.05,
                                  fold_log2=2, threshold=49, miss_limit=0, controls=controls,
                                  expect_events=("framed", "hunt timeout"))
     problems += acquisition_case(args.directory, "acq_limit", rng, 4, 3700, 3.5, 0.05, 0.0,
                                  fold_log2=5, threshold=28, miss_limit=0, blank_markers=(2,),
                                  expect_events=("synced", "lost"), expect_codewords=1)
+    problems += acquisition_case(args.directory, "acq_lock", np.random.default_rng(args.seed + 2), 3, 3000,
+                                 3.0, 0.05, 0.0, controls=lock_changes, expect_events=("framed", "synced", "hit"),
+                                 expect_codewords=2, framed_after=3700 + 64 * frontend.SYMBOL_SLOTS)
 
     print("CASES FAIL" if problems else "CASES PASS")
     return 1 if problems else 0
