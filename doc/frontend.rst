@@ -166,7 +166,7 @@ Guard gap
 
 After a restart the acquisition waits for the tracker's ``locked``. It then adds each slot count into a ring of 20 sums, one for each slot phase, over 2^FOLD_LOG2 symbols. If lock is lost before the gap is found, the fold starts again from zero, because a slip inside the fold would smear the gap over two phases. A sum holds up to 3 x 2^15, in 17 bits. The acquisition then takes the sums of the 20 windows of four adjacent phases, one window per cycle, and takes the smallest as the guard gap (the first, if two are equal). The data slot 0 is the phase after the gap. The fold needs enough symbols that every data phase collects pulses, because a data phase stays empty with probability (15/16)^N after N symbols. With little background and FOLD_LOG2 below 5, empty data windows can tie with the gap.
 
-The gap is a statistical decision, and a wrong one costs a hunt of 3,812 symbols before the fold is tried again. At the operating point of the test cases (Ks 2.5, Kb 0.2) the four guard slots collect 0.8 photons per symbol and a window one slot off collects 0.96. Over the 64 symbols of the reset value of FOLD_LOG2 the two differ by about 10 photons against a spread of about 10, and a simulation of the fold picks a wrong gap in 27% of folds. It does so in 8% of folds at FOLD_LOG2 = 7 and in 1.2% at 8.
+The gap is a statistical decision, and a wrong one costs a hunt of 3,812 symbols before the fold is tried again. At the operating point of the test cases (Ks 2.5, Kb 0.2) the four guard slots collect 0.8 photons per symbol and a window one slot off collects 0.96. Over 64 symbols (FOLD_LOG2 = 6) the two differ by about 10 photons against a spread of about 10, and a simulation of the fold picks a wrong gap in 27% of folds. It does so in 8% of folds at FOLD_LOG2 = 7 and in 1.2% at 8, so the reset value of FOLD_LOG2 is 8. The fold then takes 256 symbols (5,120 slots), which is short against the frame.
 
 Marker
 ~~~~~~

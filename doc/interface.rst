@@ -151,7 +151,7 @@ Configuration reaches the core as a whole. A write is seen by the core within 16
      - ``ACQ_CONFIG``
      - fabric
      - RW
-     - 0x0002_1806
+     - 0x0002_1808
      - [3:0] ``FOLD_LOG2``: the guard gap is found over 2^FOLD_LOG2 symbols. [15:8] ``MARKER_THRESHOLD``: least correlation score that takes a marker. [19:16] ``MISS_LIMIT``: markers missed in a row before the acquisition restarts.
    * - 0x014
      - ``MARKER0``

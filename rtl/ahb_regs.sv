@@ -100,7 +100,7 @@ module ahb_regs
     slot_width:       32'h0040_0000,
     prop_shift:       5'd7,
     int_shift:        5'd18,
-    fold_log2:        4'd6,
+    fold_log2:        4'd8,
     marker_threshold: 8'h18,
     miss_limit:       4'd2,
     marker:           64'h27D8_4B1E_A590_F6C3,

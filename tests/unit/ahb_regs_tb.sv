@@ -374,7 +374,7 @@ module ahb_regs_tb;
     expect_word(ID, 32'h5050_0001);
     expect_word(SLOT_WIDTH, 32'h0040_0000);
     expect_word(LOOP_GAIN, 32'h0000_1207);
-    expect_word(ACQ_CONFIG, 32'h0002_1806);
+    expect_word(ACQ_CONFIG, 32'h0002_1808);
     expect_word(MARKER0, 32'hA590_F6C3);
     expect_word(MARKER1, 32'h27D8_4B1E);
     expect_word(DECODE_CONFIG, 32'h0000_0C08);
