@@ -316,7 +316,7 @@ module ahb_regs_tb;
 
   function automatic bit config_default();
     return (cfg_enable == 1'b0) && (cfg_slot_width == 32'h0040_0000) && (cfg_prop_shift == 5'd7)
-        && (cfg_int_shift == 5'd18) && (cfg_fold_log2 == 4'd6) && (cfg_marker_threshold == 8'h18)
+        && (cfg_int_shift == 5'd18) && (cfg_fold_log2 == 4'd8) && (cfg_marker_threshold == 8'h18)
         && (cfg_miss_limit == 4'd2) && (cfg_marker == 64'h27D8_4B1E_A590_F6C3)
         && (cfg_iterations == 4'd8) && (cfg_channel_scale == 4'd12);
   endfunction
