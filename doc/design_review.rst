@@ -39,13 +39,13 @@ First review
      - An AHB-Lite start raises A_BIST_EN while the inner pass reads the A banks every cycle, against the datasheet's idle cycle on either side. The March then overwrites both channel buffer halves and decoding resumes on them. A status read right after the start returns the previous run's done.
      - serious
      - A start is accepted only while no run is going and the decoder is idle, and is otherwise refused and flagged. The macros idle for a cycle on either side of each A_BIST_EN change. Done is cleared at the start. Tags are dropped and counted during a run, and the acquisition starts again after it.
-     - ``test=bist_busy`` (start during decoding is refused and counted), ``test=bist_ahb`` and ``test=bist_tap`` (status read right after the start, starts from both ports together), and the assertion on the A_BIST_EN idle rule in the SRAM wrappers.
+     - ``test=slow`` (requests from both ports during decoding are refused), ``test=registers`` and ``test=tap`` (status read right after a start, races between the ports), and the check of the A_BIST_EN idle rule in the bench's SRAM models.
    * - R5
      - A slow output sink overruns the channel buffer
      - A sink that takes one word per 100 cycles needs 23,600 cycles a codeword. The decoder falls further behind with each codeword, and two codewords later the arriving one overwrites the half being decoded.
      - serious
      - The sink contract is stated (236 words within about 10,000 cycles on average). A codeword that finds no free half is dropped and counted, and the half being decoded is left alone.
-     - ``test=slow_sink``, with a slow and a stalling sink, checking the drop count and that every delivered codeword is correct.
+     - ``test=stall``, with stretches of 40,000 cycles with ``out_ready`` low, checking the drop count and that every delivered codeword is complete and correct.
    * - R6
      - The ``BRANCH_UNITS`` rule could pick a value that misses the goals
      - Any value from 9 to 15 takes two cycles a symbol like 8. An iteration then takes 11,840 cycles, eight take 95,720 against 75,600, and six take 72,040 rather than the 69,840 first stated.
@@ -90,7 +90,7 @@ The reviewers also checked the following and found them sound:
 Second review
 -------------
 
-A second review of the design as it now stands found five more cases. The fixes below are planned in the design, and the status records whether the covering test has passed.
+A second review of the design as it now stands found five more cases. The status records whether the covering test has run and passed.
 
 .. list-table::
    :header-rows: 1
@@ -108,33 +108,33 @@ A second review of the design as it now stands found five more cases. The fixes 
      - A run ends with pass. Software requests another and reads ``BIST_STATUS`` in the next ``hclk`` cycle. The requester's copy still holds the first run's done and pass, because the request has not reached the core yet, so the second run is taken as passed before it starts.
      - serious
      - The requester clears done and pass in its own copy when it issues a start, and updates the copy only from status that the core sent after accepting or refusing that start.
-     - ``test=bist_ahb`` and ``test=bist_tap``, two runs in a row with the status read straight after the second request. ``tests/unit/ahb_regs_tb.sv``, ``tests/unit/jtag_tap_tb.sv``.
-     - fix planned
+     - ``test=registers`` (AHB-Lite read straight after the request) and ``test=tap`` (Capture-DR straight after Update-DR). ``tests/unit/ahb_regs_tb.sv``, ``tests/unit/jtag_tap_tb.sv``.
+     - fixed, passes
    * - S2
      - The core-in-reset flag upsets AHB-Lite logic that is still running
      - ``rst_n`` falls while an access to a core register waits for the core. The asynchronously set flag reaches some flops of the slave on one ``hclk`` edge and others on the next, so the access ends with a malformed ERROR or HREADYOUT stays low.
      - serious
      - The flag passes two ``hclk`` flops before it steers any AHB-Lite logic. The acknowledge passes one flop more, so the flag wins when both change together.
-     - ``test=resets``, ``rst_n`` asserted during core-register accesses at each phase of a transfer. Sign-off crossings. ``tests/unit/ahb_regs_tb.sv``.
-     - fix planned
+     - ``test=resets`` (ERROR from the third ``hclk`` edge after ``rst_n`` falls). ``tests/unit/ahb_regs_tb.sv`` (259 reads over 24 ``rst_n`` pulses, each OKAY or a legal ERROR). Sign-off crossings, not run yet.
+     - fixed, passes
    * - S3
      - A synchronized release of ``trst_n`` makes the TAP miss the first two TMS values
      - ``trst_n`` rises and the tester starts its TMS sequence at the next ``tck`` edge. The TAP stays in reset for two more edges, ignores the first two TMS values and ends in the wrong state.
      - serious
      - The TAP's resets come straight from ``trst_n``.
-     - ``test=resets``, a TMS sequence from the first ``tck`` edge after ``trst_n`` rises, followed by an IDCODE read. ``tests/unit/jtag_tap_tb.sv``.
-     - fix planned
+     - ``test=tap``, TMS 0, 1, 0, 0 from the first ``tck`` edge after ``trst_n`` rises, then IDCODE. ``tests/unit/jtag_tap_tb.sv``.
+     - fixed, passes
    * - S4
      - Scanned cross-domain reset synchronizers clear other scan flops during shift
      - In shift the derived reset synchronizers are ordinary scan flops. A 0 that passes through the output stage of one asserts the reset of every flop it drives and clears their chain data in the middle of a load.
      - serious
      - Every derived reset synchronizer is bypassed in test mode, so each flop's reset follows a reset pin alone.
-     - The scan shift simulation through every chain.
-     - fix planned
+     - ``tests/unit/ahb_regs_tb.sv`` and ``tests/unit/jtag_tap_tb.sv``, with the clocks stopped in test mode. The scan shift simulation through every chain is not built yet.
+     - fixed, shift simulation open
    * - S5
      - A slot is lost at the fastest slot rate
      - At one slot per cycle a normal loop correction moves the NCO across two slot boundaries in one cycle. The tracker emits one slot and loses the other, the symbol framing slips by a slot and the rest of the codeword decodes wrongly.
      - serious
      - The NCO step may exceed one slot. Completed slots queue in the tracker and leave one per cycle, and the queue is sized from the peak phase excursion.
-     - ``test=drift``, jittered and drifting tags at the full slot rate. ``tests/unit/slot_tracker_tb.sv``.
-     - fix planned
+     - ``test=drift``, jittered tags at the full slot rate with a step from +100 to -100 ppm. ``tests/unit/slot_tracker_tb.sv``.
+     - fixed, passes

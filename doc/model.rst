@@ -193,7 +193,7 @@ Test cases
      - 2
      - 1.5 cycles per slot
 
-In every case except ``drift`` the tags of a cycle occupy lanes 0 upward. In ``outage`` only the second codeword is expected, and the first may be delivered with a CRC failure or not at all.
+In every case except ``drift`` the tags of a cycle occupy lanes 0 upward. In ``outage`` only the second codeword is held to its information bits. The block keeps its frame through the gap, so the first codeword is delivered too, and its CRC flag shows whether it decoded.
 
 A ``NAME.tags.hex`` file has one line of 13 hex digits for every cycle that has at least one tag, in cycle order, and ends with a line of 13 F digits.
 
