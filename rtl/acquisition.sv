@@ -220,7 +220,11 @@ module acquisition
       // symbol assembly
       if ((mode == HUNT || mode == FRAME) && slot_valid) begin
         if (data_slot) begin
-          symbol_counts[2*symbol_slot[3:0] +: 2] <= slot_count;
+          for (int slot = 0; slot < DATA_SLOTS; slot++) begin
+            if (symbol_slot[3:0] == 4'(slot)) begin
+              symbol_counts[2*slot +: 2] <= slot_count;
+            end
+          end
           for (int index = 0; index < MARKER_SYMBOLS; index++) begin
             if (marker[4*index +: 4] == symbol_slot[3:0]) begin
               marker_counts[index] <= slot_count;
