@@ -45,6 +45,13 @@ name = "*rst_n"
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# scan is stitched in the layout; functional mode holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains and their ports are stitched after global placement, and functional mode holds scan_en at 0"
+
 # memories, with the bench's own models so that a fault can be injected
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow or of a sign-off group that decided something. WNS and TNS are setup at the slow corner in ``func``, hold is the worst hold slack, area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis, unit by unit
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.17 mm2, 53,279 cells
+     - ``2026-12-20-first-synthesis.rst``
+   * - First placement
+     - detailed placement
+     - +0.27 (``clk``), -2.41 (crossing)
+     - -4.81
+     - +0.23 (ideal clocks)
+     - 0 (global route of an earlier placement)
+     - not run
+     - 1.21 mm2 before scan, 56.2% utilization
+     - ``2026-12-20-placement.rst``
+   * - Bench under sign-off
+     - ``signoff run --only lock,design,bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all 8 runs pass, 34 s; codeword_cycles 65,909, iterations 8, bist_cycles 10,249
