@@ -99,7 +99,8 @@
       "+test=stall",
       "+test=outage",
       "+test=drift",
-      "+test=slow"
+      "+test=slow",
+      "+test=exact"
     ]
   },
   "spec": "doc/plan.rst",

@@ -157,7 +157,7 @@ The 6 errors in 500 frames (0.012) agree with the 0.019 measured on 4,000 frames
 Test cases
 ----------
 
-``make_cases.py`` writes three files per case into ``tests/cases/``. Each stream starts with 1,000 random symbols (20,000 cycles at the fastest rate). They stand for the tail of an earlier codeword and give the slot loop time to lock, even at a 100 ppm offset, and the acquisition time to fold 64 symbols before the first marker. Marker and codeword follow, once per codeword and back to back, and 32 random symbols end the stream. All cases use Ks = 2.5, Kb = 0.2 and ``CHANNEL_SCALE`` 12.
+``make_cases.py`` writes three files per case into ``tests/cases/``. Each stream except ``exact`` starts with 1,000 random symbols (20,000 cycles at the fastest rate). They stand for the tail of an earlier codeword and give the slot loop time to lock, even at a 100 ppm offset, and the acquisition time to fold 64 symbols before the first marker. Marker and codeword follow, once per codeword and back to back, and 32 random symbols end the stream. All cases use Kb = 0.2 and ``CHANNEL_SCALE`` 12, and all except ``exact`` use Ks = 2.5.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +192,22 @@ Test cases
      - +20 ppm
      - 2
      - 1.5 cycles per slot
+   * - ``exact``
+     - 1, 1
+     - 64.0
+     - +20 ppm
+     - 2
+     - Ks = 2.0 and two iterations, with the bit-exact decoder output as the expected words
+
+The four cases above decode with a wide margin, so a small error in a metric of either decoder is corrected by the later iterations and never shows in the information bits. The ``exact`` case closes that gap. It sends one codeword at Ks = 2.0 (below the threshold of about 2.1) after 800 random symbols, and the testbench programs ``ITERATIONS`` 2. The expected words are not the sent bits but what the hardware computes, so every output bit depends on the arithmetic of both decoders.
+
+``make_cases.py`` gets them in three steps:
+
+#. The tag stream is run through ``frontend.py``, the cycle model of ``slot_tracker`` and ``acquisition``, with the testbench's register values (``SLOT_WIDTH`` 64.0, ``LOOP_GAIN`` and ``ACQ_CONFIG`` at reset, so ``FOLD_LOG2`` is 8). This gives the slot counts of the first framed codeword exactly as the channel buffer stores them. The tracker holds its NCO until the first tag arrives, so the result does not depend on when the receiver was enabled.
+#. The counts go through two iterations of ``inner_siso.inner_pass`` and ``outer_siso.outer_pass`` with W = 32 and ``CHANNEL_SCALE`` 12. The first inner pass has zero a priori LLRs, and the second outer pass gives the decisions.
+#. The decisions are packed into 236 words as the drain packs them, and the CRC flag is set when the CRC of the decoded information bits differs from the decoded CRC bits.
+
+With seed 2 the slot tracker needs about 4,900 cycles to lock, and the fold ends well before the marker at cycle 16,004. The codeword comes out with 1,733 of its 7,526 information bits wrong and a failing CRC. Note that 866 of its 3,780 symbols differ from the counts of the ideal slot tracker, mostly photons near a slot edge, which is why the front-end model is needed. A changed bit in a state metric, a branch metric or an LLR of either decoder now moves some of the decoded bits. For example, inverting bit 0 of the outer decoder's backward metric differences in ``outer_llr`` changes the decoded output of this case, while ``workload`` still passes.
 
 In every case except ``drift`` the tags of a cycle occupy lanes 0 upward. In ``outage`` only the second codeword is held to its information bits. The block keeps its frame through the gap, so the first codeword is delivered too, and its CRC flag shows whether it decoded.
 
@@ -209,9 +225,9 @@ A ``NAME.tags.hex`` file has one line of 13 hex digits for every cycle that has 
    * - [23:18], [17:12], [11:6], [5:0]
      - Fine time (bits [5:0] of ``tag_time``) of lanes 0, 1, 2 and 3, zero where the lane is not valid
 
-``NAME.info.hex`` holds the expected output words, 8 hex digits a line, 236 per codeword, codewords in stream order. Information bit 32w + b of a codeword is bit 31 - b of word w, and the last word carries bits 7,520 to 7,525 in [31:26] and zeros below.
+``NAME.info.hex`` holds the expected output words (for ``exact``, the words of the decoder models, errors and all), 8 hex digits a line, 236 per codeword, codewords in stream order. Information bit 32w + b of a codeword is bit 31 - b of word w, and the last word carries bits 7,520 to 7,525 in [31:26] and zeros below.
 
-``NAME.meta.hex`` holds seven lines of 8 hex digits.
+``NAME.meta.hex`` holds seven lines of 8 hex digits, and nine for ``exact``.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +248,10 @@ A ``NAME.tags.hex`` file has one line of 13 hex digits for every cycle that has 
      - Cycle in which the first marker of the stream starts
    * - 6
      - Cycle in which the last slot (the last guard slot) of the last codeword ends
+   * - 7
+     - ``ITERATIONS`` to program (only in ``exact``, the other cases use 8)
+   * - 8
+     - Expected ``out_crc_fail`` of the codeword (only in ``exact``)
 
 ``make_cases.py`` also decodes every codeword from the counts of an ideal slot tracker, which bins the delivered photons on the true slot edges. With the command given under Use it gave the figures below. The first codeword of ``outage`` is not expected and is left out.
 
@@ -274,7 +294,7 @@ A ``NAME.tags.hex`` file has one line of 13 hex digits for every cycle that has 
      - 143,887
      - 3
 
-The four cases take 2.3 MB.
+The four cases take 2.3 MB, and ``exact`` another 0.3 MB.
 
 Use
 ---
@@ -285,4 +305,4 @@ The model needs Python 3 and numpy. From the repository root::
    python3 model/receiver.py --hardware --scale 12 --ks 2.1 --kb 0.2 --frames 250 --batch 50 --windows 32
    python3 model/make_cases.py --out tests/cases --ks 2.5 --kb 0.2 --scale 12 --window 32 --seed 2
 
-``receiver.py`` prints, for each window, the frame errors after each iteration and the time taken. A window of 0 stands for the whole block. The fixed-point runs take about a minute per 1,000 frames and window on one core, and the runs on the bit-exact models about 3 seconds per frame. ``make_cases.py`` decodes each codeword from the counts that an ideal slot tracker would see in its own stream and stops with an error if an expected codeword fails.
+``receiver.py`` prints, for each window, the frame errors after each iteration and the time taken. A window of 0 stands for the whole block. The fixed-point runs take about a minute per 1,000 frames and window on one core, and the runs on the bit-exact models about 3 seconds per frame. ``make_cases.py`` decodes each codeword from the counts that an ideal slot tracker would see in its own stream and stops with an error if an expected codeword fails. For ``exact`` it prints the bit errors of the hardware decoding against the sent bits instead. The front-end model makes the whole run take about 12 seconds.

@@ -6,11 +6,31 @@ import sys
 
 import numpy as np
 
+import frontend
+import inner_siso
+import outer_siso
 import receiver
 import scppm
 
 PREAMBLE_SYMBOLS = 1000
 TAIL_SYMBOLS = 32
+
+# exact case: one codeword below the decoding threshold, few iterations
+EXACT_PREAMBLE_SYMBOLS = 800
+EXACT_KS = 2.0
+EXACT_ITERATIONS = 2
+EXACT_WIDTH = 64.0
+EXACT_DRIFT = (20e-6, 20e-6)
+EXACT_JITTER = 2.0
+
+# register values the testbench leaves at reset
+MARKER_REGISTER = 0x27D84B1E_A590F6C3
+PROP_SHIFT = 7
+INT_SHIFT = 18
+FOLD_LOG2 = 8
+MARKER_THRESHOLD = 24
+MISS_LIMIT = 2
+IDLE_CYCLES = 40
 
 # name, codewords, expected from, SLOT_WIDTH, drift before and from the second marker,
 # jitter, scattered lanes, outage (first slot after the first marker, slots)
@@ -22,11 +42,11 @@ CASES = [
 ]
 
 
-def build_stream(codewords, width, drift, outage, signal, background, rng):
+def build_stream(codewords, width, drift, outage, signal, background, rng, preamble=PREAMBLE_SYMBOLS):
     """Slot plan of one stream: symbols, per-slot means and widths, and the codewords' info bits."""
     info = rng.integers(0, 2, (codewords, scppm.INFO_BITS), dtype=np.uint8)
     coded = scppm.encode(info)
-    pieces = [rng.integers(0, 16, PREAMBLE_SYMBOLS)]
+    pieces = [rng.integers(0, 16, preamble)]
     for k in range(codewords):
         pieces.append(scppm.MARKER)
         pieces.append(coded[k])
@@ -38,7 +58,7 @@ def build_stream(codewords, width, drift, outage, signal, background, rng):
     pulsed = np.arange(len(symbols)) * scppm.SYMBOL_SLOTS + symbols
     means[pulsed] += signal
 
-    first_marker = PREAMBLE_SYMBOLS * scppm.SYMBOL_SLOTS
+    first_marker = preamble * scppm.SYMBOL_SLOTS
     if outage is not None:
         begin = first_marker + outage[0]
         means[begin:begin + outage[1]] = background
@@ -112,6 +132,103 @@ def make_case(case, args, rng):
     return right[-1, expected_from:].all()
 
 
+def run_front_end(cycles, mask, fines, stream_cycles):
+    """Slot counts of the first codeword that the front-end model frames, and the cycle of its last word."""
+    line_of_cycle = {int(cycle): line for line, cycle in enumerate(cycles)}
+    tracker = frontend.SlotTracker()
+    acquisition = frontend.Acquisition()
+    slot_width = int(round(EXACT_WIDTH * 65536))
+    words = []
+    for clock in range(IDLE_CYCLES + stream_cycles):
+        valid = 0
+        tag_time = 0
+        line = line_of_cycle.get(clock - IDLE_CYCLES)
+        if line is not None:
+            valid = int(mask[line])
+            coarse = clock & 1023
+            for lane in range(4):
+                tag_time |= ((coarse << 6) | int(fines[line, lane])) << (16 * lane)
+
+        slot_valid, slot_count, locked, _, _ = tracker.outputs()
+        tracker.clock(1, valid, tag_time, slot_width, PROP_SHIFT, INT_SHIFT)
+        acquisition.clock(1, 0, locked, slot_valid, slot_count, FOLD_LOG2, MARKER_THRESHOLD, MISS_LIMIT,
+                          MARKER_REGISTER)
+
+        if acquisition.word_valid:
+            if acquisition.word_first:
+                words = []
+            words.append(acquisition.word_data)
+            if acquisition.word_last:
+                if len(words) != frontend.CODEWORD_WORDS:
+                    raise RuntimeError(f"codeword of {len(words)} words")
+                break
+    else:
+        raise RuntimeError("the front-end model framed no codeword")
+
+    shifts = 2 * np.arange(32)
+    pairs = (np.array(words, dtype=np.uint64)[:, None] >> shifts.astype(np.uint64)) & np.uint64(3)
+    return pairs.reshape(scppm.SYMBOLS, scppm.DATA_SLOTS).astype(np.int64), clock - IDLE_CYCLES
+
+
+def hardware_decisions(counts, scale, iterations, window):
+    apriori = np.zeros(scppm.CODE_BITS, dtype=np.int64)
+    for iteration in range(iterations):
+        inner = inner_siso.inner_pass(counts, apriori, scale, window)
+        channel = np.empty_like(inner)
+        channel[scppm.PI] = inner
+        extrinsic, decisions = outer_siso.outer_pass(channel, window, iteration == iterations - 1)
+        apriori = extrinsic[scppm.PI]
+    return decisions.astype(np.uint8)
+
+
+def make_exact(args, rng):
+    symbols, means, widths, info, first_marker = build_stream(
+        1, EXACT_WIDTH, EXACT_DRIFT, None, EXACT_KS, args.kb, rng, EXACT_PREAMBLE_SYMBOLS)
+    start_time = 4 * scppm.TDC_PER_CYCLE + rng.random() * scppm.TDC_PER_CYCLE
+    starts = start_time + np.r_[0.0, np.cumsum(widths[:-1])]
+    times = scppm.photon_times(starts, widths, means, EXACT_JITTER, rng)
+    cycles, mask, fines, delivered = scppm.time_tags(times, False, rng)
+    stream_cycles = int(np.ceil((starts[-1] + widths[-1]) / scppm.TDC_PER_CYCLE))
+
+    # front end cycle by cycle, then the decoders as the hardware computes them
+    counts, framed_at = run_front_end(cycles, mask, fines, stream_cycles)
+    decisions = hardware_decisions(counts, args.scale, EXACT_ITERATIONS, args.window)
+    decoded = decisions[:scppm.INFO_BITS]
+    received_crc = decisions[scppm.INFO_BITS:scppm.INFO_BITS + scppm.CRC_BITS]
+    crc_fail = int(not np.array_equal(scppm.crc32(decoded[None])[0], received_crc))
+
+    lines = (cycles << 28) | (mask << 24)
+    for lane in range(4):
+        lines |= fines[:, lane] << (18 - 6 * lane)
+    write_hex(os.path.join(args.out, "exact.tags.hex"), list(lines) + [(1 << 52) - 1], 13)
+    write_hex(os.path.join(args.out, "exact.info.hex"), scppm.info_words(decoded), 8)
+
+    last_slot = first_marker + scppm.CODEWORD_SLOTS - 1
+    meta = [
+        1,
+        int(round(EXACT_WIDTH * 65536)),
+        len(lines),
+        stream_cycles,
+        args.scale,
+        int(starts[first_marker] // scppm.TDC_PER_CYCLE),
+        int((starts[last_slot] + widths[last_slot]) // scppm.TDC_PER_CYCLE),
+        EXACT_ITERATIONS,
+        crc_fail,
+    ]
+    write_hex(os.path.join(args.out, "exact.meta.hex"), meta, 8)
+
+    # how far the slot tracker's counts and the decoded bits are from the truth
+    ideal = ideal_counts(delivered, starts, widths, first_marker, 1)[0]
+    info_errors = int((decoded != info[0]).sum())
+    code_errors = int((decisions[:scppm.INFO_BITS + scppm.CRC_BITS]
+                       != np.r_[info[0], scppm.crc32(info)[0]]).sum())
+    print(f"exact     cycles {stream_cycles:7d} tag lines {len(lines):6d} photons {len(times):6d} "
+          f"first marker {meta[5]:6d} last word framed {framed_at:7d} "
+          f"symbols counted off the ideal tracker {int((counts != ideal).any(axis=1).sum())}")
+    print(f"exact     Ks {EXACT_KS} iterations {EXACT_ITERATIONS}: {info_errors} information bits wrong "
+          f"({code_errors} with the CRC), CRC {'fails' if crc_fail else 'passes'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench's tag streams and expected outputs.")
     parser.add_argument("--out", default="tests/cases")
@@ -125,6 +242,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     rng = np.random.default_rng(args.seed)
     good = [make_case(case, args, rng) for case in CASES]
+    make_exact(args, rng)
     if not all(good):
         print("some expected codeword did not decode in the model")
         sys.exit(1)

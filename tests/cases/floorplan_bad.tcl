@@ -1,4 +1,4 @@
-# A placement that breaks the plan three ways, for the floorplan check's own test
+# A placement that breaks the plan four ways, for the floorplan check's own test
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -27,5 +27,20 @@ set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - 500}] [expr {[$die xMax] / 2 + 300}] [$die yMax]
+
+# scan_out[7] cut off its chain, and chain 3 cut 40 flops short
+set buffer [$block findInst scan_out_buffer_7]
+[$buffer findITerm A] disconnect
+set buffer [[$block findInst scan_out_buffer_3] findITerm A]
+set net [$buffer getNet]
+for {set step 0} {$step < 40} {incr step} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [[[$iterm getInst] findITerm SCD] getNet]
+    }
+  }
+}
+$buffer disconnect
+$buffer connect $net
 
 write_db $::env(BAD_DB)
