@@ -19,8 +19,8 @@ export TMPDIR = /tmp
 
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
-.PHONY: synth floorplan place route gds signoff flow-ci check-constraints check-floorplan \
-	check-floorplan-bad power-sources reset-check ci clean-flow
+.PHONY: synth floorplan place cts grt route gds signoff flow-ci check-constraints check-floorplan \
+	check-floorplan-bad clock-report timing-report layout-image chain-order power-sources reset-check ci clean-flow
 
 # flow stages
 
@@ -45,6 +45,12 @@ place: $(MACRO_LIBS)
 route: $(MACRO_LIBS)
 	$(ORFS) route
 
+cts: $(MACRO_LIBS)
+	$(ORFS) cts
+
+grt: $(MACRO_LIBS)
+	$(ORFS) grt
+
 gds: $(MACRO_LIBS)
 	$(ORFS) finish
 
@@ -63,7 +69,7 @@ check-constraints:
 	mkdir -p $(CHECKS)
 	@for mode in $(MODES); do \
 	  log=$(CHECKS)/constraints_$$mode.log; \
-	  CHECK_DB=$(PLACED) CHECK_SDC=constraints/$$mode.sdc CHECK_LOG=$$log FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_DB=$(PLACED) CHECK_VIEWS=$(WORK)/views CHECK_SDC=constraints/$$mode.sdc CHECK_LOG=$$log FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -exit scripts/check_constraints.tcl > $$log 2>&1; status=$$?; \
 	  unmatched=$$(sed -n '/^reading constraints/,/^read constraints/p' $$log | grep -c 'WARNING STA'); \
 	  grep '^unconstrained endpoints' $$log | sed "s/^/$$mode: /"; \
@@ -81,7 +87,8 @@ check-floorplan:
 	  { echo "the outline moved, so the power taps did too: run make power-sources and commit signoff/ppmrx.power.toml"; exit 1; }
 
 # The check must fail on a placement that breaks the plan (a turned macro, a cell in a halo, a pin on the wrong
-# edge). It takes two minutes, so it runs when the check changes rather than in every CI run.
+# edge, a scan chain cut off and another cut short). It takes two minutes, so it runs when the check changes
+# rather than in every CI run.
 check-floorplan-bad:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(PLACED) BAD_DB=$(CHECKS)/floorplan_bad.odb $(OPENROAD) -exit tests/cases/floorplan_bad.tcl
@@ -90,6 +97,43 @@ check-floorplan-bad:
 	fi
 	@grep -q '^floorplan check: [0-9]* failures' $(CHECKS)/floorplan_bad.log
 	@echo "floorplan check on the broken placement: $$(grep -c '^FAIL' $(CHECKS)/floorplan_bad.log) findings, as expected"
+
+# clock arrivals by clock and branch, at each corner
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SDC ?= $(RESULTS)/4_cts.sdc
+clock-report:
+	mkdir -p $(CHECKS)
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CHECK_DB=$(CLOCK_DB) CHECK_SDC=$(CLOCK_SDC) CHECK_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
+	  echo "$$corner corner:"; sed -n '/^branch/,$$p' $(CHECKS)/clock_$$corner.log; \
+	done
+
+# setup and hold with the worst paths, at each corner
+TIMING_DB ?= $(RESULTS)/5_1_grt.odb
+TIMING_SDC ?= $(RESULTS)/4_cts.sdc
+timing-report:
+	mkdir -p $(CHECKS)
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CHECK_DB=$(TIMING_DB) CHECK_SDC=$(TIMING_SDC) CHECK_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit scripts/timing_report.tcl > $(CHECKS)/timing_$$corner.log 2>&1 || exit 1; \
+	  sed -n '/^timing at/,/^endpoints failing/p' $(CHECKS)/timing_$$corner.log; \
+	done
+
+# small picture of the layout for the documents
+IMAGE_DB ?= $(PLACED)
+KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+layout-image:
+	mkdir -p $(CHECKS)
+	echo "read_db $(IMAGE_DB); write_def $(CHECKS)/layout.def" > $(CHECKS)/layout_def.tcl
+	$(OPENROAD) -exit $(CHECKS)/layout_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(CHECKS)/layout.def runs/ppmrx_layout.png $(KIT_LEF)/sg13g2_tech.lef \
+	  $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# scan chain order for the hand-off, from the placed or the final database
+CHAIN_DB ?= $(PLACED)
+chain-order:
+	CHECK_DB=$(CHAIN_DB) CHAIN_FILE=$(RESULTS)/chains.tsv $(OPENROAD) -exit scripts/chain_order.tcl
 
 # four-state reset check on the RTL as Yosys elaborates it, since Icarus reads none of the SystemVerilog here
 
@@ -124,7 +168,7 @@ reset-check: $(RESET)/reset_check.vvp
 # continuous integration
 
 ci:
-	signoff run signoff/ppmrx.toml --only lock,design,bench
+	signoff run signoff/ppmrx.toml --only lock,design,bench,mutants --out build/signoff/ci-function
 	$(MAKE) flow-ci
 	signoff run signoff/ppmrx.toml --early $(PLACED)
 	$(MAKE) reset-check

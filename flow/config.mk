@@ -9,7 +9,7 @@ KIT_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The kit's macro Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which stops repair at any load.
 # The flow reads copies with the 64 fF that is meant, made by the repository Makefile.
-MACRO_LIBS = build/flow/views
+MACRO_LIBS = $(WORK_HOME)/views
 
 export ADDITIONAL_LEFS = $(KIT_VIEWS)/lef/$(MACRO_LARGE).lef \
                          $(KIT_VIEWS)/lef/$(MACRO_SMALL).lef
@@ -54,6 +54,8 @@ export POST_PDN_TCL = flow/power_buses.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# Chains are stitched by placement once global placement has settled, ahead of repair and legalization.
+export POST_GLOBAL_PLACE_TCL = flow/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
 # routing layers for signals
@@ -64,6 +66,11 @@ export MAX_ROUTING_LAYER = Metal5
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = flow/clock_prepare.tcl
+export POST_CTS_TCL = flow/clock_finish.tcl
+# Repair waits for the macro branch and for port budgets taken from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = constraints/flow_tree.sdc
 
 # repair margins
 export HOLD_SLACK_MARGIN = 0.05

@@ -1,10 +1,17 @@
-# Scan flops in place of every flop but the TAP's
+# Scan flops in place of every flop but the TAP's tck flops
 
-# The TAP stays out of the chains, so its cells are held by dont_touch while the rest are swapped.
+source [file join [file dirname [info script]] clock_source.tcl]
+
+# The TAP's tck flops stay out of the chains, so they are held by dont_touch while the rest are swapped.
+# Its core side (reset, BIST responder, status sender) runs on clk and is scanned like the core.
 set block [ord::get_db_block]
 set tap_cells {}
 foreach inst [$block getInsts] {
-  if {[string match u_tap.* [$inst getName]]} {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![string match u_tap.* [$inst getName]]} {
+    continue
+  }
+  if {[clock_source $clock_pin] eq "tck"} {
     $inst setDoNotTouch 1
     lappend tap_cells $inst
   }
@@ -34,4 +41,4 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-utl::report "Scan: $swapped scan flops, [llength $tap_cells] TAP cells left as they are"
+utl::report "Scan: $swapped scan flops, [llength $tap_cells] TAP flops on tck left as they are"

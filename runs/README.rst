@@ -42,3 +42,21 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - 
      - all 8 runs pass, 34 s; codeword_cycles 65,909, iterations 8, bist_cycles 10,249
+   * - Scan chains stitched after global placement (``make flow-ci``)
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 56.2% utilization, 14,643 scan flops in 8 chains
+     - ``2026-12-20-scan-chains.rst``
+   * - Clock tree with the early macro branch, hold repair only
+     - clock tree
+     - -5.43 (SCE from ``scan_en``, not repaired)
+     - 
+     - +0.05 (after 2,106 hold buffers)
+     - 
+     - 
+     - +0.9% for hold buffers
+     - ``2026-12-20-clock-tree.rst``

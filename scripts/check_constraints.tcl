@@ -9,7 +9,7 @@ set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 read_db $database
 read_liberty $lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [glob build/flow/views/*_slow_1p08V_125C.lib] {
+foreach lib [glob $::env(CHECK_VIEWS)/*_slow_1p08V_125C.lib] {
   read_liberty $lib
 }
 

@@ -232,15 +232,16 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# scan: every flop but the TAP's, and eight balanced chains once they are stitched
+# scan: every flop but the TAP's tck flops
+source flow/clock_source.tcl
 set plain 0
 set scan_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match u_tap.* [$inst getName]]} {
-    continue
-  }
   if {[string match sg13g2_df* $master]} {
+    if {[string match u_tap.* [$inst getName]] && [clock_source [$inst findITerm CLK]] eq "tck"} {
+      continue
+    }
     incr plain
     if {$plain <= 5} {
       fail "flop [$inst getName] is $master, not a scan flop"
@@ -253,63 +254,86 @@ if {$plain > 5} {
   fail "[expr {$plain - 5}] more flops are not scan flops"
 }
 
-# The scan outputs are tied low in the RTL until the chains are stitched.
-set stitched 0
+# Each chain is walked back from its scan_out pin, through Q to SCD and through the data input of
+# buffers and lockup latches, to the scan_in pin of the same number.
+set lengths {}
+set chains 0
 for {set chain 0} {$chain < $chains_target} {incr chain} {
-  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      set stitched 1
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set length 0
+  set clocks {}
+  set lockups 0
+  set last ""
+  set seen [dict create]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
+    if {$driver eq "" || [dict exists $seen [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    dict set seen [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      incr length
+      if {$last eq ""} {
+        set last [$inst getName]
+      }
+      set clock [clock_source [$inst findITerm CLK]]
+      if {[lindex $clocks end] ne $clock} {
+        lappend clocks $clock
+      }
+      set net [[$inst findITerm SCD] getNet]
+    } else {
+      if {[string match sg13g2_dllrq* $master]} {
+        incr lockups
+      }
+      set next "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A D}} {
+          set next [$iterm getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  lappend lengths $length
+
+  set start ""
+  if {$net ne "NULL" && [llength [$net getBTerms]] == 1} {
+    set start [[lindex [$net getBTerms] 0] getName]
+  }
+  if {$length == 0 || $start ne "scan_in\[$chain\]"} {
+    fail "scan_out\[$chain\] does not lead back through scan flops to scan_in\[$chain\]"
+    continue
+  }
+  incr chains
+  if {[llength $clocks] > 2} {
+    fail "chain $chain changes clock [expr {[llength $clocks] - 1}] times ([join [lreverse $clocks] { to }])"
+  }
+  if {$lockups != [llength $clocks] - 1} {
+    fail "chain $chain has $lockups lockup latches for [expr {[llength $clocks] - 1}] clock changes"
+  }
+  if {[string match *.meta\$* $last]} {
+    fail "chain $chain ends on the synchronizer stage $last"
   }
 }
 
-if {$stitched == 0} {
-  puts "scan chains are not stitched yet, so their count and balance are not checked"
-} else {
-  # walk each chain back from its scan_out pin through Q to SCD
-  set lengths {}
-  for {set chain 0} {$chain < $chains_target} {incr chain} {
-    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set length 0
-    set seen [dict create]
-    while {$net ne "NULL"} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq "" || [dict exists $seen [[$driver getInst] getName]]} {
-        break
-      }
-      set inst [$driver getInst]
-      dict set seen [$inst getName] 1
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_sdf* $master]} {
-        incr length
-        set net [[$inst findITerm SCD] getNet]
-      } else {
-        # buffers, inverters and lockup latches pass the chain on from their data input
-        set next "NULL"
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A D}} {
-            set next [$iterm getNet]
-          }
-        }
-        set net $next
-      }
-    }
-    lappend lengths $length
-  }
-  puts "chain lengths: $lengths"
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  if {$shortest == 0 || ($longest - $shortest) > $chain_balance * $longest} {
-    fail "chains of $shortest to $longest flops are not within 1% of each other"
-  }
-  if {[tcl::mathop::+ {*}$lengths] != $scan_flops} {
-    fail "the chains hold [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops"
-  }
+puts "scan chains: $chains, lengths $lengths"
+if {$chains != $chains_target} {
+  fail "$chains scan chains run from scan_in to scan_out, the plan has $chains_target"
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$shortest == 0 || ($longest - $shortest) > $chain_balance * $longest} {
+  fail "chains of $shortest to $longest flops are not within 1% of each other"
+}
+if {[tcl::mathop::+ {*}$lengths] != $scan_flops} {
+  fail "the chains hold [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops"
 }
 
 if {$failures > 0} {

@@ -1,0 +1,14 @@
+# Flow constraints once the clock tree is built
+
+source constraints/flow.sdc
+
+# test_mode
+# The TAP loads test_mode and holds it while clk and hclk run, and every sign-off mode fixes it by case
+# analysis. With the trees built it would be timed from tck into the scan enable of every hclk flop.
+set_false_path -from [get_cells u_tap.test_mode*]
+
+# fabric reset in test mode
+# With test_mode free, ahb_hresetn reaches the core registers' resets through the test bypass of the
+# synchronizers, against a 10 ns input budget on hclk. The bypass is live only in shift and capture,
+# where the tester holds the pin inactive and sign-off fixes it by case analysis.
+set_false_path -from [get_ports ahb_hresetn] -to [get_clocks clk]

@@ -1,0 +1,52 @@
+# Insertion delay and skew by clock and branch, one corner a session
+
+source flow/clock_source.tcl
+source flow/clock_arrivals.tcl
+
+set corner $::env(CLOCK_CORNER)
+set kit_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $kit_libs/$cell_lib.lib
+foreach lib [glob $::env(CHECK_VIEWS)/*_$macro_corner.lib] {
+  read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+read_sdc $::env(CHECK_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# sinks by clock and branch
+set block [ord::get_db_block]
+set branches [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend branches "[clock_source $iterm] registers" $pin
+  }
+}
+dict set branches "clk macros" [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+  -filter "lib_pin_name == A_CLK || lib_pin_name == A_BIST_CLK"]
+
+puts [format "%-16s %6s %8s %8s %8s %8s %8s" branch pins early mean late spread skew]
+set measured [dict create]
+dict for {branch pins} $branches {
+  set arrivals [lindex [dict values [clock_arrivals $pins]] 0]
+  if {$arrivals eq ""} {
+    puts [format "%-16s %6d   no propagated clock" $branch [llength $pins]]
+    continue
+  }
+  dict set measured $branch $arrivals
+  lassign [lmap key {early mean late most least} {dict get $arrivals $key}] early mean late most least
+  puts [format "%-16s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $branch [llength $pins] $early $mean $late \
+    [expr {$most - $least}] [expr {$late - $early}]]
+}
+
+# The offset is the registers' mean arrival less the latest macro arrival.
+set registers [dict get $measured "clk registers"]
+set macros [dict get $measured "clk macros"]
+puts [format "macro offset at %s: %.3f ns" $corner [expr {[dict get $registers mean] - [dict get $macros late]}]]
