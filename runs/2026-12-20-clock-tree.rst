@@ -131,5 +131,5 @@ Open
 
 - The ``clk`` tree is 18 to 19 levels deep (``clk_regs``, 7,387 sinks), with 6.2 ns of mean insertion and 1.6 ns of spread at the slow corner. That spread alone is a sixth of the period. A shorter tree (a larger ``CTS_BUF_DISTANCE``, or our own trunk to the clock gates) is the next thing to try.
 - The macro branch is wire-bound. It needs a middle level of buffers per column, so that its leaves see short wires and its arrivals close up.
-- Global route was started on this database with ``SKIP_INCREMENTAL_REPAIR=1``. Pin access took about 8 minutes, and the first pass left overflow (``GRT-0101 Running extra iterations to remove overflow``), with Metal2 derated to 424,044 tracks and Metal3 to 701,095 by the adjustments of 0.65 and 0.5. It was in the tenth of up to 30 extra iterations when this record was written, so there are no overflow or routed timing figures yet. Compared with the earlier global route without overflow, this database adds the scan nets, 3,719 clock nets and 2,106 hold buffers.
+- Global route on this database ended with one overflow (see the global route record).
 - This run used the placement of the flow-ci run above, whose netlist predates the latest changes to ``slot_tracker`` and ``ahb_regs``.

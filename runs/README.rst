@@ -60,3 +60,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - +0.9% for hold buffers
      - ``2026-12-20-clock-tree.rst``
+   * - Global route after the tree, no repair
+     - global route (stopped on GRT-0116)
+     - 
+     - 
+     - 
+     - 1 (Metal3)
+     - not run
+     - 
+     - ``2026-12-20-global-route.rst``
