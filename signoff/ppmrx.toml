@@ -52,6 +52,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains and their ports are stitched after global placement, and functional mode holds scan_en at 0"
 
+# the lockup latch where a chain passes from clk to hclk
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last clk flop's bit for half a cycle where the scan chain passes to the hclk flops"
+
 # memories, with the bench's own models so that a fault can be injected
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
