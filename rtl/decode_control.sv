@@ -212,6 +212,22 @@ module decode_control
 
   assign last_taken = out_valid && out_ready && out_last;
 
+  // The counts add one in two 16-bit halves, the upper half chosen by the lower half's
+  // carry, because a 32-bit ripple increment misses the period after placement.
+  function automatic logic [31:0] plus_one(input logic [31:0] value);
+    logic [15:0] lower;
+    logic [15:0] upper;
+    lower = value[15:0] + 16'd1;
+    upper = value[31:16] + 16'd1;
+    return {(&value[15:0]) ? upper : value[31:16], lower};
+  endfunction
+
+  logic [31:0] decoding_next;
+  logic [31:0] draining_next;
+
+  assign decoding_next = plus_one(decoding_cycles);
+  assign draining_next = plus_one(draining_cycles);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decoding_cycles <= '0;
@@ -225,14 +241,14 @@ module decode_control
       if (state == TAKE) begin
         decoding_cycles <= 32'd1;
       end else if (decoding_cycles != '1) begin
-        decoding_cycles <= decoding_cycles + 1'b1;
+        decoding_cycles <= decoding_next;
       end
 
       if (drain_start) begin
-        draining_cycles <= (decoding_cycles != '1) ? decoding_cycles + 1'b1 : decoding_cycles;
+        draining_cycles <= (decoding_cycles != '1) ? decoding_next : decoding_cycles;
         draining_iterations <= iteration_count;
       end else if (draining_cycles != '1) begin
-        draining_cycles <= draining_cycles + 1'b1;
+        draining_cycles <= draining_next;
       end
 
       cw_done <= last_taken;
