@@ -20,7 +20,7 @@ export TMPDIR = /tmp
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
 .PHONY: synth floorplan place cts grt route gds signoff flow-ci check-constraints check-floorplan \
-	check-floorplan-bad clock-report timing-report layout-image chain-order power-sources reset-check ci clean-flow
+	check-floorplan-bad placed-timing clock-report timing-report layout-image chain-order power-sources reset-check ci clean-flow
 
 # flow stages
 
@@ -119,6 +119,12 @@ timing-report:
 	    $(OPENROAD) -exit scripts/timing_report.tcl > $(CHECKS)/timing_$$corner.log 2>&1 || exit 1; \
 	  sed -n '/^timing at/,/^endpoints failing/p' $(CHECKS)/timing_$$corner.log; \
 	done
+
+# func at the slow corner after placement, ideal clocks
+placed-timing:
+	mkdir -p $(CHECKS)
+	DB=$(PLACED) VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit scripts/placed_timing.tcl > $(CHECKS)/placed_timing.log 2>&1
+	@grep -E '^(worst slack|tns|setup failing)' $(CHECKS)/placed_timing.log
 
 # small picture of the layout for the documents
 IMAGE_DB ?= $(PLACED)

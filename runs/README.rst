@@ -69,3 +69,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - not run
      - 
      - ``2026-12-20-global-route.rst``
+   * - Placement after the counter fix (``make place WORK=build/flow3``)
+     - detailed placement
+     - +0.48 (``func``, ideal clocks)
+     - 0
+     - +0.23 (ideal clocks)
+     - 
+     - 
+     - 56.2% utilization
+     - ``2026-12-20-placed-timing.rst``

@@ -16,7 +16,7 @@ The RTL, the bench and the flow through placement with stitched scan chains are 
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same run |
 | Size: 62,000 cells planned at most | 53,279 cells in a unit-by-unit synthesis; about 67,000 logic cells in the flow's flat synthesis after its buffers are removed | `runs/2026-12-20-first-synthesis.rst`; flow run of `runs/2026-12-20-placement.rst` |
 | 56% utilization, rectangle up to 1.5:1 | 56.2% at placement, core 2,733.6 x 2,457.0 um (1.11:1) | `runs/2026-12-20-placement.rst` |
-| Setup and hold in all five modes at slow and fast | at placement with ideal clocks, `func` WNS +0.27 ns on `clk` at slow; after the first clock tree, -5.37 ns at slow (scan enable paths that no sign-off mode has, and -1.13 ns on a core path) and +0.16 ns at fast, hold +0.05 ns | `runs/2026-12-20-placement.rst`, `runs/2026-12-20-clock-tree.rst`; sign-off timing not run |
+| Setup and hold in all five modes at slow and fast | at placement with ideal clocks, `func` WNS +0.48 ns at slow, no failing endpoint; after the first clock tree, -5.37 ns at slow (scan enable paths that no sign-off mode has, and -1.13 ns on a core path) and +0.16 ns at fast, hold +0.05 ns | `runs/2026-12-20-placed-timing.rst`, `runs/2026-12-20-clock-tree.rst`; sign-off timing not run |
 | Static IR drop at most 1.6% per rail at the workload's power | not measured | |
 | Hold buffers under 8% of cell area | 2,106 hold buffers, 0.9% of the area, after the first tree; not measured on a routed design | `runs/2026-12-20-clock-tree.rst` |
 | Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops, 0.05% apart | `runs/2026-12-20-scan-chains.rst` |
@@ -34,6 +34,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | `make cts`, `make grt`, `make clock-report`, `make timing-report`, `make chain-order` | The clock tree and global route, with the project's reports of clock arrivals by branch, timing at each corner, and the chain order |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving its database under `build/flow` |
 | `make flow-ci` | Synthesis to placement, with the constraint and floorplan checks |
+| `make placed-timing` | Setup and hold in `func` at the slow corner after placement, with ideal clocks |
 | `make reset-check` | Icarus simulation of the RTL in which no control output may be unknown after reset |
 | `bash tests/unit/*.sh` | Unit benches of the front end, the decoders and the control units |
 | `python3 model/make_cases.py ...` | Regenerates the bench's cases (`tests/cases/README.rst` has the command line) |
