@@ -45,6 +45,16 @@ name = "*rst_n"
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# Scan ports outside shift: the chains are stitched, so the pins reach flops in every mode.
+# The SDC keeps the 40% rule of the specification against the mode's core period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist", "jtag"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # scan is stitched in the layout; functional mode holds the enable low
 [[inserted]]
 hold = { scan_en = 0 }
