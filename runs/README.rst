@@ -41,7 +41,7 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - 
      - 
-     - all 8 runs pass, 34 s; codeword_cycles 65,909, iterations 8, bist_cycles 10,249
+     - all 8 runs pass, 34 s; codeword_cycles 65,909, iterations 8, bist_cycles 10,249 (nine runs with ``exact`` from commit e02097a, 41 s)
    * - Scan chains stitched after global placement (``make flow-ci``)
      - detailed placement
      - 

@@ -8,11 +8,11 @@ The picture is the placed design of the scan-chain run (`runs/2026-12-20-scan-ch
 
 ## Status
 
-The RTL, the bench and the flow through placement with stitched scan chains are in place, and a first clock tree has been built. The block is **not signed off**: routing, GDS and the full `signoff run` have not been run on it yet, and every target that only those runs measure is open. The mutants check catches 24 of 30 mutants over all modules against a bar of 26. Open items are listed in `signoff/pending`.
+The RTL, the bench and the flow through placement with stitched scan chains are in place, and a first clock tree has been built. The block is **not signed off**: routing, GDS and the full `signoff run` have not been run on it yet, and every target that only those runs measure is open. The mutants check catches 24 of 30 mutants over all modules against a bar of 26 (and 15 of 20 in control logic against 14), on commit f2b5d09. The early sign-off run (`signoff run --early` on the placed database) passes lock, sdc, constrained and exceptions in all five modes. Open items are listed in `signoff/pending`.
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
-| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | `signoff run signoff/ppmrx.toml --only lock,design,bench`, commit e02097a |
+| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | `signoff run signoff/ppmrx.toml --only lock,design,bench` on commit f2b5d09 (nine runs pass, 41 s) |
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same run |
 | Size: 62,000 cells planned at most | 53,279 cells in a unit-by-unit synthesis; about 67,000 logic cells in the flow's flat synthesis after its buffers are removed | `runs/2026-12-20-first-synthesis.rst`; flow run of `runs/2026-12-20-placement.rst` |
 | 56% utilization, rectangle up to 1.5:1 | 56.2% at placement, core 2,733.6 x 2,457.0 um (1.11:1) | `runs/2026-12-20-placement.rst` |
