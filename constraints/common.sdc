@@ -10,6 +10,12 @@ set_load 0.020 [all_outputs]
 set_load 0.020 [get_ports {clk rst_n out_ready hclk ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_load 0.020 [get_ports {tck trst_n jtag_tms jtag_tdi scan_en scan_in[*]}]
 
+# SRAM read data
+# The kit's macro Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the pF, which
+# no load meets. Its tables are characterized up to 64 fF, so that is the limit the outputs are held to.
+set_max_capacitance 0.064 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+  -filter "lib_pin_name =~ A_DOUT*"]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

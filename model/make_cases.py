@@ -18,7 +18,8 @@ TAIL_SYMBOLS = 32
 # exact case: one codeword below the decoding threshold, few iterations
 EXACT_PREAMBLE_SYMBOLS = 800
 EXACT_KS = 2.0
-EXACT_ITERATIONS = 2
+EXACT_ITERATIONS = 4
+EXACT_SCALE = 11
 EXACT_WIDTH = 64.0
 EXACT_DRIFT = (20e-6, 20e-6)
 EXACT_JITTER = 2.0
@@ -192,7 +193,7 @@ def make_exact(args, rng):
 
     # front end cycle by cycle, then the decoders as the hardware computes them
     counts, framed_at = run_front_end(cycles, mask, fines, stream_cycles)
-    decisions = hardware_decisions(counts, args.scale, EXACT_ITERATIONS, args.window)
+    decisions = hardware_decisions(counts, EXACT_SCALE, EXACT_ITERATIONS, args.window)
     decoded = decisions[:scppm.INFO_BITS]
     received_crc = decisions[scppm.INFO_BITS:scppm.INFO_BITS + scppm.CRC_BITS]
     crc_fail = int(not np.array_equal(scppm.crc32(decoded[None])[0], received_crc))
@@ -209,7 +210,7 @@ def make_exact(args, rng):
         int(round(EXACT_WIDTH * 65536)),
         len(lines),
         stream_cycles,
-        args.scale,
+        EXACT_SCALE,
         int(starts[first_marker] // scppm.TDC_PER_CYCLE),
         int((starts[last_slot] + widths[last_slot]) // scppm.TDC_PER_CYCLE),
         EXACT_ITERATIONS,
@@ -225,8 +226,9 @@ def make_exact(args, rng):
     print(f"exact     cycles {stream_cycles:7d} tag lines {len(lines):6d} photons {len(times):6d} "
           f"first marker {meta[5]:6d} last word framed {framed_at:7d} "
           f"symbols counted off the ideal tracker {int((counts != ideal).any(axis=1).sum())}")
-    print(f"exact     Ks {EXACT_KS} iterations {EXACT_ITERATIONS}: {info_errors} information bits wrong "
-          f"({code_errors} with the CRC), CRC {'fails' if crc_fail else 'passes'}")
+    print(f"exact     Ks {EXACT_KS} CHANNEL_SCALE {EXACT_SCALE} iterations {EXACT_ITERATIONS}: "
+          f"{info_errors} information bits wrong ({code_errors} with the CRC), "
+          f"CRC {'fails' if crc_fail else 'passes'}")
 
 
 def main():

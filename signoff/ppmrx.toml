@@ -1,5 +1,5 @@
 # Sign-off configuration of the PPM receiver, flat
-include = ["signoff/ppmrx.limits.toml", "signoff/ppmrx.power.toml"]
+include = ["signoff/ppmrx.limits.toml", "signoff/ppmrx.power.toml", "signoff/ppmrx.coverage.toml"]
 design = "design.json"
 patience = 4
 
@@ -68,6 +68,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last clk flop's bit for half a cycle where the scan chain passes to the hclk flops"
 
+# SRAM read data against the SDC's 64 fF instead of the Liberty's 6.4e-14 pF
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the kit's macro Liberty states the A_DOUT max_capacitance as 6.4e-14 in pF units, which no load meets; the tables reach 64 fF, the limit the SDC sets"
+
 # memories, with the bench's own models so that a fault can be injected
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -79,3 +84,5 @@ model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [power]
 workload = "test=workload"
+from_ns = "decode_start_ns"
+to_ns = "decode_end_ns"
