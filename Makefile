@@ -20,7 +20,7 @@ export TMPDIR = /tmp
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
 .PHONY: synth floorplan place cts grt route gds signoff flow-ci check-constraints check-floorplan \
-	check-floorplan-bad placed-timing clock-report timing-report layout-image chain-order power-sources reset-check ci clean-flow
+	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check ci clean-flow
 
 # flow stages
 
@@ -126,6 +126,22 @@ placed-timing:
 	DB=$(PLACED) VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit scripts/placed_timing.tcl > $(CHECKS)/placed_timing.log 2>&1
 	@grep -E '^(worst slack|tns|setup failing)' $(CHECKS)/placed_timing.log
 
+# utilization and hold buffer area of the routed database
+FINAL_DB ?= $(RESULTS)/6_final.odb
+final-figures:
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/final_figures.tcl > $(CHECKS)/final_figures.log 2>&1; \
+	  status=$$?; grep -E '^(cell area|utilization|hold buffers|clock tree|FAIL|final figures)' $(CHECKS)/final_figures.log; exit $$status
+
+# The figures must fail on a copy with a tenth more area in hold buffers.
+final-figures-bad:
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(FINAL_DB) BAD_DB=$(CHECKS)/final_bad.odb $(OPENROAD) -exit tests/cases/final_bad.tcl
+	@if CHECK_DB=$(CHECKS)/final_bad.odb $(OPENROAD) -exit scripts/final_figures.tcl > $(CHECKS)/final_bad.log 2>&1; then \
+	  echo "final figures passed a database with a tenth more hold buffer area"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECKS)/final_bad.log
+
 # small picture of the layout for the documents
 IMAGE_DB ?= $(PLACED)
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -140,6 +156,27 @@ layout-image:
 CHAIN_DB ?= $(PLACED)
 chain-order:
 	CHECK_DB=$(CHAIN_DB) CHAIN_FILE=$(RESULTS)/chains.tsv $(OPENROAD) -exit scripts/chain_order.tcl
+
+# scan shift simulation through every chain, on the netlist and chain order of the final database
+SHIFT_DB ?= $(RESULTS)/6_final.odb
+SHIFT = build/shift
+shift-sim:
+	mkdir -p $(SHIFT)
+	echo "read_db $(SHIFT_DB); write_verilog $(SHIFT)/ppmrx_final.v" > $(SHIFT)/netlist.tcl
+	$(OPENROAD) -exit $(SHIFT)/netlist.tcl > $(SHIFT)/netlist.log 2>&1
+	CHECK_DB=$(SHIFT_DB) CHAIN_FILE=$(SHIFT)/chains.tsv $(OPENROAD) -exit scripts/chain_order.tcl > $(SHIFT)/chains.log 2>&1
+	tests/shift/run.sh $(SHIFT)/ppmrx_final.v $(SHIFT)/chains.tsv
+
+# The simulation must fail on a copy of the netlist with chain 5 cut one flop short.
+shift-sim-bad:
+	tests/shift/run.sh --break $(SHIFT)/ppmrx_final.v $(SHIFT)/chains.tsv
+
+# hand-off views from the final database
+handoff:
+	mkdir -p handoff
+	CHECK_DB=$(FINAL_DB) CHAIN_FILE=$(CHECKS)/chains.tsv $(OPENROAD) -exit scripts/chain_order.tcl
+	{ echo "# Scan chain order of ppmrx, written by scripts/chain_order.tcl (make handoff) from the final database; not edited by hand"; \
+	  cat $(CHECKS)/chains.tsv; } > handoff/ppmrx_scan_chains.tsv
 
 # four-state reset check on the RTL as Yosys elaborates it, since Icarus reads none of the SystemVerilog here
 

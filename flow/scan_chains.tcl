@@ -123,8 +123,16 @@ foreach length $lengths {
 
 # cells for the chain ends
 set buffer [$db findMaster sg13g2_buf_1]
+set out_gate [$db findMaster sg13g2_and2_1]
 set latch [$db findMaster sg13g2_dllrq_1]
 set tie_high [$db findMaster sg13g2_tiehi]
+
+# scan_out is gated by test_mode, so that it stays low outside test mode as the interface promises
+set test_mode_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_tap.test_mode*}]
+if {[llength $test_mode_flops] != 1} {
+  utl::error FLW 943 "expected one test_mode flop in the TAP, found [llength $test_mode_flops]"
+}
+set test_mode_net [[[$block findInst [lindex $test_mode_flops 0]] findITerm Q] getNet]
 
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -186,7 +194,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # scan_out from a buffer in place of the RTL's tie
+  # scan_out from a gate in place of the RTL's tie
   set port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$port getNet]
   foreach iterm [$out_net getITerms] {
@@ -200,8 +208,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  set out_buffer [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
   [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm B] connect $test_mode_net
   [$out_buffer findITerm X] connect $out_net
   place_at $out_buffer [$pin_box xMin] $edge_y
 

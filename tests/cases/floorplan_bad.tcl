@@ -29,9 +29,9 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - 500}] [expr {[$die xMax] / 2 + 300}] [$die yMax]
 
 # scan_out[7] cut off its chain, and chain 3 cut 40 flops short
-set buffer [$block findInst scan_out_buffer_7]
+set buffer [$block findInst scan_out_gate_7]
 [$buffer findITerm A] disconnect
-set buffer [[$block findInst scan_out_buffer_3] findITerm A]
+set buffer [[$block findInst scan_out_gate_3] findITerm A]
 set net [$buffer getNet]
 for {set step 0} {$step < 40} {incr step} {
   foreach iterm [$net getITerms] {

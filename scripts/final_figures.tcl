@@ -1,0 +1,78 @@
+# Utilization and hold buffer area of a database after the clock tree, against the plan's targets
+
+set database $::env(CHECK_DB)
+if {![file exists $database]} {
+  puts "final figures: FAIL, no database $database"
+  exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+# targets of the plan
+set utilization_target 0.56
+set utilization_margin 0.02
+set hold_limit 0.08
+
+# areas by kind
+set cell_area 0.0
+set macro_area 0.0
+set hold_area 0.0
+set hold_count 0
+set clock_count 0
+set fill_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fill_count
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+  if {[regexp {^clkbuf_} [$inst getName]]} {
+    incr clock_count
+  }
+}
+
+# A database without a clock tree has had no hold repair, so its hold figure would mean nothing.
+if {$clock_count == 0} {
+  fail "no clock tree buffers in $database"
+}
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / 1e6}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set hold_share [expr {$hold_area / $cell_area}]
+
+puts [format "cell area %.0f um2 without %d fill cells, macros %.0f um2, core %.0f um2" \
+  $cell_area $fill_count $macro_area $core_area]
+puts [format "utilization %.1f%% (target 56%%)" [expr {100 * $utilization}]]
+puts [format "hold buffers %d, %.0f um2, %.2f%% of cell area (limit 8%%)" $hold_count $hold_area [expr {100 * $hold_share}]]
+puts "clock tree buffers $clock_count"
+
+if {abs($utilization - $utilization_target) > $utilization_margin} {
+  fail [format "utilization %.1f%% is not within 2 points of 56%%" [expr {100 * $utilization}]]
+}
+if {$hold_share >= $hold_limit} {
+  fail [format "hold buffers take %.2f%% of the cell area, 8%% or more" [expr {100 * $hold_share}]]
+}
+
+if {$failures} {
+  puts "final figures: $failures failures"
+  exit 1
+}
+puts "final figures: pass"

@@ -1,0 +1,19 @@
+# A copy of a database with a tenth more cell area in added hold buffers, which the final figures must fail
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+}
+set added 0
+set buffer_area [expr {[$buffer getWidth] * [$buffer getHeight]}]
+while {$added * $buffer_area < 0.1 * $area} {
+  odb::dbInst_create $block $buffer "hold[expr {900000 + $added}]"
+  incr added
+}
+puts "added $added unplaced hold buffers"
+write_db $::env(BAD_DB)
