@@ -12,3 +12,9 @@ set_false_path -from [get_cells u_tap.test_mode*]
 # synchronizers, against a 10 ns input budget on hclk. The bypass is live only in shift and capture,
 # where the tester holds the pin inactive and sign-off fixes it by case analysis.
 set_false_path -from [get_ports ahb_hresetn] -to [get_clocks clk]
+
+# scan enable
+# Every sign-off mode holds scan_en by case analysis, so it never carries data there. In the flow it stays
+# free so that the shift paths into SI are timed and repaired for hold, but its own arrival at the SCE pins
+# would be timed as a clk path into every hclk flop.
+set_false_path -from [get_ports scan_en]

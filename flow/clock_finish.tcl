@@ -35,7 +35,10 @@ proc add_cell {master name x y} {
   return $inst
 }
 
-# macro branch: one leaf for the two macros of each column and half of the core, four pins a leaf
+# macro branch
+# A root at the clk pin feeds a centre buffer, one buffer per macro column and one leaf for the two macros
+# of each column and half of the core (four pins a leaf). The branch used to be a root with six leaves on
+# long wires, which arrived too late at the fast corner and needed delay cells in the register tree.
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set groups [dict create]
@@ -45,32 +48,60 @@ foreach iterm $macro_pins {
   set pin_box [$iterm getBBox]
   dict lappend groups $key [list $iterm [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
 }
-set leaf_places {}
+
+proc branch_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# leaves
+set columns [dict create]
 set index 0
-set branch_net [odb::dbNet_create $block macro_clock]
-$branch_net setSigType CLOCK
 dict for {key members} $groups {
   set place [centre_of [lmap member $members {lindex $member 1}]]
-  set leaf [add_cell sg13g2_buf_4 "macro_clock_leaf_$index" {*}$place]
-  set leaf_net [odb::dbNet_create $block "macro_clock_$index"]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect $branch_net
+  set leaf [add_cell sg13g2_buf_8 "macro_clock_leaf_$index" {*}$place]
+  set leaf_net [branch_net "macro_clock_leaf_$index"]
   [$leaf findITerm X] connect $leaf_net
   foreach member $members {
     [lindex $member 0] connect $leaf_net
   }
-  lappend leaf_places $place
+  dict lappend columns [lindex $key 0] [list $leaf $place]
   incr index
 }
-# The root goes beside the leaf nearest the middle of the branch, since the middle itself lies in a halo.
-lassign [centre_of $leaf_places] middle_x middle_y
-set nearest [lindex [lsort -real -index 0 [lmap place $leaf_places {
-  list [expr {hypot([lindex $place 0] - $middle_x, [lindex $place 1] - $middle_y)}] $place
-}]] 0 1]
-set root [add_cell sg13g2_buf_16 macro_clock_root {*}$nearest]
+
+# column buffers
+set column_places {}
+set column_buffers {}
+set column 0
+dict for {key leaves} $columns {
+  set place [centre_of [lmap leaf $leaves {lindex $leaf 1}]]
+  set buffer [add_cell sg13g2_buf_16 "macro_clock_column_$column" {*}$place]
+  set column_net [branch_net "macro_clock_column_$column"]
+  [$buffer findITerm X] connect $column_net
+  foreach leaf $leaves {
+    [[lindex $leaf 0] findITerm A] connect $column_net
+  }
+  lappend column_places $place
+  lappend column_buffers $buffer
+  incr column
+}
+
+# centre and root
+set centre [add_cell sg13g2_buf_16 macro_clock_centre {*}[centre_of $column_places]]
+set centre_net [branch_net macro_clock_centre]
+[$centre findITerm X] connect $centre_net
+foreach buffer $column_buffers {
+  [$buffer findITerm A] connect $centre_net
+}
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root [add_cell sg13g2_buf_16 macro_clock_root [$clock_pin xMin] [$clock_pin yMin]]
+set root_net [branch_net macro_clock]
+[$root findITerm X] connect $root_net
+[$centre findITerm A] connect $root_net
 [$root findITerm A] connect $clock_net
-[$root findITerm X] connect $branch_net
-utl::report "Clock: macro branch of $index leaves for [llength $macro_pins] pins"
+detailed_placement
+utl::report "Clock: macro branch of $column columns and $index leaves for [llength $macro_pins] pins"
 
 # register sinks of clk, the clock gates' registers included
 set register_pins {}

@@ -72,6 +72,15 @@ export POST_CTS_TCL = flow/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = constraints/flow_tree.sdc
 
+# global route
+# The first route after the tree left one Metal3 overflow beside a macro edge after the stock 30 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# fill
+# The kit's decap cells are left out of the fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
+
 # repair margins
 export HOLD_SLACK_MARGIN = 0.05
 
