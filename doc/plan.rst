@@ -332,7 +332,7 @@ east     36      ``out_*``
 south    112     AHB-Lite (89), JTAG (6), scan (17)
 =======  ======  =======================================================
 
-South pins that serve C2 enter through the column gaps of R4. This floorplan is a first cut. It is judged at global placement and global route from the congestion map and the worst paths. The utilization, pin sides, halos, macro orientation and chain balance are held by the project's floorplan check in CI.
+South pins that serve C2 enter through the column gaps of R4. Beside R2 and R3, and 20 um past them, the two column gaps carry a placement blockage, because R2 and R3 form a wall across the core and the gaps are the only crossings besides the strips. With cells in them, the first global route after the tree sent crossing nets over the macros. This floorplan is a first cut. It is judged at global placement and global route from the congestion map and the worst paths. The utilization, pin sides, halos, macro orientation and chain balance are held by the project's floorplan check in CI.
 
 Power grid
 ----------

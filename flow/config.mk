@@ -73,8 +73,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = constraints/flow_tree.sdc
 
 # global route
-# The first route after the tree left one Metal3 overflow beside a macro edge after the stock 30 rounds.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# The middle macro rows wall the core off, and FastRoute's rounds stalled on the few dozen nets whose
+# straight path crosses them (1,180 overflowing gcells, over 10 minutes a round). CUGR's maze stage
+# finds the detours through the column gaps and strips in seconds.
+export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
 
 # fill
 # The kit's decap cells are left out of the fill.

@@ -41,3 +41,23 @@ dict for {key place} [dict get $plan macros] {
   $inst setPlacementStatus FIRM
   utl::report "Macro $key [$inst getName] at [format {%.2f %.2f} [expr {$core_x + $x}] [expr {$core_y + $y}]] $orientation"
 }
+
+# routing passages
+# The middle macro rows make a wall across the core, and the two column channels are the only ways
+# through it besides the edge strips. Cells placed in them took the tracks that the crossing nets need,
+# and global route sent those nets over the macros (658 overflowing gcells), so the channels beside the
+# wall are kept free of cells.
+set wall {}
+foreach key {CB0 CB1 A3 B0 B1 B2} {
+  lappend wall [[dict get $found $key] getBBox]
+}
+set dbu [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+set passage_margin [expr {round(20.0 * $dbu)}]
+set wall_bottom [expr {[tcl::mathfunc::min {*}[lmap box $wall {$box yMin}]] - $passage_margin}]
+set wall_top [expr {[tcl::mathfunc::max {*}[lmap box $wall {$box yMax}]] + $passage_margin}]
+foreach {left right} {CB1 A3 CB0 CB1} {
+  set x1 [[[dict get $found $left] getBBox] xMax]
+  set x2 [[[dict get $found $right] getBBox] xMin]
+  odb::dbBlockage_create $block $x1 $wall_bottom $x2 $wall_top
+  utl::report "Passage kept free of cells: [format {%.2f %.2f %.2f %.2f} [expr {$x1 / $dbu}] [expr {$wall_bottom / $dbu}] [expr {$x2 / $dbu}] [expr {$wall_top / $dbu}]]"
+}
