@@ -54,8 +54,16 @@ grt: $(MACRO_LIBS)
 gds: $(MACRO_LIBS)
 	$(ORFS) finish
 
+# Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: gds
-	signoff run signoff/ppmrx.toml
+	$(MAKE) --no-print-directory chain-order CHAIN_DB=$(FINAL_DB)
+	status=0; \
+	signoff run signoff/ppmrx.toml --record || status=1; \
+	signoff run signoff/ppmrx_bist.toml --only power,ir --out build/signoff/ppmrx-bist || status=1; \
+	$(MAKE) --no-print-directory final-figures || status=1; \
+	$(MAKE) --no-print-directory shift-sim || status=1; \
+	$(MAKE) --no-print-directory reset-check || status=1; \
+	exit $$status
 
 # The taps move with the floorplan, so the committed copy is refreshed from the flow and checked against it.
 power-sources:
@@ -171,12 +179,11 @@ shift-sim:
 shift-sim-bad:
 	tests/shift/run.sh --break $(SHIFT)/ppmrx_final.v $(SHIFT)/chains.tsv
 
-# hand-off views from the final database
+# hand-off views from the final database; sign-off holds the committed copy to a fresh one
 handoff:
+	$(MAKE) --no-print-directory chain-order CHAIN_DB=$(FINAL_DB)
 	mkdir -p handoff
-	CHECK_DB=$(FINAL_DB) CHAIN_FILE=$(CHECKS)/chains.tsv $(OPENROAD) -exit scripts/chain_order.tcl
-	{ echo "# Scan chain order of ppmrx, written by scripts/chain_order.tcl (make handoff) from the final database; not edited by hand"; \
-	  cat $(CHECKS)/chains.tsv; } > handoff/ppmrx_scan_chains.tsv
+	cp $(RESULTS)/chains.tsv handoff/ppmrx_scan_chains.tsv
 
 # four-state reset check on the RTL as Yosys elaborates it, since Icarus reads none of the SystemVerilog here
 

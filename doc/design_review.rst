@@ -63,7 +63,7 @@ First review
      - At Test-Logic-Reset ``test_mode`` falls and the resets come from synchronizers that still hold the last pattern, so ``out_valid`` or A_BIST_EN can be high.
      - minor
      - ``rst_n`` and ``ahb_hresetn`` are held low through the instruction update and three clocks after. The test procedure says so.
-     - The scan shift simulation ends with the exit sequence and checks that no control output is unknown or active.
+     - The scan shift simulation (``make shift-sim``) ends with the exit sequence and checks that no control output is unknown or active. It found ``scan_out`` following SRAM read data after the exit, and the stitching now gates it with ``test_mode``.
    * - R9
      - Read path margin overstated
      - At 0.19 ns clock slew and 10 fF the 1024x64 access is 7.36 ns (7.73 ns derated) and the scan flop's setup about 0.30 ns, so 9.71 - 0.29 - 7.73 - 0.30 = 1.39 ns, not 1.6 ns.
@@ -129,8 +129,8 @@ A second review of the design as it now stands found five more cases. The status
      - In shift the derived reset synchronizers are ordinary scan flops. A 0 that passes through the output stage of one asserts the reset of every flop it drives and clears their chain data in the middle of a load.
      - serious
      - Every derived reset synchronizer is bypassed in test mode, so each flop's reset follows a reset pin alone.
-     - ``tests/unit/ahb_regs_tb.sv`` and ``tests/unit/jtag_tap_tb.sv``, with the clocks stopped in test mode. The scan shift simulation through every chain is not built yet.
-     - fixed, shift simulation open
+     - ``tests/unit/ahb_regs_tb.sv`` and ``tests/unit/jtag_tap_tb.sv``, with the clocks stopped in test mode. The scan shift simulation (``make shift-sim``) shifts all eight chains of the stitched netlist exactly their length.
+     - fixed, passes on the placed netlist
    * - S5
      - A slot is lost at the fastest slot rate
      - At one slot per cycle a normal loop correction moves the NCO across two slot boundaries in one cycle. The tracker emits one slot and loses the other, the symbol framing slips by a slot and the rest of the codeword decodes wrongly.

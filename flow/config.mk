@@ -77,11 +77,15 @@ export FLOW_SDC_FILE = constraints/flow_tree.sdc
 # straight path crosses them (1,180 overflowing gcells, over 10 minutes a round). CUGR's maze stage
 # finds the detours through the column gaps and strips in seconds.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
+# Repair and antenna repair run in our own step after the route.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/route_prepare.tcl
 
 # fill
 # The kit's decap cells are left out of the fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
 
 # repair margins
 export HOLD_SLACK_MARGIN = 0.05

@@ -50,6 +50,77 @@ The macro branch now has four levels: a root at the ``clk`` pin, a centre buffer
 
 The offset is the registers' mean less the latest macro arrival. It must be at least 1.0 ns at slow and 0.45 ns at fast.
 
+The flow then built the tree with the new branch on the placement with free column gaps (``make cts WORK=build/flow5``). The offset loop added no delay cell (``Clock: macro offset with 0 delay cells: slow 1.961 fast 0.781``). With ``scan_en`` false in the flow SDC after the tree, setup repair found 10 failing endpoints where the first tree had 1,319, and hold repair inserted 1,484 buffers (2,106 before). ``make clock-report`` and ``make timing-report`` read the tree's database one corner a session, with placement parasitics.
+
+.. list-table:: Clock arrivals after the tree, ``build/flow5`` (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Branch
+     - Pins
+     - Early
+     - Mean
+     - Late
+     - Spread
+   * - slow
+     - ``clk`` registers
+     - 14,073
+     - 4.16
+     - 4.83
+     - 5.58
+     - 0.93
+   * - slow
+     - ``clk`` macros
+     - 24
+     - 2.30
+     - 2.60
+     - 2.86
+     - 0.31
+   * - slow
+     - ``hclk``
+     - 572
+     - 1.15
+     - 1.35
+     - 1.48
+     - 0.19
+   * - slow
+     - ``tck``
+     - 314
+     - 0.91
+     - 1.08
+     - 1.15
+     - 0.14
+   * - fast
+     - ``clk`` registers
+     - 14,073
+     - 2.13
+     - 2.59
+     - 3.26
+     - 0.86
+   * - fast
+     - ``clk`` macros
+     - 24
+     - 1.37
+     - 1.61
+     - 1.81
+     - 0.28
+
+.. list-table:: Slack after the tree and its repair (ns)
+   :header-rows: 1
+
+   * - Tree
+     - Setup WNS, slow
+     - Failing endpoints, slow
+     - Hold WNS
+   * - first tree (``2026-12-20-clock-tree.rst``)
+     - -5.37
+     - 1,319
+     - +0.05
+   * - buffered branch, ``build/flow5``
+     - +0.46
+     - 0
+     - +0.05
+
 Open
 ----
 
