@@ -3,18 +3,17 @@
 # The stock stage ends each repair with an incremental FastRoute, which stops on the few nets that must
 # detour round the middle macro rows (GRT-0116 after 18 minutes of hold repair). Here the incremental
 # routes may leave overflow, and the detailed routing stage routes every net again with CUGR first.
-grt::set_allow_congestion 1
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing_helper
+write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
-write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 report_worst_slack -max
