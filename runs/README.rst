@@ -78,3 +78,48 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - 56.2% utilization
      - ``2026-12-20-placed-timing.rst``
+   * - Clock tree with the buffered macro branch (``make cts WORK=build/flow5``)
+     - clock tree
+     - +0.46
+     - 0
+     - +0.05 (after 1,484 hold buffers)
+     - 
+     - 
+     - 
+     - ``2026-12-20-clock-branch.rst``
+   * - Global route, FastRoute, column gaps open (``build/flow``)
+     - global route (stopped in round 15)
+     - 
+     - 
+     - 
+     - 658 gcells at round 10
+     - not run
+     - 
+     - ``2026-12-20-global-route-wall.rst``
+   * - Global route, FastRoute, column gaps blocked (``build/flow5``)
+     - global route (stopped in round 11)
+     - 
+     - 
+     - 
+     - 1,180 gcells at round 10
+     - not run
+     - 
+     - ``2026-12-20-global-route-wall.rst``
+   * - Global route, CUGR, with repair (``build/flow5``), two attempts
+     - global route (stopped on GRT-0116, then on GRT-0076, in the repair's incremental routes)
+     - +0.01 (after setup repair)
+     - 
+     - -0.64 on two SCD pins (after hold repair)
+     - total wire overflow 7 (CUGR)
+     - not run
+     - 
+     - ``2026-12-20-route-repair.rst``
+   * - Global route, CUGR, with repair (``make grt WORK=build/flow5``)
+     - global route
+     - -0.01
+     - 
+     - -0.56 at fast, 1,255 endpoints (one corner loaded)
+     - total wire overflow 11 (fresh CUGR route ahead of detailed routing)
+     - not run
+     - 1.76 mm2, 59.8% utilization, hold buffers 2.66% of cell area
+     - ``2026-12-20-route-repair.rst``

@@ -32,6 +32,13 @@ rename check_placement {}
 proc check_placement {args} {}
 source flow/clock_finish.tcl
 
+# Clock wires that cross the macro rows detour at global route, which placement parasitics do not show.
+if {[info exists ::env(TRIAL_ROUTE)]} {
+  source flow/fastroute.tcl
+  global_route -use_cugr
+  estimate_parasitics -global_routing
+}
+
 # arrivals by branch
 set branches [dict create]
 foreach pin [sta::all_registers -clock_pins] {

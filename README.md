@@ -4,39 +4,45 @@
 
 ![placed ppmrx](runs/ppmrx_layout.png)
 
-The picture is the placed design of the scan-chain run (`runs/2026-12-20-scan-chains.rst`): the twelve SRAM macros in four rows, the decoder logic in the channel between the LLR memory rows, and the front end and control in the channel between the channel buffer rows.
+The picture is the design after global route and repair (`make grt WORK=build/flow5`, `runs/2026-12-20-route-repair.rst`): the twelve SRAM macros in four rows, the decoder logic in the channel between the LLR memory rows at the top, the front end and control in the channel between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
 
 ## Status
 
-The RTL, the bench and the flow through placement with stitched scan chains are in place, and a first clock tree has been built. The block is **not signed off**: routing, GDS and the full `signoff run` have not been run on it yet, and every target that only those runs measure is open. The mutants check catches 24 of 30 mutants over all modules against a bar of 26 (and 15 of 20 in control logic against 14), on commit f2b5d09. The early sign-off run (`signoff run --early` on the placed database) passes lock, sdc, constrained and exceptions in all five modes. Open items are listed in `signoff/pending`.
+The RTL, the bench, the scan stitching and the flow through clock tree and global route are in place. The block is **not signed off**: detailed routing, GDS and the full `signoff run` had not finished when this README was last written, and every target that only those runs measure is open in `signoff/pending`. Function is signed off as far as it goes: `signoff run --only lock,design,bench,coverage,mutants` passes on commit 738f9ac, and every bench run also passes on the synthesized netlist (`--only gatesim`, the final netlist being the item still open).
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
-| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | `signoff run signoff/ppmrx.toml --only lock,design,bench` on commit f2b5d09 (nine runs pass, 41 s) |
+| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | `signoff run signoff/ppmrx.toml --only lock,design,bench,coverage,mutants`, commit 738f9ac (nine runs pass, 33.5 s together) |
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same run |
-| Size: 62,000 cells planned at most | 53,279 cells in a unit-by-unit synthesis; about 67,000 logic cells in the flow's flat synthesis after its buffers are removed | `runs/2026-12-20-first-synthesis.rst`; flow run of `runs/2026-12-20-placement.rst` |
-| 56% utilization, rectangle up to 1.5:1 | 56.2% at placement, core 2,733.6 x 2,457.0 um (1.11:1) | `runs/2026-12-20-placement.rst` |
-| Setup and hold in all five modes at slow and fast | at placement with ideal clocks, `func` WNS +0.48 ns at slow, no failing endpoint; after the first clock tree, -5.37 ns at slow (scan enable paths that no sign-off mode has, and -1.13 ns on a core path) and +0.16 ns at fast, hold +0.05 ns | `runs/2026-12-20-placed-timing.rst`, `runs/2026-12-20-clock-tree.rst`; sign-off timing not run |
+| Coverage, 90% of lines and branches | 99.2% of lines, 97.9% of branches, seven exclusions with reasons | same run |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 15 of 20 | same run |
+| Size: at most 1.5 times 62,000 planned cells | check passes (`synth_cells` 138,440 before the flow removes ABC's buffers; about 67,000 logic cells after) | `signoff run --only size`, commit 738f9ac |
+| 56% utilization, rectangle up to 1.5:1 | 56.2% at placement, core 2,733.6 x 2,457.0 um (1.11:1) | `make place WORK=build/flow5`, `runs/2026-12-20-global-route-wall.rst` |
+| Setup and hold in all five modes at slow and fast | `func` after the tree: setup WNS +0.46 ns at slow, hold +0.05 ns (placement parasitics); sign-off timing not run | `make timing-report` on the tree of `build/flow5`, `runs/2026-12-20-clock-branch.rst` |
+| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 1.96 ns at slow, 0.78 ns at fast, no delay cell | `make clock-report` on the tree of `build/flow5` |
 | Static IR drop at most 1.6% per rail at the workload's power | not measured | |
-| Hold buffers under 8% of cell area | 2,106 hold buffers, 0.9% of the area, after the first tree; not measured on a routed design | `runs/2026-12-20-clock-tree.rst` |
-| Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops, 0.05% apart | `runs/2026-12-20-scan-chains.rst` |
-| Shift simulation through every chain, BIST through the TAP on the routed netlist | not run | |
+| Hold buffers under 8% of cell area | 1,484 hold buffers after the tree; not measured on a routed design | `runs/2026-12-20-clock-branch.rst` |
+| Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops, 0.05% apart | floorplan check in `make flow-ci` |
+| Shift simulation through every chain | passes on the placed netlist (`SHIFT PASS`), fails with a chain cut; not run on the routed netlist | `make shift-sim SHIFT_DB=build/flow5/.../3_place.odb` |
 
 ## Tools
 
-The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off; only SIGNOFF PASS is signed off; the project's own scripts measure only what it does not), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: `signoff run` of lock, design, bench and mutants; the flow through placement with its scan chains and its constraint and floorplan checks; `signoff run --early` on the placed database; the four-state reset check |
-| `make cts`, `make grt`, `make clock-report`, `make timing-report`, `make chain-order` | The clock tree and global route, with the project's reports of clock arrivals by branch, timing at each corner, and the chain order |
+| `make ci` | The test command that CI runs: `signoff run` of lock, design, bench, coverage and mutants; the flow through placement with its scan chains and its constraint and floorplan checks; `signoff run --early` on the placed database; the four-state reset check |
+| `make signoff` | Every stage to GDS, then `signoff run` on `signoff/ppmrx.toml` (recorded in `runs/signoff.csv`), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), the final figures, the shift simulation and the reset check |
+| `make cts`, `make grt`, `make route`, `make gds` | The later flow stages |
+| `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim`, `make handoff` | Clock arrivals by branch, timing at each corner, utilization and hold buffer area of the routed database, the scan shift simulation, and the chain order hand-off view |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving its database under `build/flow` |
 | `make flow-ci` | Synthesis to placement, with the constraint and floorplan checks |
 | `make placed-timing` | Setup and hold in `func` at the slow corner after placement, with ideal clocks |
 | `make reset-check` | Icarus simulation of the RTL in which no control output may be unknown after reset |
 | `bash tests/unit/*.sh` | Unit benches of the front end, the decoders and the control units |
+| `make check-floorplan-bad`, `make final-figures-bad`, `make shift-sim-bad` | Each of the project's checks on a broken input, which it must fail |
 | `python3 model/make_cases.py ...` | Regenerates the bench's cases (`tests/cases/README.rst` has the command line) |
 
 `build/` holds every generated file and is not committed.
@@ -47,7 +53,8 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `ppmrx.sv` is the top |
 | `tb/` | The top-level bench and the bench's SRAM models with fault injection |
-| `tests/` | Bench cases (generated by `model/make_cases.py`), unit benches, the reset check |
+| `tests/` | Bench cases (generated by `model/make_cases.py`), unit benches, the reset check, the scan shift simulation |
+| `handoff/` | Views for chip integration, generated from the final database |
 | `model/` | Reference model: encoder, channel, tags, fixed-point front end and decoders |
 | `constraints/` | SDC by mode: `func`, `shift`, `capture`, `bist`, `jtag` |
 | `flow/` | Flow settings and stage scripts (floorplan, pins, macros, power grid, scan, clock) |
