@@ -49,7 +49,9 @@ Two trials on the placed database (``scripts/clock_trial.tcl`` with ``TRIAL_ROUT
      - 6.38 / 3.61
      - 1.61 / 1.28
 
+A third trial split the register tree at the middle of the wall (``scripts/clock_split.tcl``): one ``sg13g2_buf_16`` root in the west strip below the wall for 5,213 sinks and one above it for 1,733, each with its own tree from ``clock_tree_synthesis -clk_nets`` with every gated branch listed. It was worse in every respect. The ``clk`` registers spread by 3.44 ns at slow, because the tree builder does not balance gated branches against the halves once ``-clk_nets`` is given, and the ``hclk`` and ``tck`` registers, left out of the list, got no tree at all (``hclk`` mean 6.70 ns). The offset loop also needed a delay cell again.
+
 Next
 ----
 
-The register tree has to be built knowing the wall: one root for the sinks below the wall and one for those above it, joined through the west strip, with ``clock_tree_synthesis -clk_nets`` below them, so that no wire of the tree crosses the macros.
+The register tree has to be built knowing the wall. The split is still the likely way, but it needs ``hclk`` and ``tck`` in the list, the two halves balanced against each other, and the gated branches balanced by hand (or the clock gates placed as sinks of the half trees with their own leaves). Until then the hold misses at global route stand, and the repair that meets them costs time at every run.

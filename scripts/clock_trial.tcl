@@ -20,7 +20,12 @@ source $kit/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 source flow/clock_prepare.tcl
-clock_tree_synthesis {*}$::env(TRIAL_CTS_ARGS)
+if {[info exists ::env(TRIAL_SPLIT)]} {
+  source scripts/clock_split.tcl
+  clock_tree_synthesis {*}$::env(TRIAL_CTS_ARGS) -clk_nets [join $::clock_split_nets " "]
+} else {
+  clock_tree_synthesis {*}$::env(TRIAL_CTS_ARGS)
+}
 estimate_parasitics -placement
 
 # the flow's finishing script up to its repair
