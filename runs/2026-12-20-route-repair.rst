@@ -55,3 +55,15 @@ Next
 ----
 
 The register tree has to be built knowing the wall. The split is still the likely way, but it needs ``hclk`` and ``tck`` in the list, the two halves balanced against each other, and the gated branches balanced by hand (or the clock gates placed as sinks of the half trees with their own leaves). Until then the hold misses at global route stand, and the repair that meets them costs time at every run.
+
+Detailed routing
+----------------
+
+``make route WORK=build/flow5`` (8 threads) then ran on this database. The fresh CUGR route left a total wire overflow of 11, and antenna repair after it found no violation. The router took 3,184 s (53 minutes) and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 27163.    (first pass)
+    [INFO DRT-0199]   Number of violations = 2302.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+It laid 5.37 m of wire (Metal2 0.58 m, Metal3 0.96 m, Metal4 1.55 m, Metal5 2.28 m) and 764,376 vias. The antenna check after routing then found 204 violations, and the flow's repair inserted diodes and started the router again. That second pass had not finished when this record was written, so no routed database, GDS or sign-off run came out of this run.

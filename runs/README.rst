@@ -123,3 +123,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - not run
      - 1.76 mm2, 59.8% utilization, hold buffers 2.66% of cell area
      - ``2026-12-20-route-repair.rst``
+   * - Detailed routing (``make route WORK=build/flow5``)
+     - detailed routing clean after 53 minutes, then 204 antenna violations and a second pass not finished
+     - 
+     - 
+     - 
+     - 11 (CUGR, ahead of the router)
+     - 0 router markers
+     - 5.37 m of wire, 764,376 vias
+     - ``2026-12-20-route-repair.rst``
