@@ -132,3 +132,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 0 router markers
      - 5.37 m of wire, 764,376 vias
      - ``2026-12-20-route-repair.rst``
+   * - Bench, coverage and mutants (``signoff run --only lock,design,bench,coverage,mutants``, commit 738f9ac)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lines 99.2%, branches 97.9%, mutants 28/30 and 15/20, nine runs in 33.5 s
+     - ``2026-12-20-bench-mutants.rst``
