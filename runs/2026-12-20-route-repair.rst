@@ -66,4 +66,4 @@ Detailed routing
     ...
     [INFO DRT-0199]   Number of violations = 0.
 
-It laid 5.37 m of wire (Metal2 0.58 m, Metal3 0.96 m, Metal4 1.55 m, Metal5 2.28 m) and 764,376 vias. The antenna check after routing then found 204 violations, and the flow's repair inserted diodes and started the router again. That second pass had not finished when this record was written, so no routed database, GDS or sign-off run came out of this run.
+It laid 5.37 m of wire (Metal2 0.58 m, Metal3 0.96 m, Metal4 1.55 m, Metal5 2.28 m) and 764,376 vias. The antenna check after routing then found 204 violations. The flow's repair inserted diodes and routed again, about 20 minutes a round, each round ending with 0 router markers. The second round left 8 antenna violations, and the third had not finished when this record was written, so no final database, GDS or sign-off run came out of this run.

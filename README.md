@@ -8,7 +8,7 @@ The picture is the design after global route and repair (`make grt WORK=build/fl
 
 ## Status
 
-The RTL, the bench, the scan stitching and the flow through detailed routing are in place. The block is **not signed off**. The first detailed route ended with no router marker, but 204 antenna violations sent it round again, and that pass, the GDS and the full `signoff run` had not finished when this README was last written. Every target that only those runs measure is open in `signoff/pending`. After repair at global route, 1,255 endpoints miss hold at the fast corner by up to 0.56 ns, because the clock tree's wires cross the middle macro rows and detour (`runs/2026-12-20-route-repair.rst`), so the clock tree is the next work. Function is signed off as far as it goes: `signoff run --only lock,design,bench,coverage,mutants` passes on commit 738f9ac, and every bench run also passes on the synthesized netlist (`--only gatesim`, the final netlist being the item still open).
+The RTL, the bench, the scan stitching and the flow through detailed routing are in place. The block is **not signed off**. Every detailed route ended with no router marker, but antenna repair sent it round again (204 violations, then 8), and the third round, the GDS and the full `signoff run` had not finished when this README was last written. Every target that only those runs measure is open in `signoff/pending`. After repair at global route, 1,255 endpoints miss hold at the fast corner by up to 0.56 ns, because the clock tree's wires cross the middle macro rows and detour (`runs/2026-12-20-route-repair.rst`), so the clock tree is the next work. Function is signed off as far as it goes: `signoff run --only lock,design,bench,coverage,mutants` passes on commit 738f9ac, and every bench run also passes on the synthesized netlist (`--only gatesim`, the final netlist being the item still open).
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
@@ -23,7 +23,7 @@ The RTL, the bench, the scan stitching and the flow through detailed routing are
 | Static IR drop at most 1.6% per rail at the workload's power | not measured | |
 | Hold buffers under 8% of cell area | 2.66% (2,860 buffers) after repair at global route; not measured on a routed design | `make final-figures` on `5_1_grt.odb` of `build/flow5` |
 | Utilization after the tree and repair | 59.8%, outside 56% +-2 (the core was sized at placement) | same |
-| Detailed routing with no violation | 0 router markers after 53 minutes; 204 antenna violations then, repair not finished | `make route WORK=build/flow5`, `runs/2026-12-20-route-repair.rst` |
+| Detailed routing with no violation | 0 router markers after 53 minutes; antenna violations 204, then 8, repair not finished | `make route WORK=build/flow5`, `runs/2026-12-20-route-repair.rst` |
 | Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops, 0.05% apart | floorplan check in `make flow-ci` |
 | Shift simulation through every chain | passes on the placed netlist (`SHIFT PASS`), fails with a chain cut; not run on the routed netlist | `make shift-sim SHIFT_DB=build/flow5/.../3_place.odb` |
 
