@@ -25,7 +25,9 @@ The RTL, the bench, the scan stitching and the flow through detailed routing are
 | Utilization after the tree and repair | 59.8%, outside 56% +-2 (the core was sized at placement) | same |
 | Detailed routing with no violation | 0 router markers after 53 minutes; antenna violations 204, then 8, repair not finished | `make route WORK=build/flow5`, `runs/2026-12-20-route-repair.rst` |
 | Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops, 0.05% apart | floorplan check in `make flow-ci` |
-| Shift simulation through every chain | passes on the placed netlist (`SHIFT PASS`), fails with a chain cut; not run on the routed netlist | `make shift-sim SHIFT_DB=build/flow5/.../3_place.odb` |
+| Shift simulation through every chain | passes on the placed netlist (`SHIFT PASS`), fails with a chain cut; not run on the routed netlist | `make shift-sim SHIFT_DB=build/flow/.../3_place.odb`, commit 5c13e64 |
+
+The `build/flow5` figures come from one run of the flow at commit 2cb7024 (placement and clock tree scripts as in c81509e, which later commits leave unchanged up to global route); each row names the stage's make target and its record.
 
 ## Tools
 
