@@ -17,3 +17,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "Clock: $detached macro clock pins held off the register tree"
+
+source [file join [file dirname [info script]] clock_split.tcl]

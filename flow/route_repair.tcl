@@ -16,5 +16,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+foreach corner {slow fast} {
+  utl::report [format "Repaired at %s: setup %.3f ns (TNS %.2f), hold %.3f ns (TNS %.2f)" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+utl::report "Repaired: endpoints failing setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"

@@ -20,12 +20,7 @@ source $kit/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 source flow/clock_prepare.tcl
-if {[info exists ::env(TRIAL_SPLIT)]} {
-  source scripts/clock_split.tcl
-  clock_tree_synthesis {*}$::env(TRIAL_CTS_ARGS) -clk_nets [join $::clock_split_nets " "]
-} else {
-  clock_tree_synthesis {*}$::env(TRIAL_CTS_ARGS)
-}
+clock_tree_synthesis {*}$::env(TRIAL_CTS_ARGS)
 estimate_parasitics -placement
 
 # the flow's finishing script up to its repair
@@ -40,6 +35,9 @@ source flow/clock_finish.tcl
 # Clock wires that cross the macro rows detour at global route, which placement parasitics do not show.
 if {[info exists ::env(TRIAL_ROUTE)]} {
   source flow/fastroute.tcl
+  if {[info exists ::env(TRIAL_CLOCK_LAYERS)]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRIAL_CLOCK_LAYERS)
+  }
   global_route -use_cugr
   estimate_parasitics -global_routing
 }
