@@ -19,7 +19,7 @@ export TMPDIR = /tmp
 
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
-.PHONY: synth floorplan place cts grt route gds signoff flow-ci check-constraints check-floorplan \
+.PHONY: synth floorplan place cts grt route gds routed-parasitics eco signoff flow-ci check-constraints check-floorplan \
 	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check ci clean-flow
 
 # flow stages
@@ -54,12 +54,25 @@ grt: $(MACRO_LIBS)
 gds: $(MACRO_LIBS)
 	$(ORFS) finish
 
+# timing ECO on the routed block, against the sign-off parasitics of the routed database
+FINAL = $(WORK)/results/ihp-sg13g2/ppmrx/eco
+ROUTED = build/signoff/routed
+routed-parasitics:
+	signoff run signoff/ppmrx.toml --only parasitics --out $(ROUTED) -D work=$(WORK) -D variant=base
+
+eco: $(MACRO_LIBS)
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(RESULTS) ECO_SPEF_DIR=$(ROUTED)/parasitics run
+	test -f $(FINAL)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: gds
+	$(MAKE) --no-print-directory routed-parasitics eco
 	$(MAKE) --no-print-directory chain-order CHAIN_DB=$(FINAL_DB)
 	status=0; \
-	signoff run signoff/ppmrx.toml --record || status=1; \
-	signoff run signoff/ppmrx_bist.toml --only power,ir --out build/signoff/ppmrx-bist || status=1; \
+	signoff run signoff/ppmrx.toml --record -D work=$(WORK) || status=1; \
+	signoff run signoff/ppmrx_bist.toml --only power,ir --out build/signoff/ppmrx-bist -D work=$(WORK) || status=1; \
 	$(MAKE) --no-print-directory final-figures || status=1; \
 	$(MAKE) --no-print-directory shift-sim || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
@@ -135,7 +148,7 @@ placed-timing:
 	@grep -E '^(worst slack|tns|setup failing)' $(CHECKS)/placed_timing.log
 
 # utilization and hold buffer area of the routed database
-FINAL_DB ?= $(RESULTS)/6_final.odb
+FINAL_DB ?= $(FINAL)/6_final.odb
 final-figures:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/final_figures.tcl > $(CHECKS)/final_figures.log 2>&1; \
@@ -163,10 +176,10 @@ layout-image:
 # scan chain order for the hand-off, from the placed or the final database
 CHAIN_DB ?= $(PLACED)
 chain-order:
-	CHECK_DB=$(CHAIN_DB) CHAIN_FILE=$(RESULTS)/chains.tsv $(OPENROAD) -exit scripts/chain_order.tcl
+	CHECK_DB=$(CHAIN_DB) CHAIN_FILE=$(dir $(CHAIN_DB))chains.tsv $(OPENROAD) -exit scripts/chain_order.tcl
 
 # scan shift simulation through every chain, on the netlist and chain order of the final database
-SHIFT_DB ?= $(RESULTS)/6_final.odb
+SHIFT_DB ?= $(FINAL_DB)
 SHIFT = build/shift
 shift-sim:
 	mkdir -p $(SHIFT)
@@ -183,7 +196,7 @@ shift-sim-bad:
 handoff:
 	$(MAKE) --no-print-directory chain-order CHAIN_DB=$(FINAL_DB)
 	mkdir -p handoff
-	cp $(RESULTS)/chains.tsv handoff/ppmrx_scan_chains.tsv
+	cp $(dir $(FINAL_DB))chains.tsv handoff/ppmrx_scan_chains.tsv
 
 # four-state reset check on the RTL as Yosys elaborates it, since Icarus reads none of the SystemVerilog here
 

@@ -2,14 +2,15 @@
 design = "design.json"
 patience = 4
 
-# the flow's work folder
+# the flow's work folder, and the variant that holds the final database (eco after the timing ECO)
 [vars]
 work = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$work/results/ihp-sg13g2/ppmrx/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/ppmrx/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/ppmrx/base/6_final.gds"
+odb = "$work/results/ihp-sg13g2/ppmrx/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/ppmrx/$variant/6_final.gds"
 
 # modes, functional first
 [[mode]]
@@ -65,11 +66,63 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains and their ports are stitched after global placement, and functional mode holds scan_en at 0"
 
+# clock-domain crossings in functional operation
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_config_send.req", "u_regs.u_config_receive.ack", "u_regs.u_status_send.req",
+        "u_regs.u_status_receive.ack", "u_tap.u_status_send.req", "u_tap.u_status_receive.ack"]
+reason = "toggle request and acknowledge of the held-register crossings, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bist_requester.request_held", "u_tap.u_bist_requester.request_held"]
+gated_by = ["u_regs.u_core_end_up.q"]
+reason = "BIST start request, held until the core answers, through a two-flop synchronizer; the AHB-Lite request waits until its copy of the core end's reset is released"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config_send.data_out", "u_regs.u_status_send.data_out", "u_tap.u_status_send.data_out"]
+reason = "held words: the sender loads them with the request toggle and keeps them until the acknowledge returns, and the receiver takes them two flops after the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.jtag_tdo", "u_tap.jtag_tdo_en", "u_tap.state",
+      "u_tap.test_mode", "u_tap.u_bist_requester.*", "u_tap.u_status_receive.*"]
+modes = ["func", "bist", "jtag"]
+reason = "trst_n clears every tck flop at once, as IEEE 1149.1 has TRST* do; it is released with TMS high, and five tck edges with TMS high bring the TAP to Test-Logic-Reset from any state"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n", "u_regs.fabric_up", "u_test.u_core_reset.released", "u_regs.u_core_reset.u_settle.q",
+        "u_regs.u_core_end_up.q"]
+modes = ["func", "bist", "jtag"]
+reason = "each domain's reset reaches another domain only through a reset synchronizer that asserts at once and releases on that domain's clock"
+
+# test modes, where the resets come from the pins
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_core_end_up.q"]
+modes = ["capture"]
+reason = "in capture mode the core end's reset follows the pins, and a capture cycle lasts one clk edge, so a capture into the request synchronizer is not timed across domains"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.config_word[29]"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "the last flop of chain 7 is an hclk flop; scan_out is strobed by the tester in shift, so its capture-mode path to the clk-timed port is not a functional crossing"
+
 # the lockup latch where a chain passes from clk to hclk
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last clk flop's bit for half a cycle where the scan chain passes to the hclk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite HTRANS[0] tells SEQ from NONSEQ, and the registers treat both alike, so only HTRANS[1] marks a transfer"
 
 # SRAM read data against the SDC's 64 fF instead of the Liberty's 6.4e-14 pF
 [[timing.macro_pin]]
@@ -88,4 +141,4 @@ model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 # hand-off views
 [[rebuilt]]
 committed = "handoff/ppmrx_scan_chains.tsv"
-built = "$work/results/ihp-sg13g2/ppmrx/base/chains.tsv"
+built = "$work/results/ihp-sg13g2/ppmrx/$variant/chains.tsv"

@@ -1,0 +1,113 @@
+# Timing ECO on the routed block against the sign-off parasitics
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+read_sdc $::env(ECO_SOURCE)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    utl::report [format "ECO %s %s: setup %.3f ns, hold %.3f ns" $label $corner $setup $hold]
+  }
+  utl::report "ECO $label: endpoints failing setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+}
+
+# The macro clock branch names each net after its driving buffer, which a Verilog netlist can't hold.
+# Those nets take a suffix here, so that the final netlist reads back.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    utl::report "ECO: net [$net getName] renamed [$net getName]_net"
+    $net rename "[$net getName]_net"
+  }
+}
+
+# cells and nets before the change
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [$inst getLocation]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+}
+
+# Guides for every net, which the incremental route and the resizer's own estimates build on.
+# The wires already laid stay in the database and the detailed router keeps them.
+source flow/fastroute.tcl
+global_route -use_cugr -verbose
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+report_corners before
+
+# Fillers come out so that repair has room beside the loads.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move in legalization.
+set moved {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus LOCKED
+    lappend moved $inst
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion
+
+# Nets whose pins changed lose their wires and are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [$inst getLocation]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::report "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rerouted nets to route again"
+
+# detailed routing of the changed nets, antenna repair and fill
+if {$rerouted > 0} {
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$drt_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$drt_args
+    incr rounds
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
