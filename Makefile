@@ -130,8 +130,8 @@ clock-report:
 	  echo "$$corner corner:"; sed -n '/^branch/,$$p' $(CHECKS)/clock_$$corner.log; \
 	done
 
-# setup and hold with the worst paths, at each corner
-TIMING_DB ?= $(RESULTS)/5_1_grt.odb
+# setup and hold with the worst paths, at each corner, with placement parasitics
+TIMING_DB ?= $(RESULTS)/4_cts.odb
 TIMING_SDC ?= $(RESULTS)/4_cts.sdc
 timing-report:
 	mkdir -p $(CHECKS)

@@ -13,7 +13,7 @@ Setup repair found 50 endpoints and ended at +0.010 ns. Hold repair found 1,171 
 Hold after the repair
 ---------------------
 
-``make timing-report`` on ``5_1_grt.odb`` with one corner loaded still finds hold misses at the fast corner::
+``make timing-report`` on ``5_1_grt.odb`` with one corner loaded still finds hold misses at the fast corner. Its log starts with ``no global routes in the database, parasitics from placement``: the database keeps no global routes, so this report drew every wire straight, the clock wires included, while the repair had seen their detours. The figures below therefore mix two views and overstate the misses. The repair's own view after the last incremental route was worst hold -0.53 ns, and the later runs report slack per corner at the end of the repair step instead::
 
     timing at fast
     worst slack min -0.56

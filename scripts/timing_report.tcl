@@ -13,11 +13,10 @@ read_sdc $::env(CHECK_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Wires from the global routes where the database holds them, else from placement.
-if {[catch {estimate_parasitics -global_routing}]} {
-  puts "no global routes in the database, parasitics from placement"
-  estimate_parasitics -placement
-}
+# A database keeps no global routes, so wires are drawn straight from placement here. Timing after
+# global route is read from the repair step's own log, and after routing from sign-off.
+estimate_parasitics -placement
+puts "parasitics from placement"
 
 puts "timing at $corner"
 report_worst_slack -max
