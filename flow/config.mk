@@ -87,6 +87,9 @@ export PRE_DETAIL_ROUTE_TCL = flow/route_prepare.tcl
 # The kit's decap cells are left out of the fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# final
+export PRE_FINAL_REPORT_TCL = flow/net_names.tcl
+
 # repair margins
 export HOLD_SLACK_MARGIN = 0.05
 

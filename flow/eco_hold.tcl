@@ -17,13 +17,17 @@ proc report_corners {label} {
   utl::report "ECO $label: endpoints failing setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
 }
 
-# The macro clock branch names each net after its driving buffer, which a Verilog netlist can't hold.
-# Those nets take a suffix here, so that the final netlist reads back.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    utl::report "ECO: net [$net getName] renamed [$net getName]_net"
-    $net rename "[$net getName]_net"
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+report_corners before
+
+# A clean block is written as it is.
+if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0} {
+  utl::report "ECO: nothing to repair"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  exit
 }
 
 # cells and nets before the change
@@ -43,11 +47,6 @@ foreach net [$block getNets] {
 # The wires already laid stay in the database and the detailed router keeps them.
 source flow/fastroute.tcl
 global_route -use_cugr -verbose
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-}
-report_corners before
 
 # Fillers come out so that repair has room beside the loads.
 remove_fillers
