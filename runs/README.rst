@@ -118,7 +118,7 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - global route
      - -0.01
      - 
-     - -0.56 at fast, 1,255 endpoints (one corner loaded)
+     - -0.53 (the repair step's view; a report of -0.56 on 1,255 endpoints had placement parasitics)
      - total wire overflow 11 (fresh CUGR route ahead of detailed routing)
      - not run
      - 1.76 mm2, 59.8% utilization, hold buffers 2.66% of cell area
@@ -140,4 +140,31 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - 
      - lines 99.2%, branches 97.9%, mutants 28/30 and 15/20, nine runs in 33.5 s
+     - ``2026-12-20-bench-mutants.rst``
+   * - Tree trials with routed clock wires: stock, clock on TopMetal1, split, split with gate twins (``scripts/clock_trial.tcl``)
+     - clock tree and CUGR
+     - 
+     - 
+     - 
+     - 0 to 1
+     - 
+     - ``clk`` spread 1.61, 1.00, 3.35 and 0.89 ns at slow
+     - ``2026-12-20-clock-split.rst``
+   * - Split tree through global route (``make grt WORK=build/flow6``, commit d9fae59)
+     - global route
+     - +0.08
+     - 0
+     - -0.003 at fast, 1 endpoint
+     - 0 (CUGR)
+     - not run
+     - 1.69 mm2, 58.8% utilization, hold buffers 0.72% of cell area
+     - ``2026-12-20-split-tree-flow.rst``
+   * - Bench with the queue and ``trst_n`` checks (``signoff run --only lock,design,bench,coverage,mutants -j 3``, in a helper's folder)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 28/30 and 18/20 with a scan-mode check that was then withdrawn
      - ``2026-12-20-bench-mutants.rst``
