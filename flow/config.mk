@@ -17,6 +17,8 @@ export ADDITIONAL_SLOW_LIBS = $(MACRO_LIBS)/$(MACRO_LARGE)_slow_1p08V_125C.lib \
                               $(MACRO_LIBS)/$(MACRO_SMALL)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(MACRO_LIBS)/$(MACRO_LARGE)_fast_1p32V_m55C.lib \
                               $(MACRO_LIBS)/$(MACRO_SMALL)_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS = $(KIT_VIEWS)/gds/$(MACRO_LARGE).gds \
+                       $(KIT_VIEWS)/gds/$(MACRO_SMALL).gds
 export ADDITIONAL_TYP_LIBS = $(MACRO_LIBS)/$(MACRO_LARGE)_typ_1p20V_25C.lib \
                              $(MACRO_LIBS)/$(MACRO_SMALL)_typ_1p20V_25C.lib
 
