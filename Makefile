@@ -183,7 +183,7 @@ SHIFT_DB ?= $(FINAL_DB)
 SHIFT = build/shift
 shift-sim:
 	mkdir -p $(SHIFT)
-	echo "read_db $(SHIFT_DB); write_verilog $(SHIFT)/ppmrx_final.v" > $(SHIFT)/netlist.tcl
+	echo "read_db $(SHIFT_DB); write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $(SHIFT)/ppmrx_final.v" > $(SHIFT)/netlist.tcl
 	$(OPENROAD) -exit $(SHIFT)/netlist.tcl > $(SHIFT)/netlist.log 2>&1
 	CHECK_DB=$(SHIFT_DB) CHAIN_FILE=$(SHIFT)/chains.tsv $(OPENROAD) -exit scripts/chain_order.tcl > $(SHIFT)/chains.log 2>&1
 	tests/shift/run.sh $(SHIFT)/ppmrx_final.v $(SHIFT)/chains.tsv
