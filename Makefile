@@ -163,12 +163,12 @@ final-figures-bad:
 	fi
 	@grep '^FAIL' $(CHECKS)/final_bad.log
 
-# small picture of the layout for the documents
+# small picture of the layout for the documents, fill cells left out
 IMAGE_DB ?= $(PLACED)
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 layout-image:
 	mkdir -p $(CHECKS)
-	echo "read_db $(IMAGE_DB); write_def $(CHECKS)/layout.def" > $(CHECKS)/layout_def.tcl
+	echo "read_db $(IMAGE_DB); remove_fillers; write_def $(CHECKS)/layout.def" > $(CHECKS)/layout_def.tcl
 	$(OPENROAD) -exit $(CHECKS)/layout_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(CHECKS)/layout.def runs/ppmrx_layout.png $(KIT_LEF)/sg13g2_tech.lef \
 	  $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef

@@ -18,12 +18,16 @@ proc report_corners {label} {
 }
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  read_spef -corner $corner [lindex [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
 }
 report_corners before
 
 # A clean block is written as it is.
-if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0} {
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+utl::report "ECO before: $slew_misses slew and $cap_misses capacitance misses"
+if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0
+    && $slew_misses == 0 && $cap_misses == 0} {
   utl::report "ECO: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
@@ -51,7 +55,10 @@ global_route -use_cugr -verbose
 # Fillers come out so that repair has room beside the loads.
 remove_fillers
 global_route -start_incremental
+# Long wires that detour round the macros once routed outgrow the drivers that placement chose.
+repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_corners repaired
 
 # Only new and resized cells move in legalization.
 set moved {}
