@@ -231,7 +231,7 @@ reset-check: $(RESET)/reset_check.vvp
 # continuous integration
 
 ci:
-	signoff run signoff/ppmrx.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/ppmrx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) flow-ci
 	signoff run signoff/ppmrx.toml --early $(PLACED)
 	$(MAKE) reset-check

@@ -63,7 +63,7 @@ First review
      - At Test-Logic-Reset ``test_mode`` falls and the resets come from synchronizers that still hold the last pattern, so ``out_valid`` or A_BIST_EN can be high.
      - minor
      - ``rst_n`` and ``ahb_hresetn`` are held low through the instruction update and three clocks after. The test procedure says so.
-     - The scan shift simulation (``make shift-sim``) ends with the exit sequence and checks that no control output is unknown or active. It found ``scan_out`` following SRAM read data after the exit, and the stitching now gates it with ``test_mode``.
+     - The scan shift simulation (``make shift-sim``) ends with the exit sequence and checks that no control output is unknown or active. It found ``scan_out`` following SRAM read data after the exit, and the stitching now gates it with ``test_mode``. It passes on the routed netlist of ``build/flow6``.
    * - R9
      - Read path margin overstated
      - At 0.19 ns clock slew and 10 fF the 1024x64 access is 7.36 ns (7.73 ns derated) and the scan flop's setup about 0.30 ns, so 9.71 - 0.29 - 7.73 - 0.30 = 1.39 ns, not 1.6 ns.
@@ -75,7 +75,7 @@ First review
      - With a VDD and a VSS bus on each edge, the inner bus cuts every strap of the outer net. Each rail is then fed from one edge only, which a mesh estimate puts at 11 to 15 mV, still under 19.2 mV.
      - minor
      - VDD is outermost on the north edge and VSS on the south. The outer net's straps cross under the inner bus on short Metal5 jumpers.
-     - Sign-off grid and IR drop with the six taps per rail as power sources.
+     - Sign-off grid and IR drop with the six taps per rail as power sources. Both pass in the first sign-off run (``runs/2026-12-20-first-signoff.rst``): 0.77% drop on the all-macro BIST workload, 0.84% (10.0 mV) on decoding.
 
 The reviewers also checked the following and found them sound:
 
@@ -115,7 +115,7 @@ A second review of the design as it now stands found five more cases. The status
      - ``rst_n`` falls while an access to a core register waits for the core. The asynchronously set flag reaches some flops of the slave on one ``hclk`` edge and others on the next, so the access ends with a malformed ERROR or HREADYOUT stays low.
      - serious
      - The flag passes two ``hclk`` flops before it steers any AHB-Lite logic. The acknowledge passes one flop more, so the flag wins when both change together.
-     - ``test=resets`` (ERROR from the third ``hclk`` edge after ``rst_n`` falls). ``tests/unit/ahb_regs_tb.sv`` (259 reads over 24 ``rst_n`` pulses, each OKAY or a legal ERROR). Sign-off crossings, not run yet.
+     - ``test=resets`` (ERROR from the third ``hclk`` edge after ``rst_n`` falls). ``tests/unit/ahb_regs_tb.sv`` (259 reads over 24 ``rst_n`` pulses, each OKAY or a legal ERROR). Sign-off crossings, which pass in the first sign-off run.
      - fixed, passes
    * - S3
      - A synchronized release of ``trst_n`` makes the TAP miss the first two TMS values
@@ -130,7 +130,7 @@ A second review of the design as it now stands found five more cases. The status
      - serious
      - Every derived reset synchronizer is bypassed in test mode, so each flop's reset follows a reset pin alone.
      - ``tests/unit/ahb_regs_tb.sv`` and ``tests/unit/jtag_tap_tb.sv``, with the clocks stopped in test mode. The scan shift simulation (``make shift-sim``) shifts all eight chains of the stitched netlist exactly their length.
-     - fixed, passes on the placed netlist
+     - fixed, passes on the routed netlist
    * - S5
      - A slot is lost at the fastest slot rate
      - At one slot per cycle a normal loop correction moves the NCO across two slot boundaries in one cycle. The tracker emits one slot and loses the other, the symbol framing slips by a slot and the rest of the codeword decodes wrongly.

@@ -138,6 +138,11 @@ model = ["tb/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
+# outline at RTL freeze: 56% utilization of the routed area, three macro columns wide
+[[goal]]
+figure = "die_area_um2"
+max = 7133701
+
 # hand-off views
 [[rebuilt]]
 committed = "handoff/ppmrx_scan_chains.tsv"
