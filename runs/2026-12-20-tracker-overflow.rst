@@ -33,7 +33,7 @@ The fix was made and run by a helper in its own clone, on commit 08b1e78::
      - 99.19%, 97.89%
      - 99.35%, 98.31%
    * - mutants, all and control
-     - @@MUTBEFORE@@
+     - 28 of 30, 17 of 20
      - 28 of 30, 18 of 20
    * - slot tracker cells (unit synthesis)
      - 6,465
