@@ -100,7 +100,8 @@
       "+test=outage",
       "+test=drift",
       "+test=slow",
-      "+test=exact"
+      "+test=exact",
+      "+test=overflow"
     ]
   },
   "spec": "doc/plan.rst",

@@ -129,9 +129,9 @@ Closed slots wait in a queue of 16 and leave one per cycle (``slot_valid``), wit
 
 The depth follows from the peak phase excursion and from the rate of the slot clock. Take any run of L cycles. Because an overdue boundary is handled one cycle late, the boundaries handled in it lie within L + 1 cycles, that is 64 (L + 1) units. Suppose the NCO boundaries stay within E units of a grid with one boundary every 64 (1 - r) units, for a slot clock r faster than ``clk``. Then at most (L + 1)(1 + r) + ceil(2E / 64) boundaries fall in that span, while L slots leave. The queue therefore holds at most 1 + ceil(2E / 64) + r L slots.
 
-Tracking errors stay well below 32 units, since a larger one slips a slot anyway, and need 2 places. The other 14 hold the slots that a fast slot clock gains, one every 10,000 cycles at 100 ppm. The queue follows such a clock for 140,000 cycles, 1.8 codeword periods at the fastest rate. In the ``drift`` case the slot clock runs 100 ppm fast for the 76,500 cycles of the second codeword and the tail, and the queue peaks at 8. A slot clock that is faster than ``clk`` on average cannot be followed for ever, because no more than one slot per cycle leaves. The backlog drains when the slot clock is slower than ``clk`` or when the stream pauses.
+Tracking errors stay well below 32 units, since a larger one slips a slot anyway, and need 2 places. The other 14 hold the slots that a fast slot clock gains, one every 10,000 cycles at 100 ppm. The queue follows such a clock for 140,000 cycles, 1.8 codeword periods at the fastest rate. In the ``drift`` case the slot clock runs 100 ppm fast for the 76,500 cycles of the second codeword and the tail, and the queue peaks at 8. A slot clock that is faster than ``clk`` on average cannot be followed for ever, because no more than one slot per cycle leaves. The backlog drains when the slot clock is slower than ``clk``. Through a pause in the stream the NCO keeps its last width, so the backlog drains there only if that width is above 64 units.
 
-If the queue is full when two boundaries fall in one cycle, the second one stays overdue. If it would fall behind the cycle start by more than a whole slot, the phase is held at the cycle start. In both cases a slot is lengthened, and the framing behind it slips.
+If the queue is full when two slots close in one cycle, the later one is dropped. The NCO and the loop go on as usual, so the tracker stays on the slot clock, and the framing behind the lost slot slips by one slot. We first kept the second boundary overdue instead, which lengthened a slot. Once the queue had been full for a while, that boundary was held at the cycle start, and every tag of the cycle then fell in the tail of the slot before it. The loop took that as a late NCO and drove the width to its floor, which kept the boundary held. The tracker stayed in that state through a pause in the tags and on a slot clock 100 ppm slower than ``clk``.
 
 Lock detection
 ~~~~~~~~~~~~~~
@@ -208,7 +208,7 @@ Case            Conditions                                                      
 ==============  =====================================================================================================  =================================================================
 track_latency   a tag after a tag in the last quarter of the slot before, proportional path                            phase register moved at the end of cycle n+4
 track_integral  the same tags, integral path alone                                                                     phase register moved at the end of cycle n+5
-track_queue     a late tag every cycle, PROP_SHIFT 0                                                                   queue of 16 full, boundary deferred and phase held
+track_queue     a late tag every cycle, PROP_SHIFT 0                                                                   queue of 16 full, 108 slots lost
 track_lock      Ks 3, bad coarse counts, a pause of ``enable``, new ``SLOT_WIDTH``                                     RTL equal to model
 track_wide      1,000.25 units, Ks 3, Kb 0.2, jitter 20 units, 200,000 cycles                                          locked at cycle 37,025, no slip
 track_stress    PROP_SHIFT 0, INT_SHIFT 2, Kb 1                                                                        RTL equal to model, no lock expected

@@ -53,7 +53,7 @@ The converter time unit is 1/64 of the ``clk`` period. The converters are clocke
 
 The slot tracker takes the coarse count of the first tag it sees after it is enabled as its reference. From then on it expects the coarse count to advance by one every cycle. A tag whose coarse count differs from the expected one is dropped and counted. Tags are also dropped and counted while the receiver is disabled (``CONTROL.ENABLE`` low) or a memory BIST run is going. While the core is in reset tags are ignored and not counted.
 
-The tracker produces at most one slot per cycle, so ``SLOT_WIDTH`` is never less than 64 units. A value below 64.0 acts as 64.0. The slot clock itself may still run faster than ``clk`` for a while. The slots that it gains wait in the tracker, which holds 14 of them, so a slot clock 100 ppm faster than ``clk`` is followed for 140,000 cycles. After that slots are lost until the slot clock slows down or the tags pause.
+The tracker produces at most one slot per cycle, so ``SLOT_WIDTH`` is never less than 64 units. A value below 64.0 acts as 64.0. The slot clock itself may still run faster than ``clk`` for a while. The slots that it gains wait in the tracker, which holds 14 of them, so a slot clock 100 ppm faster than ``clk`` is followed for 140,000 cycles. After that the tracker drops one slot for each further slot gained and stays on the slot clock meanwhile. So slots are lost only while the slot clock runs faster than ``clk`` (through a pause in the tags, while the tracker's last rate does), and the backlog drains once it runs slower.
 
 Lock and framing
 ----------------

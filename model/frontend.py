@@ -113,8 +113,7 @@ class SlotTracker:
         self.tags_dropped = 0
 
         # seen in the last clock, for the tests
-        self.deferred = 0
-        self.clamped = 0
+        self.lost = 0
         self.closes = 0
 
     def outputs(self):
@@ -142,8 +141,7 @@ class SlotTracker:
         # boundary of this cycle, and each lane against the quarter points of its slot
         phase = self.phase
         overdue = self.overdue
-        in_cycle = phase < CYCLE
-        take_boundary = in_cycle and (not overdue or len(self.queue) < QUEUE_DEPTH)
+        take_boundary = phase < CYCLE
         low_points = (phase - self.three_quarter_width, phase - self.half_width, phase - self.quarter_width)
         high_points = (phase + self.quarter_width, phase + self.half_width, phase + self.three_quarter_width)
         upper = 0
@@ -184,14 +182,10 @@ class SlotTracker:
         candidate0 = phase + self.prop - CYCLE
         candidate1 = phase + self.prop + step
         candidate2 = phase + self.prop + 2 * step + CYCLE
-        clamped = 0
         if not referenced:
             next_phase, next_overdue = step + CYCLE, 0
         elif take_boundary:
             next_phase, next_overdue = (candidate2, 1) if candidate1 < 0 else (candidate1, 0)
-        elif in_cycle:
-            next_phase, next_overdue = max(candidate1, 0), 1
-            clamped = 1 if candidate1 < 0 else 0
         else:
             next_phase, next_overdue = (candidate1, 1) if candidate0 < 0 else (candidate0, 0)
 
@@ -281,7 +275,7 @@ class SlotTracker:
             self.open_count = count
             self.slot_valid = 1 if pending else 0
             self.slot_count = pending[0] if pending else 0
-            self.queue = pending[1:]
+            self.queue = pending[1:QUEUE_DEPTH + 1]
             self.lane_valid = valid
             self.lane_upper = upper
             self.lane_late = late
@@ -307,8 +301,7 @@ class SlotTracker:
             self.judge = judge
             self.locked = locked
             self.lock_lost = lock_lost
-            self.deferred = 1 if in_cycle and not take_boundary else 0
-            self.clamped = clamped
+            self.lost = max(len(pending) - 1 - QUEUE_DEPTH, 0)
             self.closes = len(closed)
         else:
             self.referenced = 0
@@ -344,8 +337,7 @@ class SlotTracker:
             self.judge = 0
             self.locked = 0
             self.lock_lost = 0
-            self.deferred = 0
-            self.clamped = 0
+            self.lost = 0
             self.closes = 0
 
 

@@ -129,13 +129,11 @@ module slot_tracker
   assign next_referenced = in_enable && (referenced || in_valid != '0);
 
   // boundary of this cycle and the quarter points on either side
-  logic                       in_cycle;
   logic                       take_boundary;
   logic signed [SUM_BITS-1:0] low_point [3];
   logic signed [SUM_BITS-1:0] high_point [3];
 
-  assign in_cycle = phase < CYCLE;
-  assign take_boundary = in_cycle && (!overdue || occupancy < QUEUE_BITS'(QUEUE_DEPTH));
+  assign take_boundary = phase < CYCLE;
   assign low_point[0] = SUM_BITS'(phase) - SUM_BITS'(three_quarter_width);
   assign low_point[1] = SUM_BITS'(phase) - SUM_BITS'(half_width);
   assign low_point[2] = SUM_BITS'(phase) - SUM_BITS'(quarter_width);
@@ -238,8 +236,7 @@ module slot_tracker
   assign candidate2 = SUM_BITS'(phase) + SUM_BITS'(prop) + (step_fine <<< 1) + SUM_BITS'(CYCLE);
 
   // A boundary that a correction pulls behind the next cycle start stays overdue and
-  // closes its slot at that start. If the queue cannot take it, the phase is held at
-  // the cycle start and a slot is lengthened.
+  // closes its slot at that start.
   always_comb begin
     if (!next_referenced) begin
       next_phase = width;
@@ -252,9 +249,6 @@ module slot_tracker
         next_phase = PHASE_BITS'(candidate1);
         next_overdue = 1'b0;
       end
-    end else if (in_cycle) begin
-      next_phase = candidate1 < 0 ? '0 : PHASE_BITS'(candidate1);
-      next_overdue = 1'b1;
     end else if (candidate0 < 0) begin
       next_phase = PHASE_BITS'(candidate1);
       next_overdue = 1'b1;
@@ -508,8 +502,13 @@ module slot_tracker
       overdue <= next_overdue;
       open_count <= next_open_count;
 
-      // queue
-      occupancy <= pending_count == '0 ? '0 : pending_count - QUEUE_BITS'(1);
+      // Queue. When it is full and two slots close, the later one is dropped, and the
+      // NCO runs on so that the loop stays on the slot clock.
+      if (pending_count > QUEUE_BITS'(QUEUE_DEPTH)) begin
+        occupancy <= QUEUE_BITS'(QUEUE_DEPTH);
+      end else begin
+        occupancy <= pending_count == '0 ? '0 : pending_count - QUEUE_BITS'(1);
+      end
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         queue[index] <= pending[index+1];
       end

@@ -78,7 +78,7 @@ def tag_stream(cycles, true_width, wander, wander_cycles, signal, background, ji
 def run_tracker(enable, valid, words, widths, prop_shift, int_shift):
     tracker = frontend.SlotTracker()
     seen = []
-    stats = {"queue_max": 0, "deferred": 0, "clamped": 0, "double": 0, "lock_cycle": None, "lock_lost": 0,
+    stats = {"queue_max": 0, "lost": 0, "double": 0, "lock_cycle": None, "lock_lost": 0,
              "locked": []}
     slots = []
     slot_cycles = []
@@ -94,8 +94,7 @@ def run_tracker(enable, valid, words, widths, prop_shift, int_shift):
         stats["lock_lost"] += outputs[3]
         tracker.clock(enable[cycle], int(valid[cycle]), words[cycle], widths[cycle], prop_shift, int_shift)
         stats["queue_max"] = max(stats["queue_max"], len(tracker.queue))
-        stats["deferred"] += tracker.deferred
-        stats["clamped"] += tracker.clamped
+        stats["lost"] += tracker.lost
         stats["double"] += 1 if tracker.closes == 2 else 0
     return seen, slots, slot_cycles, stats
 
@@ -153,7 +152,7 @@ def tracker_case(directory, name, rng, cycles, slot_width, true_width, signal, b
 
     line = (f"{name}: {cycles} cycles, {len(slots)} slots, lock at cycle {stats['lock_cycle']}, "
             f"lock lost {stats['lock_lost']}, queue max {stats['queue_max']}, "
-            f"cycles with two slots {stats['double']}, deferred {stats['deferred']}, clamped {stats['clamped']}")
+            f"cycles with two slots {stats['double']}, slots lost {stats['lost']}")
     print(line)
     problems = []
     if not check:
@@ -170,8 +169,8 @@ def tracker_case(directory, name, rng, cycles, slot_width, true_width, signal, b
                   f"least window margin {margin}")
     if stats["lock_lost"]:
         problems.append("lock lost")
-    if stats["clamped"] or stats["deferred"]:
-        problems.append("queue full")
+    if stats["lost"]:
+        problems.append("queue overflow")
     for problem in problems:
         print(f"{name}: FAIL {problem}")
     return frames, slots, slot_cycles, stats, problems
@@ -212,7 +211,7 @@ def latency_case(directory, rng):
 
 
 def queue_case(directory):
-    """A late tag in every cycle pulls the NCO early by up to 64 units a cycle, which fills the queue."""
+    """A late tag in every cycle pulls the NCO early by up to 64 units a cycle, which overflows the queue."""
     cycles = 2000
     enable = np.ones(cycles, dtype=np.int64)
     enable[:4] = 0
@@ -226,10 +225,8 @@ def queue_case(directory):
         words[cycle] = (coarse | 60) | ((coarse | 63) << 32)
     seen, slots, _, stats = run_tracker(enable, valid, words, widths, 0, 31)
     write_tracker_case(directory, "track_queue", enable, valid, words, widths, 0, 31, seen)
-    print(f"track_queue: {len(slots)} slots, queue max {stats['queue_max']}, deferred {stats['deferred']}, "
-          f"held at the cycle start {stats['clamped']}")
-    return [] if stats["deferred"] and stats["clamped"] and stats["queue_max"] == frontend.QUEUE_DEPTH \
-        else ["queue case did not fill the queue"]
+    print(f"track_queue: {len(slots)} slots, queue max {stats['queue_max']}, slots lost {stats['lost']}")
+    return [] if stats["lost"] and stats["queue_max"] == frontend.QUEUE_DEPTH else ["queue case did not overflow the queue"]
 
 
 # slot stream cases
