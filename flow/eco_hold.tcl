@@ -60,21 +60,12 @@ repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_corners repaired
 
-# Only new and resized cells move in legalization.
-set moved {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
-    $inst setPlacementStatus LOCKED
-    lappend moved $inst
-  }
-}
 detailed_placement
-foreach inst $moved {
-  $inst setPlacementStatus PLACED
-}
+check_placement -verbose
 global_route -end_incremental -allow_congestion
 
-# Nets whose pins changed lose their wires and are routed again.
+# Nets whose pins changed or moved lose what is left of their wires and are routed again, as are
+# the new nets. Repair has already taken the wires off the nets that it cut.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -92,12 +83,14 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }
-utl::report "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rerouted nets to route again"
+utl::report "ECO: $rerouted nets to route again"
 
 # detailed routing of the changed nets, antenna repair and fill
 if {$rerouted > 0} {
