@@ -168,3 +168,39 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - mutants 28/30 and 18/20 with a scan-mode check that was then withdrawn
      - ``2026-12-20-bench-mutants.rst``
+   * - Routing and GDS with the split tree (``make gds WORK=build/flow6``)
+     - GDS
+     - 
+     - 
+     - 
+     - 0 (CUGR)
+     - 0 router markers; antenna 199, 11, 3, 2, then 0
+     - 1.69 mm2, 58.8% utilization, hold buffers 0.72%
+     - ``2026-12-20-first-signoff.rst``
+   * - First complete sign-off run (``signoff run signoff/ppmrx.toml --record``, base variant of ``build/flow6``, commit 93f7982)
+     - sign-off (DRC still running at landing)
+     - -2.37 (slow)
+     - -23.6
+     - -0.114 (fast, ``func``); -2.67 (``shift``)
+     - 
+     - routing, antenna and LVS pass
+     - IR 0.84% decoding, 0.77% BIST
+     - ``2026-12-20-first-signoff.rst``
+   * - Timing ECO on the routed block (``make eco WORK=build/flow6``), then sign-off of layout and timing
+     - sign-off, partial
+     - -0.098 (slow)
+     - -0.098
+     - met in ``func``; -2.70 (``shift``)
+     - 
+     - 0 router markers, antenna 8 then 0
+     - 1.70 mm2, 58.9%, hold buffers 0.88%
+     - ``2026-12-20-first-signoff.rst``
+   * - Slot tracker fix (``signoff run --only design,bench,coverage,mutants``, in a helper's clone)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ten bench runs pass; lines 99.35%, branches 98.31%; mutants 28/30 and 18/20
+     - ``2026-12-20-tracker-overflow.rst``

@@ -2,32 +2,48 @@
 
 `ppmrx` is the receiver block of a deep-space optical ground terminal. It takes up to four photon time tags per cycle from the detector's time-to-digital converters, recovers the slot clock, finds the guard gap and the codeword sync marker, and decodes the 15,120-bit serially concatenated PPM code (16-ary PPM with four guard slots, rate 1/2) with eight turbo iterations. It has scan, a memory BIST over its twelve SRAMs and a JTAG TAP. The block is one flat level in IHP SG13G2 at 103 MHz (9.71 ns at the slow corner).
 
-![placed ppmrx](runs/ppmrx_layout.png)
+![routed ppmrx](runs/ppmrx_layout.png)
 
-The picture is the design after global route and repair (`make grt WORK=build/flow5`, `runs/2026-12-20-route-repair.rst`): the twelve SRAM macros in four rows, the decoder logic in the channel between the LLR memory rows at the top, the front end and control in the channel between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
+The picture is the routed block (`make gds WORK=build/flow6`, fill cells left out of the picture): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
 
 ## Status
 
-The RTL, the bench, the scan stitching and the flow through detailed routing are in place. The block is **not signed off**. Every detailed route ended with no router marker, but antenna repair sent it round again (204 violations, then 8), and the third round, the GDS and the full `signoff run` had not finished when this README was last written. Every target that only those runs measure is open in `signoff/pending`. After repair at global route, 1,255 endpoints miss hold at the fast corner by up to 0.56 ns, because the clock tree's wires cross the middle macro rows and detour (`runs/2026-12-20-route-repair.rst`), so the clock tree is the next work. Function is signed off as far as it goes: `signoff run --only lock,design,bench,coverage,mutants` passes on commit 738f9ac, and every bench run also passes on the synthesized netlist (`--only gatesim`, the final netlist being the item still open).
+The block is **not signed off**. It has had its first full `signoff run` on the routed and streamed layout of `build/flow6` (every group, all five modes at slow, fast and typical), described in `runs/2026-12-20-first-signoff.rst`. Its last check, DRC, was still running when this README was last written, so the run's verdict and its row in `runs/signoff.csv` were not out yet. The five DRC decks that had finished had found no error. Function, equivalence, crossings, placement, routing, antennas, the grid, power, IR drop and LVS pass. Timing does not: setup misses by -2.37 ns at slow on 44 paths whose wires detour round the middle macro rows, hold misses by -0.11 ns at fast on 119 endpoints, shift mode misses hold on the functional inputs of the crossing registers and at `scan_out[7]`, and the same long wires break the slew and capacitance limits. Every miss stands in `signoff/pending` with its figure and cause. The timing ECO on the routed database (`make eco`) then took setup to -0.098 ns on one endpoint, cleared every functional hold miss and cut the slew misses from 209 to 71 pins. A sign-off run of the layout and timing groups on its result is in the same record.
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
-| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | `signoff run signoff/ppmrx.toml --only lock,design,bench,coverage,mutants`, commit 738f9ac (nine runs pass, 33.5 s together) |
-| BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same run |
-| Coverage, 90% of lines and branches | 99.2% of lines, 97.9% of branches, seven exclusions with reasons | same run |
-| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 15 of 20 | same run |
-| Size: at most 1.5 times 62,000 planned cells | check passes (`synth_cells` 138,440 before the flow removes ABC's buffers; about 67,000 logic cells after) | `signoff run --only size`, commit 738f9ac |
-| 56% utilization, rectangle up to 1.5:1 | 56.2% at placement, core 2,733.6 x 2,457.0 um (1.11:1) | `make place WORK=build/flow5`, `runs/2026-12-20-global-route-wall.rst` |
-| Setup and hold in all five modes at slow and fast | `func` after the tree: setup WNS +0.46 ns at slow, hold +0.05 ns (placement parasitics); after repair at global route: setup -0.01 ns, hold -0.56 ns at fast on 1,255 endpoints; sign-off timing not run | `make timing-report` on the tree and on `5_1_grt.odb` of `build/flow5` |
-| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 1.96 ns at slow, 0.78 ns at fast, no delay cell | `make clock-report` on the tree of `build/flow5` |
-| Static IR drop at most 1.6% per rail at the workload's power | not measured | |
-| Hold buffers under 8% of cell area | 2.66% (2,860 buffers) after repair at global route; not measured on a routed design | `make final-figures` on `5_1_grt.odb` of `build/flow5` |
-| Utilization after the tree and repair | 59.8%, outside 56% +-2 (the core was sized at placement) | same |
-| Detailed routing with no violation | 0 router markers after 53 minutes; antenna violations 204, then 8, repair not finished | `make route WORK=build/flow5`, `runs/2026-12-20-route-repair.rst` |
-| Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops, 0.05% apart | floorplan check in `make flow-ci` |
-| Shift simulation through every chain | passes on the placed netlist (`SHIFT PASS`), fails with a chain cut; not run on the routed netlist | `make shift-sim SHIFT_DB=build/flow/.../3_place.odb`, commit 5c13e64 |
+| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | first sign-off run, commit 93f7982 |
+| BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same |
+| Coverage, 90% of lines and branches | passes in the first sign-off run; 99.35% of lines and 98.31% of branches on the frozen RTL (`runs/2026-12-20-tracker-overflow.rst`) | same |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 17 of 20 (survivors 2, 27, 102, 104 and 110, reasons in `runs/2026-12-20-bench-mutants.rst`) | same |
+| Size: at most 1.5 times 62,000 planned cells | passes (`synth_cells` 138,440 before the flow removes ABC's buffers) | same |
+| Setup and hold in all five modes at slow and fast | setup -2.37 ns at slow (44 endpoints); hold -0.11 ns at fast (119), -2.67 ns in `shift` on crossing inputs. After the ECO: setup -0.098 ns (1 endpoint), functional hold met, `shift` unchanged | same, and the ECO's partial run |
+| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 2.20 ns at slow, 0.63 ns at fast after the tree (placement parasitics) | `make clock-report WORK=build/flow6` |
+| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.84% (10.0 mV); all-macro BIST 0.77% (9.2 mV) at 139.7 mW | first sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it |
+| Hold buffers under 8% of cell area | 0.72% (744 buffers), 0.88% (916) after the ECO | `make final-figures` on the routed database of `build/flow6` and on its `eco` variant |
+| 56% utilization, rectangle up to 1.5:1 | 58.8% on the routed block, core 2,733.6 x 2,457.0 um (1.11:1) | same |
+| DRC and LVS with no waiver | LVS passes; DRC had not finished at this writing | first sign-off run |
+| Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops | `handoff/ppmrx_scan_chains.tsv` from the routed database |
+| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim` on the routed database of `build/flow6` |
+| Four-state reset check | passes, and fails with the core reset undriven | `make reset-check` |
 
-The `build/flow5` figures come from one run of the flow at commit 2cb7024 (placement and clock tree scripts as in c81509e, which later commits leave unchanged up to global route); each row names the stage's make target and its record.
+The `build/flow6` figures come from one run of the flow: placement at commit 2cb7024 (copied from `build/flow5`, whose placement scripts later commits leave unchanged), the tree and routing at commit d9fae59, and the final stage and GDS at commit 93f7982.
+
+## RTL freeze
+
+The RTL is frozen from commit 5b80f4a, the slot tracker's fix for a full queue (`runs/2026-12-20-tracker-overflow.rst`). Later RTL changes need a reason from a report, a review or a failing test.
+
+The outline comes from the routed block of `build/flow6` (first sign-off run), whose RTL is that of commit f2b5d09. The tracker fix takes 29 cells of the slot tracker's 6,465 away in a synthesis of that unit alone, which does not move these figures.
+
+| Figure | Value |
+|---|---|
+| Standard-cell area after routing, fill left out | 1,693,730 um2 |
+| Macro area | 2,256,604 um2 |
+| Core at 56% utilization | 7,054,168 um2 |
+| Core outline, 683 rows of 3.78 um | 2,733.6 x 2,581.74 um (7.0575 mm2, 55.97%) |
+| Die outline, with the present margins of 6.72 and 7.56 um | 2,747.04 x 2,596.86 um (7.1337 mm2, 1.06:1) |
+
+The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um of height goes to the two logic channels. The present layout's core is 2,733.6 x 2,457.0 um, sized at placement, which gives the 58.8% above. The next build takes the frozen outline, and sign-off holds the die to it as a goal (`die_area_um2`).
 
 ## Tools
 
@@ -37,9 +53,10 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: `signoff run` of lock, design, bench and mutants (coverage joins at RTL freeze); the flow through placement with its scan chains and its constraint and floorplan checks; `signoff run --early` on the placed database; the four-state reset check |
-| `make signoff` | Every stage to GDS, then `signoff run` on `signoff/ppmrx.toml` (recorded in `runs/signoff.csv`), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), the final figures, the shift simulation and the reset check |
+| `make ci` | The test command that CI runs: `signoff run` of lock, design, bench, coverage and mutants; the flow through placement with its scan chains and its constraint and floorplan checks; `signoff run --early` on the placed database; the four-state reset check |
+| `make signoff` | Every stage to GDS, the sign-off parasitics of the routed block, the timing ECO, then `signoff run` on `signoff/ppmrx.toml` (recorded in `runs/signoff.csv`), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), the final figures, the shift simulation and the reset check |
 | `make cts`, `make grt`, `make route`, `make gds` | The later flow stages |
+| `make routed-parasitics`, `make eco` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: slew, capacitance, setup and hold repair, then routing of the changed nets), which writes the `eco` variant that sign-off reads |
 | `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim`, `make handoff` | Clock arrivals by branch, timing at each corner, utilization and hold buffer area of the routed database, the scan shift simulation, and the chain order hand-off view |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving its database under `build/flow` |
 | `make flow-ci` | Synthesis to placement, with the constraint and floorplan checks |
