@@ -5,7 +5,7 @@ The routed block of ``build/flow6`` (the split register tree of ``2026-12-20-spl
 
     signoff run signoff/ppmrx.toml --record -D work=build/flow6 -D variant=base
 
-It started at commit 93f7982 at 20:08. Every group but DRC had reported by 21:00, and DRC was still running at 22:20, when this record was written, so the verdict and the row in ``runs/signoff.csv`` that ``--record`` writes at the end were not out yet. Power and IR on the all-macro BIST workload ran beside it (``signoff run signoff/ppmrx_bist.toml --only power,ir``), and so did the project's own scripts.
+It started at commit 93f7982 at 20:08. Every group but DRC had reported by 21:00, and DRC was still running at 22:35, when this record was last written, so the verdict and the row in ``runs/signoff.csv`` that ``--record`` writes at the end were not out yet. Power and IR on the all-macro BIST workload ran beside it (``signoff run signoff/ppmrx_bist.toml --only power,ir``), and so did the project's own scripts.
 
 Routing and GDS
 ---------------
@@ -33,7 +33,7 @@ Results
    * - sdc, constrained, exceptions
      - pass
    * - drc
-     - still running at this writing. The five decks that had finished (four of the extra rule decks and the well tables) found no error, and the front-end and back-end tables had not finished
+     - still running at 22:35. The back-end table found 62 TopVia1 errors (TV1.a 12, TV1.b 50), the first at (2676.1, 2415.2) um, among the vias that join the Metal5 jumpers and straps to the TopMetal1 buses at the north edge. The front-end table, the well tables and four extra decks found none, and two extra decks had not finished
    * - slack
      - misses in every mode, below
    * - electrical

@@ -8,7 +8,7 @@ The picture is the routed block (`make gds WORK=build/flow6`, fill cells left ou
 
 ## Status
 
-The block is **not signed off**. It has had its first full `signoff run` on the routed and streamed layout of `build/flow6` (every group, all five modes at slow, fast and typical), described in `runs/2026-12-20-first-signoff.rst`. Its last check, DRC, was still running when this README was last written, so the run's verdict and its row in `runs/signoff.csv` were not out yet. The five DRC decks that had finished had found no error. Function, equivalence, crossings, placement, routing, antennas, the grid, power, IR drop and LVS pass. Timing does not: setup misses by -2.37 ns at slow on 44 paths whose wires detour round the middle macro rows, hold misses by -0.11 ns at fast on 119 endpoints, shift mode misses hold on the functional inputs of the crossing registers and at `scan_out[7]`, and the same long wires break the slew and capacitance limits. Every miss stands in `signoff/pending` with its figure and cause. The timing ECO on the routed database (`make eco`) then took setup to -0.098 ns on one endpoint, cleared every functional hold miss and cut the slew misses from 209 to 71 pins. A sign-off run of the layout and timing groups on its result is in the same record.
+The block is **not signed off**. It has had its first full `signoff run` on the routed and streamed layout of `build/flow6` (every group, all five modes at slow, fast and typical), described in `runs/2026-12-20-first-signoff.rst`. Its last check, DRC, was still running when this README was last written, so the run's verdict and its row in `runs/signoff.csv` were not out yet. By then the back-end table had found 62 TopVia1 errors in the power grid's vias between Metal5 and TopMetal1 near the north buses, the front-end, well and four extra decks had found none, and two extra decks had not finished. Function, equivalence, crossings, placement, routing, antennas, the grid's connectivity, power, IR drop and LVS pass. Timing does not: setup misses by -2.37 ns at slow on 44 paths whose wires detour round the middle macro rows, hold misses by -0.11 ns at fast on 119 endpoints, shift mode misses hold on the functional inputs of the crossing registers and at `scan_out[7]`, and the same long wires break the slew and capacitance limits. Every miss stands in `signoff/pending` with its figure and cause. The timing ECO on the routed database (`make eco`) then took setup to -0.098 ns on one endpoint, cleared every functional hold miss and cut the slew misses from 209 to 71 pins. A sign-off run of the layout and timing groups on its result is in the same record.
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
@@ -22,7 +22,7 @@ The block is **not signed off**. It has had its first full `signoff run` on the 
 | Static IR drop at most 1.6% per rail at the workload's power | decoding 0.84% (10.0 mV); all-macro BIST 0.77% (9.2 mV) at 139.7 mW | first sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it |
 | Hold buffers under 8% of cell area | 0.72% (744 buffers), 0.88% (916) after the ECO | `make final-figures` on the routed database of `build/flow6` and on its `eco` variant |
 | 56% utilization, rectangle up to 1.5:1 | 58.8% on the routed block, core 2,733.6 x 2,457.0 um (1.11:1) | same |
-| DRC and LVS with no waiver | LVS passes; DRC had not finished at this writing | first sign-off run |
+| DRC and LVS with no waiver | LVS passes, also after the ECO; DRC unfinished at this writing, 62 TopVia1 errors in the grid so far | first sign-off run |
 | Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops | `handoff/ppmrx_scan_chains.tsv` from the routed database |
 | Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim` on the routed database of `build/flow6` |
 | Four-state reset check | passes, and fails with the core reset undriven | `make reset-check` |
