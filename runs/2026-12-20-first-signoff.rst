@@ -33,7 +33,7 @@ Results
    * - sdc, constrained, exceptions
      - pass
    * - drc
-     - still running at 22:35. The back-end table found 62 TopVia1 errors (TV1.a 12, TV1.b 50), the first at (2676.1, 2415.2) um, among the vias that join the Metal5 jumpers and straps to the TopMetal1 buses at the north edge. The front-end table, the well tables and four extra decks found none, and two extra decks had not finished
+     - still running at 22:35. The back-end table found 62 TopVia1 errors (TV1.a 12, TV1.b 50), 16 at the north edge (the first at (2676.1, 2415.2) um) and 46 at the south edge, where the TopMetal1 buses run and the vias join them to Metal5. The front-end table, the well tables and four extra decks found none, and two extra decks had not finished
    * - slack
      - misses in every mode, below
    * - electrical
