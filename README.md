@@ -14,8 +14,8 @@ The block is **not signed off**. It has had its first full `signoff run` on the 
 |---|---|---|
 | Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | first sign-off run, commit 93f7982 |
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same |
-| Coverage, 90% of lines and branches | passes in the first sign-off run; 99.35% of lines and 98.31% of branches on the frozen RTL (`runs/2026-12-20-tracker-overflow.rst`) | same |
-| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 17 of 20 (survivors 2, 27, 102, 104 and 110, reasons in `runs/2026-12-20-bench-mutants.rst`) | same |
+| Coverage, 90% of lines and branches | 99.35% of lines, 98.31% of branches on the frozen RTL | `make ci` in a clean clone of commit 00881e6 (ten bench runs, 43 s); also passes in the first sign-off run |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 18 of 20 on the frozen RTL (survivors 2, 27, 102 and 104, reasons in `runs/2026-12-20-bench-mutants.rst`); 28 and 17 in the first sign-off run | same clean-clone `make ci` |
 | Size: at most 1.5 times 62,000 planned cells | passes (`synth_cells` 138,440 before the flow removes ABC's buffers) | same |
 | Setup and hold in all five modes at slow and fast | setup -2.37 ns at slow (44 endpoints); hold -0.11 ns at fast (119), -2.67 ns in `shift` on crossing inputs. After the ECO: setup -0.098 ns (1 endpoint), functional hold met, `shift` unchanged | same, and the ECO's partial run |
 | Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 2.20 ns at slow, 0.63 ns at fast after the tree (placement parasitics) | `make clock-report WORK=build/flow6` |
