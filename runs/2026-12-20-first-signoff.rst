@@ -121,8 +121,8 @@ A sign-off run of the layout and timing groups on the ``eco`` variant followed (
    * - slew / capacitance misses at slow
      - 209 / 89 pins
      - 71 / 46 pins
-   * - structure, equiv, antenna, placement, grid, parasitics, corners
+   * - structure, equiv, antenna, placement, grid, parasitics, corners, macros, routing, LVS
      - pass
      - pass
 
-The routing, clocks, constraint and LVS checks of that run had not reported at this writing. The shift-mode misses are not the layout's to mend (see above), and the remaining slew misses are long wires that ``repair_design`` did not take in one round.
+Routing, LVS, sdc, constrained and exceptions pass as well (13 checks pass, ``SIGNOFF PARTIAL``). Clocks keeps the one clock pin's slew at typical (281.7 ps at ``u_regs.data_word[6]``). The shift-mode misses are not the layout's to mend (see above), and the remaining slew misses are long wires that ``repair_design`` did not take in one round.

@@ -8,7 +8,7 @@ The picture is the routed block (`make gds WORK=build/flow6`, fill cells left ou
 
 ## Status
 
-The block is **not signed off**. It has had its first full `signoff run` on the routed and streamed layout of `build/flow6` (every group, all five modes at slow, fast and typical), described in `runs/2026-12-20-first-signoff.rst`. Its last check, DRC, was still running when this README was last written, so the run's verdict and its row in `runs/signoff.csv` were not out yet. By then the back-end table had found 62 TopVia1 errors in the power grid's vias between Metal5 and TopMetal1, all at the north and south edges where the TopMetal1 buses run, the front-end, well and four extra decks had found none, and two extra decks had not finished. Function, equivalence, crossings, placement, routing, antennas, the grid's connectivity, power, IR drop and LVS pass. Timing does not: setup misses by -2.37 ns at slow on 44 paths whose wires detour round the middle macro rows, hold misses by -0.11 ns at fast on 119 endpoints, shift mode misses hold on the functional inputs of the crossing registers and at `scan_out[7]`, and the same long wires break the slew and capacitance limits. Every miss stands in `signoff/pending` with its figure and cause. The timing ECO on the routed database (`make eco`) then took setup to -0.098 ns on one endpoint, cleared every functional hold miss and cut the slew misses from 209 to 71 pins. A sign-off run of the layout and timing groups on its result is in the same record.
+The block is **not signed off**. It has had its first full `signoff run` on the routed and streamed layout of `build/flow6` (every group, all five modes at slow, fast and typical), described in `runs/2026-12-20-first-signoff.rst`. Its last check, DRC, was still running when this README was last written, so the run's verdict and its row in `runs/signoff.csv` were not out yet. By then the back-end table had found 62 TopVia1 errors in the power grid's vias between Metal5 and TopMetal1, all at the north and south edges where the TopMetal1 buses run, the front-end, well and four extra decks had found none, and two extra decks had not finished. Function, equivalence, crossings, placement, routing, antennas, the grid's connectivity, power, IR drop and LVS pass. Timing does not: setup misses by -2.37 ns at slow on 44 paths whose wires detour round the middle macro rows, hold misses by -0.11 ns at fast on 119 endpoints, shift mode misses hold on the functional inputs of the crossing registers and at `scan_out[7]`, and the same long wires break the slew and capacitance limits. Every miss stands in `signoff/pending` with its figure and cause. The timing ECO on the routed database (`make eco`) then took setup to -0.098 ns on one endpoint, cleared every functional hold miss and cut the slew misses from 209 to 71 pins. A sign-off run of the layout and timing groups on its result passes routing, antennas, LVS and equivalence and is in the same record. DRC has not run on it.
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
