@@ -32,23 +32,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core is sized for 56% once placed. Buffering and sizing in placement add about 5% to the scan netlist,
-# and the clock tree and the later repairs put another two points or so on top of that.
-set growth 1.05
+# The outline is frozen with the RTL (README, RTL freeze): 683 rows, sized from the routed cell area of the
+# first sign-off run at 56%. That block had 1.19 times the area of its scan netlist here (1,693,730 um2 against
+# 1,422,613 um2), from buffering, sizing, the clock tree and hold repair. The estimate for this netlist is still
+# printed, and the flow stops if it puts the frozen core more than two points of utilization away from 56%,
+# which would mean that the RTL or the synthesis has moved.
+set growth 1.19
 set utilization 0.56
-set placed_area [expr {($cell_area + $scan_area) * $growth}]
-set core_area [expr {($placed_area + $macro_area) / $utilization}]
-
-# The height moves in steps of ten rows (37.8 um, under a point of utilization either way), so that small
-# changes of the RTL leave the outline, the pins and the power taps where they are.
-set step [expr {10 * $::fp_row}]
+set routed_area [expr {($cell_area + $scan_area) * $growth}]
 set width [dict get [floorplan_plan 0.0] width]
-set height [expr {round($core_area / $width / $step) * $step}]
+set height [expr {$::fp_core_rows * $::fp_row}]
+set estimate [expr {($routed_area + $macro_area) / ($width * $height)}]
+utl::report "Floorplan: frozen core of $::fp_core_rows rows, [format %.1f%% [expr {100.0 * $estimate}]] once routed by the estimate"
+if {abs($estimate - $utilization) > 0.02} {
+  utl::error FLW 902 "The estimate of [format %.1f%% [expr {100.0 * $estimate}]] once routed is more than two points from 56% in the frozen core"
+}
 set plan [floorplan_plan $height]
 lassign [dict get $plan c1] c1_low c1_high
 lassign [dict get $plan c2] c2_low c2_high
 
-utl::report "Floorplan: cells [format %.0f $cell_area] um2, scan [format %.0f $scan_area] um2, planned once placed [format %.0f $placed_area] um2"
+utl::report "Floorplan: cells [format %.0f $cell_area] um2, scan [format %.0f $scan_area] um2, expected once routed [format %.0f $routed_area] um2"
 utl::report "Floorplan: macros [format %.0f $macro_area] um2, core [format %.1f $width] x [format %.2f $height] um, aspect [format %.2f [expr {$width / $height}]]"
 utl::report "Floorplan: channel C1 [format %.1f [expr {$c1_high - $c1_low}]] um, C2 [format %.1f [expr {$c2_high - $c2_low}]] um"
 

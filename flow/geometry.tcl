@@ -7,6 +7,8 @@ set ::fp_margin_x 6.72
 set ::fp_margin_y 7.56
 set ::fp_site_x 0.48
 set ::fp_row 3.78
+# frozen core height in rows (README, RTL freeze)
+set ::fp_core_rows 683
 # C2 gets 430 um of every 990 um of channel, as in the plan
 set ::fp_c2_share [expr {430.0 / 990.0}]
 set ::fp_large RM_IHPSG13_1P_1024x64_c2_bm_bist

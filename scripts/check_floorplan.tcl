@@ -18,7 +18,10 @@ proc microns {value} {
 }
 
 # targets of the plan
-set utilization_target 0.56
+# The frozen outline is sized for 56% once routed (README, RTL freeze). In the first routed block the clock tree
+# and the repairs after placement added 2.6 points (56.2% placed, 58.8% routed), so the placed design is held
+# within 2 points of 53.4%; the routed figure is held to 56% by the final figures.
+set utilization_target 0.534
 set utilization_margin 0.02
 set halo_target 10.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -71,7 +74,7 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts "core [microns [$core dx]] x [microns [$core dy]] um, aspect [format %.2f $aspect], utilization [format %.1f [expr {100 * $utilization}]]%"
 if {abs($utilization - $utilization_target) > $utilization_margin} {
-  fail "utilization [format %.1f [expr {100 * $utilization}]]% is not within 2 points of 56%"
+  fail "utilization [format %.1f [expr {100 * $utilization}]]% is not within 2 points of 53.4% after placement"
 }
 if {$aspect > 1.5 || $aspect < 1 / 1.5} {
   fail "core aspect [format %.2f $aspect] is beyond 1.5:1"
