@@ -38,6 +38,7 @@ foreach via [$block getVias] {
 # TopVia1 land at each end. Beyond its own inner bus, each strap goes on to the core edge as a Metal5 tail,
 # so that the rails under the other net's outer bus still reach it.
 set kept [dict create VDD {} VSS {}]
+set land_boxes [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
   set wire [lindex [[$block findNet $net_name] getSWires] 0]
   set columns [dict create]
@@ -75,7 +76,8 @@ foreach net_name {VDD VSS} {
       odb::dbSBox_create $wire $jumper_metal $x0 [lindex $span 0] $x1 [lindex $span 1] STRIPE
     }
     foreach land_low $lands {
-      odb::dbSBox_create $wire $land_via [expr {($x0 + $x1) / 2}] [expr {$land_low + $land / 2}] STRIPE
+      dict lappend land_boxes $net_name \
+        [odb::dbSBox_create $wire $land_via [expr {($x0 + $x1) / 2}] [expr {$land_low + $land / 2}] STRIPE]
     }
     dict lappend kept $net_name [list $x0 $low $x1 $high]
   }
@@ -111,6 +113,65 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::report "Power buses: $removed TopVia1 cuts removed where the other net's bus passes"
+
+# The TopVia1 cuts of a strap's rail stacks can fall within a cut space of a land's cuts, where the two arrays
+# merge into shapes of the wrong size (TV1.a) or stand too close (TV1.b). Such a stack gives up its TopVia1
+# and reaches TopMetal1 through the land beside it.
+proc cut_box {sbox} {
+  set via [$sbox getBlockVia]
+  set vx0 {}
+  set cuts {}
+  foreach shape [$via getBoxes] {
+    lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+    set all [expr {$vx0 eq "" ? [list $x0 $y0 $x1 $y1] : [list [expr {min($vx0, $x0)}] [expr {min($vy0, $y0)}] [expr {max($vx1, $x1)}] [expr {max($vy1, $y1)}]]}]
+    lassign $all vx0 vy0 vx1 vy1
+    if {[[$shape getTechLayer] getType] eq "CUT"} {
+      lappend cuts [list $x0 $y0 $x1 $y1]
+    }
+  }
+  if {$cuts eq {}} {
+    utl::error FLW 921 "Via [[$sbox getBlockVia] getName] has no cut"
+  }
+  set cx0 [tcl::mathfunc::min {*}[lmap c $cuts {lindex $c 0}]]
+  set cy0 [tcl::mathfunc::min {*}[lmap c $cuts {lindex $c 1}]]
+  set cx1 [tcl::mathfunc::max {*}[lmap c $cuts {lindex $c 2}]]
+  set cy1 [tcl::mathfunc::max {*}[lmap c $cuts {lindex $c 3}]]
+  set dx [expr {[$sbox xMin] - $vx0}]
+  set dy [expr {[$sbox yMin] - $vy0}]
+  return [list [expr {$cx0 + $dx}] [expr {$cy0 + $dy}] [expr {$cx1 + $dx}] [expr {$cy1 + $dy}]]
+}
+set cut_space [expr {round(0.42 * $dbu)}]
+set cleared 0
+foreach net_name {VDD VSS} {
+  set lands [dict get $land_boxes $net_name]
+  set land_cuts [lmap land $lands {cut_box $land}]
+  set wire [lindex [[$block findNet $net_name] getSWires] 0]
+  foreach box [$wire getWires] {
+    if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getTopLayer] getName] ne "TopMetal1"} {
+      continue
+    }
+    if {$box in $lands} {
+      continue
+    }
+    lassign [cut_box $box] x0 y0 x1 y1
+    foreach cut $land_cuts {
+      lassign $cut lx0 ly0 lx1 ly1
+      if {$x0 < $lx1 + $cut_space && $x1 > $lx0 - $cut_space && $y0 < $ly1 + $cut_space && $y1 > $ly0 - $cut_space} {
+        # A Metal5 patch joins the stack to the land's Metal5, since some rails under the buses are short
+        # pieces that reach TopMetal1 through this one stack.
+        set px0 [$box xMin]
+        set px1 [$box xMax]
+        set py0 [expr {min([$box yMin], $ly0)}]
+        set py1 [expr {max([$box yMax], $ly1)}]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire $jumper_metal $px0 $py0 $px1 $py1 STRIPE
+        incr cleared
+        break
+      }
+    }
+  }
+}
+utl::report "Power buses: $cleared rail stacks gave up their TopVia1 within a cut space of a land"
 
 # Both buses of a net are its block pins, where the chip's TopMetal2 lands.
 foreach net_name {VDD VSS} {
