@@ -21,3 +21,14 @@ set_case_analysis 1 [get_ports {rst_n ahb_hresetn trst_n}]
 
 # clk and hclk are timed together here, so that the lockup latches between their chains are timed.
 source constraints/common.sdc
+
+# Functional inputs of the crossing registers
+# With scan_en high every scan flop takes SCD, so a path between clk and hclk that ends at a flop's functional D
+# input is not captured in this mode, and the clk tree's later arrival makes no hold miss of it. Those paths lose
+# their hold check only; setup stays bounded by the 40 ns shift cycle. The chains' own change of clock, lockup
+# latch to SCD, keeps both checks, as do all paths within one clock.
+set_false_path -hold -from [get_clocks clk] \
+  -to [get_pins -of_objects [all_registers -clock hclk -edge_triggered -cells] -filter "lib_pin_name == D"]
+# Same reason, the other way.
+set_false_path -hold -from [get_clocks hclk] \
+  -to [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "lib_pin_name == D"]

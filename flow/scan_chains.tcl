@@ -106,8 +106,10 @@ set start 0
 foreach length $lengths {
   set members [lrange $sequence $start [expr {$start + $length - 1}]]
   incr start $length
+  # In the chain that changes clock the hclk part comes first, so that every chain ends on a clk flop and
+  # scan_out is launched by the clock its budget is taken from.
   set segments {}
-  foreach clock {clk hclk} {
+  foreach clock {hclk clk} {
     set part {}
     foreach inst $members {
       if {[dict get $clock_of $inst] eq $clock} {
@@ -168,14 +170,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       continue
     }
 
-    # Lockup latch between the clk and hclk parts, open while clk is low, so that the hclk flop
-    # takes the value from before the clk edge.
+    # Lockup latch between the hclk and clk parts, open while hclk is low, so that the clk flop
+    # takes the value from before the hclk edge.
     if {$index == 1} {
-      set last_clk [lindex $segments 0 end]
-      lassign [centre $last_clk] x y
+      set last_flop [lindex $segments 0 end]
+      lassign [centre $last_flop] x y
       set lockup [odb::dbInst_create $block $latch "scan_lockup_$chain"]
       [$lockup findITerm D] connect $previous
-      [$lockup findITerm GATE_N] connect [[$last_clk findITerm CLK] getNet]
+      [$lockup findITerm GATE_N] connect [[$last_flop findITerm CLK] getNet]
       set tie [odb::dbInst_create $block $tie_high "scan_lockup_tie_$chain"]
       set tie_net [odb::dbNet_create $block "scan_lockup_reset_$chain"]
       [$tie findITerm L_HI] connect $tie_net
