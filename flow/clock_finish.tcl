@@ -103,6 +103,56 @@ set root_net [branch_net macro_clock]
 detailed_placement
 utl::report "Clock: macro branch of $column columns and $index leaves for [llength $macro_pins] pins"
 
+# A register that the tree left on a trunk net far from its driver gets a long unbuffered stub (the first
+# sign-off run found 281 ps of slew at typical on such a pin, 360 um from its driver). It moves to the output of
+# the nearest buffer that the same trunk drives, so that it sits at the leaf level like the registers around it.
+set stray_distance [expr {200 * [[$db getTech] getDbUnitsPerMicron]}]
+set strays 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match clkbuf_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend children [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $children] == 0} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$best <= $stray_distance} {
+      continue
+    }
+    set target ""
+    foreach child $children {
+      lassign [$child getLocation] child_x child_y
+      set distance [expr {abs($x - $child_x) + abs($y - $child_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set target [[$child findITerm X] getNet]
+      }
+    }
+    if {$target ne "" && $target ne "NULL"} {
+      $iterm disconnect
+      $iterm connect $target
+      incr strays
+    }
+  }
+}
+utl::report "Clock: $strays registers moved from trunk nets to a nearby leaf"
+
 # register sinks of clk, the clock gates' registers included
 set register_pins {}
 foreach pin [sta::all_registers -clock_pins] {
