@@ -94,6 +94,11 @@ export PRE_FINAL_REPORT_TCL = flow/net_names.tcl
 
 # repair margins
 export HOLD_SLACK_MARGIN = 0.05
+# Sign-off's slow corner takes the maximum RC, about 11% above the nominal RC that the flow estimates with, and
+# routed wires that detour round the macro rows come out longer than their global routes. The first sign-off
+# run found 209 slew and 89 capacitance misses at slow on such wires, so buffering aims 20% inside the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Stage reports are skipped to keep CI short, and the checks report what CI needs.
 export SKIP_REPORT_METRICS = 1

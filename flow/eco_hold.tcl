@@ -55,10 +55,16 @@ global_route -use_cugr -verbose
 # Fillers come out so that repair has room beside the loads.
 remove_fillers
 global_route -start_incremental
-# Long wires that detour round the macros once routed outgrow the drivers that placement chose.
-repair_design -verbose
+# Timing is repaired against the sign-off parasitics. The resizer has no estimate of its own for the nets
+# that it changes here (it falls back on wire load models, which this kit has none of), so the slew and
+# capacitance repair follows on the global routes of the routed block. Long wires that detour round the macros
+# once routed outgrow the drivers that placement chose.
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_corners repaired
+estimate_parasitics -global_routing
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+utl::report "ECO after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on global-route parasitics"
+report_corners "on global-route parasitics"
 
 detailed_placement
 check_placement -verbose
