@@ -20,7 +20,7 @@ export TMPDIR = /tmp
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
 .PHONY: synth floorplan place cts grt route gds routed-parasitics eco signoff flow-ci check-constraints check-floorplan \
-	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check ci clean-flow
+	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check pause-check ci clean-flow
 
 # flow stages
 
@@ -227,6 +227,11 @@ reset-check: $(RESET)/reset_check.vvp
 	  echo "reset check passed with the core reset undriven"; exit 1; \
 	fi
 	@echo "reset check with the core reset undriven: $$(grep -c '^FAIL' $(RESET)/undriven_core_reset.log) outputs unknown, as expected"
+
+# Pauses of the time tags, with and without a restart of the acquisition. The restart inside a pause and the
+# 30,000-cycle pause fail on the frozen RTL, as tests/pause/README.rst lists.
+pause-check:
+	tests/pause/run.sh
 
 # continuous integration
 
