@@ -55,16 +55,15 @@ global_route -use_cugr -verbose
 # Fillers come out so that repair has room beside the loads.
 remove_fillers
 global_route -start_incremental
-# Timing is repaired against the sign-off parasitics. The resizer has no estimate of its own for the nets
-# that it changes here (it falls back on wire load models, which this kit has none of), so the slew and
-# capacitance repair follows on the global routes of the routed block. Long wires that detour round the macros
-# once routed outgrow the drivers that placement chose.
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-report_corners repaired
-estimate_parasitics -global_routing
+# Repair works on the sign-off parasitics. For the nets that it changes the resizer has no estimate of its own
+# and falls back on wire load models, which this kit has none of, so a driver sized up on a long wire looks
+# better than it is. Slew and capacitance repair therefore aims 20% inside the limits, as in the flow. (Global
+# routes of the routed block cannot stand in: CUGR leaves some nets short of a pin, RSZ-0074.) Long wires that
+# detour round the macros once routed outgrow the drivers that placement chose.
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-utl::report "ECO after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on global-route parasitics"
-report_corners "on global-route parasitics"
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+utl::report "ECO after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+report_corners repaired
 
 detailed_placement
 check_placement -verbose
