@@ -63,7 +63,7 @@ First review
      - At Test-Logic-Reset ``test_mode`` falls and the resets come from synchronizers that still hold the last pattern, so ``out_valid`` or A_BIST_EN can be high.
      - minor
      - ``rst_n`` and ``ahb_hresetn`` are held low through the instruction update and three clocks after. The test procedure says so.
-     - The scan shift simulation (``make shift-sim``) ends with the exit sequence and checks that no control output is unknown or active. It found ``scan_out`` following SRAM read data after the exit, and the stitching now gates it with ``test_mode``. It passes on the routed netlist of ``build/flow6``.
+     - The scan shift simulation (``make shift-sim``) ends with the exit sequence and checks that no control output is unknown or active. It found ``scan_out`` following SRAM read data after the exit, and the stitching now gates it with ``test_mode``. It passes on the routed netlists of ``build/flow6`` and ``build/flow7``.
    * - R9
      - Read path margin overstated
      - At 0.19 ns clock slew and 10 fF the 1024x64 access is 7.36 ns (7.73 ns derated) and the scan flop's setup about 0.30 ns, so 9.71 - 0.29 - 7.73 - 0.30 = 1.39 ns, not 1.6 ns.
