@@ -105,7 +105,9 @@ utl::report "Clock: macro branch of $column columns and $index leaves for [lleng
 
 # A register that the tree left on a trunk net far from its driver gets a long unbuffered stub (the first
 # sign-off run found 281 ps of slew at typical on such a pin, 360 um from its driver). It moves to the output of
-# the nearest buffer that the same trunk drives, so that it sits at the leaf level like the registers around it.
+# the nearest buffer that the same trunk drives and that has room under the fanout limit of 8, so that it sits
+# at the leaf level like the registers around it. With no such buffer nearer than the driver, a buffer of its
+# own goes in beside it.
 set stray_distance [expr {200 * [[$db getTech] getDbUnitsPerMicron]}]
 set strays 0
 foreach net [$block getNets] {
@@ -137,21 +139,30 @@ foreach net [$block getNets] {
     }
     set target ""
     foreach child $children {
+      set leaf [[$child findITerm X] getNet]
+      if {$leaf eq "NULL" || [llength [$leaf getITerms]] > 8} {
+        continue
+      }
       lassign [$child getLocation] child_x child_y
       set distance [expr {abs($x - $child_x) + abs($y - $child_y)}]
       if {$distance < $best} {
         set best $distance
-        set target [[$child findITerm X] getNet]
+        set target $leaf
       }
     }
-    if {$target ne "" && $target ne "NULL"} {
-      $iterm disconnect
-      $iterm connect $target
-      incr strays
+    if {$target eq ""} {
+      set buffer [add_cell sg13g2_buf_4 "clock_stray_buffer_$strays" $x $y]
+      set target [odb::dbNet_create $block "clock_stray_$strays"]
+      $target setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $target
     }
+    $iterm disconnect
+    $iterm connect $target
+    incr strays
   }
 }
-utl::report "Clock: $strays registers moved from trunk nets to a nearby leaf"
+utl::report "Clock: $strays registers moved from trunk nets to a nearby leaf or a buffer of their own"
 
 # register sinks of clk, the clock gates' registers included
 set register_pins {}
