@@ -1,0 +1,21 @@
+name,figure,value
+ppmrx,bench_bist_cycles,10249
+ppmrx,bench_bist_end_ns,110545
+ppmrx,bench_bist_start_ns,13446
+ppmrx,bench_codeword_cycles,65909
+ppmrx,bench_decode_end_ns,2.30936e+06
+ppmrx,bench_decode_start_ns,1.66939e+06
+ppmrx,bench_iterations,8
+ppmrx,cell_area_um2,1.69307e+06
+ppmrx,core_area_um2,7.05744e+06
+ppmrx,die_area_um2,7.13368e+06
+ppmrx,excepted_endpoints,6963
+ppmrx,exceptions,26
+ppmrx,hold_slack_ns,0.042368
+ppmrx,max_delays_ns,9.71
+ppmrx,period_ns,9.71
+ppmrx,power_mw,152.015
+ppmrx,setup_slack_ns,-0.309039
+ppmrx,synth_cells,138134
+ppmrx,timed_endpoints,204161
+ppmrx,wire_length_um,4.97235e+06

@@ -4,30 +4,38 @@
 
 ![routed ppmrx](runs/ppmrx_layout.png)
 
-The picture is the routed block (`make gds WORK=build/flow6`, fill cells left out of the picture): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
+The picture is the routed block after the timing ECO (`make layout-image` on the `eco` variant of `build/flow7`, fill cells left out): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
 
 ## Status
 
-The block is **not signed off**. It has had its first full `signoff run` on the routed and streamed layout of `build/flow6` (every group, all five modes at slow, fast and typical), described in `runs/2026-12-20-first-signoff.rst`. Its last check, DRC, was still running when this README was last written, so the run's verdict and its row in `runs/signoff.csv` were not out yet. By then the back-end table had found 62 TopVia1 errors in the power grid's vias between Metal5 and TopMetal1, all at the north and south edges where the TopMetal1 buses run, the front-end, well and four extra decks had found none, and two extra decks had not finished. Function, equivalence, crossings, placement, routing, antennas, the grid's connectivity, power, IR drop and LVS pass. Timing does not: setup misses by -2.37 ns at slow on 44 paths whose wires detour round the middle macro rows, hold misses by -0.11 ns at fast on 119 endpoints, shift mode misses hold on the functional inputs of the crossing registers and at `scan_out[7]`, and the same long wires break the slew and capacitance limits. Every miss stands in `signoff/pending` with its figure and cause. The timing ECO on the routed database (`make eco`) then took setup to -0.098 ns on one endpoint, cleared every functional hold miss and cut the slew misses from 209 to 71 pins. A sign-off run of the layout and timing groups on its result passes routing, antennas, LVS and equivalence and is in the same record. DRC has not run on it.
+The block is **not signed off**. The layout of `build/flow7` was built from the frozen RTL at the frozen outline and has had a complete `signoff run signoff/ppmrx.toml --record` on its ECO result (every group, all five modes at slow, fast and typical), described in `runs/2026-12-21-frozen-rebuild.rst`. The run ended `SIGNOFF OPEN`, with 28 checks passed and two open. Function, coverage, mutants, gate-level simulation on the routed netlist (MBIST through the TAP included), equivalence, crossings, placement, the grid, routing, antennas, power, IR drop, DRC, LVS, clocks, constraints and the goals pass. Its figures are in `runs/signoff.csv`.
+
+Two groups miss, and both stand in `signoff/pending`. Setup misses by -0.309 ns at slow on one endpoint, the read enable of `u_llr_b0`'s SRAM, from `u_llr_b2.write_request` through a long wire round the middle macro rows. Every hold check passes, `shift` included. The electrical limits miss on 36 pins for slew and 40 for capacitance at slow, mostly SRAM inputs (the macros allow 0.595 ns of slew) at the end of long wires, and on 7 clock buffers whose fanout is 9 or 10 against 8. The last comes from the flow's own step that moves stray registers off trunk nets onto a leaf, which does not yet look at the leaf's fanout.
+
+`make pause-check` also fails, and it is listed as a miss. A restart written while the time tags pause, and a pause of 30,000 cycles without one, each lose a codeword on the frozen RTL (`tests/pause/README.rst`). The fix is a change of the front end's RTL, which needs a new layout.
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
-| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | first sign-off run, commit 93f7982 |
+| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of `build/flow7` |
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same |
-| Coverage, 90% of lines and branches | 99.35% of lines, 98.31% of branches on the frozen RTL | `make ci` in a clean clone of commit 00881e6 (ten bench runs, 43 s); also passes in the first sign-off run |
-| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 18 of 20 on the frozen RTL (survivors 2, 27, 102 and 104, reasons in `runs/2026-12-20-bench-mutants.rst`); 28 and 17 in the first sign-off run | same clean-clone `make ci` |
-| Size: at most 1.5 times 62,000 planned cells | passes (`synth_cells` 138,440 before the flow removes ABC's buffers) | same |
-| Setup and hold in all five modes at slow and fast | setup -2.37 ns at slow (44 endpoints); hold -0.11 ns at fast (119), -2.67 ns in `shift` on crossing inputs. After the ECO: setup -0.098 ns (1 endpoint), functional hold met, `shift` unchanged | same, and the ECO's partial run |
-| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 2.20 ns at slow, 0.63 ns at fast after the tree (placement parasitics) | `make clock-report WORK=build/flow6` |
-| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.84% (10.0 mV); all-macro BIST 0.77% (9.2 mV) at 139.7 mW | first sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it |
-| Hold buffers under 8% of cell area | 0.72% (744 buffers), 0.88% (916) after the ECO | `make final-figures` on the routed database of `build/flow6` and on its `eco` variant |
-| 56% utilization, rectangle up to 1.5:1 | 58.8% on the routed block, core 2,733.6 x 2,457.0 um (1.11:1) | same |
-| DRC and LVS with no waiver | LVS passes, also after the ECO; DRC unfinished at this writing, 62 TopVia1 errors in the grid so far | first sign-off run |
+| Coverage, 90% of lines and branches | 99.35% of lines, 98.31% of branches | same |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 18 of 20 (survivors and reasons in `runs/2026-12-20-bench-mutants.rst`) | same |
+| Size: at most 1.5 times 62,000 planned cells | passes | same |
+| Setup and hold in all five modes at slow and fast | setup -0.309 ns at slow on 1 endpoint in `func`, `capture`, `bist` and `jtag`; hold met in every mode | same |
+| Slew, capacitance and fanout | 36, 40 and 7 pins over at slow | same |
+| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 2.17 ns at slow, 0.60 ns at fast after the tree (placement parasitics) | `make clock-report WORK=build/flow7` |
+| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.88% (10.6 mV) at 152.0 mW; all-macro BIST 0.82% (9.8 mV) at 139.5 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it |
+| Hold buffers under 8% of cell area | 0.87% (907 buffers) | `make final-figures WORK=build/flow7` on the `eco` variant |
+| 56% utilization, rectangle up to 1.5:1 | 56.0%, core 2,733.6 x 2,581.74 um (1.06:1) | same |
+| DRC and LVS with no waiver | DRC 0 markers over 590 rules, LVS passes (879,877 instances compared) | sign-off run; the kit's extra rules are left out (see below) |
 | Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops | `handoff/ppmrx_scan_chains.tsv` from the routed database |
-| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim` on the routed database of `build/flow6` |
+| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim WORK=build/flow7` |
 | Four-state reset check | passes, and fails with the core reset undriven | `make reset-check` |
+| Time tag pauses | fails in two of three cases | `make pause-check` |
 
-The `build/flow6` figures come from one run of the flow: placement at commit 2cb7024 (copied from `build/flow5`, whose placement scripts later commits leave unchanged), the tree and routing at commit d9fae59, and the final stage and GDS at commit 93f7982.
+The `build/flow7` figures come from one run of the flow with the scripts of commit 3bb84e7 to GDS, then the ECO at commit 01c9b46.
+
+DRC runs the kit's main rules only (`extra_rules = false` in the sign-off configuration), as a release of a block of over 10,000 cells does. In the first sign-off run two of the six extra decks, which run flat on one thread, had not ended after two and a half hours, and the other four found nothing. The density rules are not checked, because the block has no metal fill of its own.
 
 ## RTL freeze
 
@@ -43,7 +51,7 @@ The outline comes from the routed block of `build/flow6` (first sign-off run), w
 | Core outline, 683 rows of 3.78 um | 2,733.6 x 2,581.74 um (7.0575 mm2, 55.97%) |
 | Die outline, with the present margins of 6.72 and 7.56 um | 2,747.04 x 2,596.86 um (7.1337 mm2, 1.06:1) |
 
-The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um of height goes to the two logic channels. The present layout's core is 2,733.6 x 2,457.0 um, sized at placement, which gives the 58.8% above. The next build takes the frozen outline, and sign-off holds the die to it as a goal (`die_area_um2`).
+The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um of height over `build/flow6` goes to the two logic channels. The floorplan takes these 683 rows (`flow/geometry.tcl`), and sign-off holds the die to the outline as a goal (`die_area_um2`). The rebuild at the frozen RTL (`build/flow7`) came out at 1,693,073 um2 of cells and 56.0% once routed.
 
 ## Tools
 
