@@ -75,7 +75,7 @@ First review
      - With a VDD and a VSS bus on each edge, the inner bus cuts every strap of the outer net. Each rail is then fed from one edge only, which a mesh estimate puts at 11 to 15 mV, still under 19.2 mV.
      - minor
      - VDD is outermost on the north edge and VSS on the south. The outer net's straps cross under the inner bus on short Metal5 jumpers.
-     - Sign-off grid and IR drop with the six taps per rail as power sources. Both pass in the first sign-off run (``runs/2026-12-20-first-signoff.rst``): 0.77% drop on the all-macro BIST workload, 0.84% (10.0 mV) on decoding.
+     - Sign-off grid and IR drop with the six taps per rail as power sources. Both pass in the first sign-off run (``runs/2026-12-20-first-signoff.rst``): 0.77% drop on the all-macro BIST workload, 0.84% (10.0 mV) on decoding. In the sign-off run of ``build/flow7`` (``runs/2026-12-21-frozen-rebuild.rst``) they give 0.82% on BIST and 0.88% (10.6 mV) on decoding.
 
 The reviewers also checked the following and found them sound:
 

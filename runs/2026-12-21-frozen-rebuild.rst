@@ -83,3 +83,101 @@ Flow
      - 3,053
 
 The shift simulation passes on the routed netlist of the base variant (``make shift-sim``, 8 chains, 0 bits wrong, chain 7 as 572 ``hclk`` flops, the lockup latch and 1,258 ``clk`` flops).
+
+ECO
+---
+
+``make routed-parasitics`` and ``make eco WORK=build/flow7`` followed. The first ECO try ran the slew and capacitance repair on global-route parasitics after timing repair, and stopped on one net whose CUGR route of the routed block reached three of its four pins::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place24170/X' and net 'net24169' at grid (2235600, 752400): found route to 3 pins, expected 4
+
+A second try with the incremental route closed between the two repairs stopped on the same net, so that net's route is CUGR's and not the repair's. The ECO now runs both repairs on the sign-off parasitics again, with the slew and capacitance repair first and 20% inside the limits (commit 01c9b46)::
+
+    ECO before slow: setup -0.813 ns, hold 0.094 ns
+    ECO before fast: setup 3.246 ns, hold -0.034 ns
+    ECO before: endpoints failing setup 21, hold 24
+    ECO before: 145 slew and 89 capacitance misses
+    [INFO RSZ-0039] Resized 73 instances.
+    [INFO RSZ-0038] Inserted 28 buffers in 197 nets.
+    [INFO RSZ-0032] Inserted 134 hold buffers.
+    ECO after: 27 slew and 39 capacitance misses
+    ECO repaired slow: setup 0.055 ns, hold 0.142 ns
+    ECO repaired fast: setup 3.246 ns, hold 0.050 ns
+    ECO: 859 nets to route again
+
+The "after" figures take wire load models for the nets that repair changed, so they are the ECO's own view and not sign-off's. The detailed route of the 859 nets ended with 0 markers, and one antenna round took 8 violations to none. ``make final-figures`` on the ``eco`` variant gives 56.0% utilization, 907 hold buffers (0.87% of cell area) and 3,053 clock tree buffers. The shift simulation passes on its netlist, and the chain order from it is the committed hand-off view.
+
+Before the ECO, sign-off's DRC (main rules) and LVS passed on the base variant (``signoff run signoff/ppmrx.toml --only drc,lvs -D work=build/flow7 -D variant=base``). The only failing item was the stale pending row of DRC, since removed.
+
+Sign-off
+--------
+
+``signoff run signoff/ppmrx.toml --record -j 12 -D work=build/flow7`` ran every group on the ``eco`` variant from commit 4f3ae35 in 60 minutes, with ``signoff run signoff/ppmrx_bist.toml --only power,ir`` beside it::
+
+    SIGNOFF OPEN ppmrx (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, levels, faults, record
+
+.. list-table:: First sign-off run (``build/flow6``) against this one
+   :header-rows: 1
+
+   * - Figure
+     - ``build/flow6``, base
+     - ``build/flow6``, eco
+     - ``build/flow7``, eco
+   * - setup at slow, ``func``
+     - -2.366 ns, 44 endpoints
+     - -0.098 ns, 1 endpoint
+     - -0.309 ns, 1 endpoint
+   * - hold at fast, ``func``
+     - -0.114 ns, 119 endpoints
+     - met
+     - met (+0.042 ns)
+   * - hold in ``shift``
+     - -2.67 ns, 135 endpoints
+     - -2.70 ns, 135 endpoints
+     - met (+0.042 ns at fast)
+   * - ``scan_out[7]`` output hold in ``shift``
+     - -1.58 ns
+     - -1.60 ns
+     - met
+   * - slew / capacitance / fanout pins over at slow
+     - 209 / 89 / 0
+     - 71 / 46 / 0
+     - 36 / 40 / 7
+   * - worst clock pin slew at typical (``clock_slew_ps``)
+     - 281.7 ps
+     - 281.7 ps
+     - 65.0 ps
+   * - DRC
+     - 62 TopVia1 errors, two extra decks unfinished
+     - not run
+     - 0 markers, main rules
+   * - LVS
+     - pass
+     - pass
+     - pass
+   * - utilization, hold buffers
+     - 58.8%, 0.72%
+     - 58.9%, 0.88%
+     - 56.0%, 0.87%
+   * - IR drop, decoding / BIST
+     - 0.84% / 0.77%
+     - 
+     - 0.88% (10.6 mV, 152.0 mW) / 0.82% (9.8 mV, 139.5 mW)
+
+The setup miss is the same path as in the ``build/flow6`` ECO, ``u_llr_b2.write_request`` to the read enable of ``u_llr_b0``'s SRAM::
+
+    u_llr_b2.write_request$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)   352.1 fF  0.922 ns   5.6222
+    place32480/X (sg13g2_buf_8)                             348.7 fF  0.229 ns   7.4284
+    _218254_/Y (sg13g2_nor2_2)                              326.7 fF  2.101 ns   9.2890
+    u_llr_b0.u_sram.u_macro/A_REN                                               11.1918
+    slack (VIOLATED)                                                            -0.3090
+
+The NOR gate drives 327 fF round the middle macro rows with 2.1 ns of slew, which is inside the cell's own limit of 2.51 ns, so slew repair leaves it to timing repair. The ECO judged this path met, since it times the nets that it changes without their wires. The slew misses are mostly SRAM inputs, whose Liberty allows only 0.595 ns at slow::
+
+    u_llr_b1.u_sram.u_macro/A_BIST_ADDR[2]    0.595200    1.462693   -0.867493 (VIOLATED)
+    u_chbuf.g_macro[1].u_sram.u_macro/A_BIST_REN    0.595200    1.148846   -0.553646 (VIOLATED)
+    u_llr_a3.u_sram.u_macro/A_DIN[2]        0.595200    1.137567   -0.542367 (VIOLATED)
+
+The seven fanout misses are clock leaf buffers with 9 or 10 registers (``clkbuf_leaf_41_clock_south_regs`` has 10). They come from this build's move of stray registers onto leaves, which did not look at the fanout. The register with the long stub is gone (65 ps is the worst clock pin slew at typical now), and the step now moves a register only to a leaf with room under 8, else gives it a buffer of its own (commit after this run, so ``build/flow7`` does not have it). On the tree of ``build/flow6`` the new step leaves no clock net over 8 loads.
+
+Not checked here: the kit's extra DRC rules and its density rules (see the README), and a second ECO round on the result.

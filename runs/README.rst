@@ -204,3 +204,30 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - ten bench runs pass; lines 99.35%, branches 98.31%; mutants 28/30 and 18/20
      - ``2026-12-20-tracker-overflow.rst``
+   * - Rebuild at the frozen RTL and outline (``make grt`` and ``make gds WORK=build/flow7``, commit 3bb84e7)
+     - GDS
+     - +0.182 (global route)
+     - 0
+     - +0.008 (fast, global route)
+     - 0
+     - 0 router markers; antenna 177, 6, 2, then 0; DRC and LVS pass on the base variant
+     - 1.69 mm2, 55.9%, hold buffers 0.75%
+     - ``2026-12-21-frozen-rebuild.rst``
+   * - Timing ECO and complete sign-off run (``make eco``, then ``signoff run signoff/ppmrx.toml --record``, ``eco`` variant of ``build/flow7``)
+     - sign-off, ``SIGNOFF OPEN``
+     - -0.309 (slow)
+     - -0.309
+     - +0.042 (fast), every mode
+     - 
+     - DRC 0 markers, LVS pass; 36 slew, 40 capacitance and 7 fanout pins over
+     - 1.69 mm2, 56.0%, hold buffers 0.87%; IR 0.88% decoding, 0.82% BIST
+     - ``2026-12-21-frozen-rebuild.rst``
+   * - Time tag pauses (``make pause-check``)
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - control passes; restart inside a pause and a 30,000-cycle pause fail
+     - ``tests/pause/README.rst``
