@@ -10,7 +10,7 @@ The picture is the routed block after the timing ECO (`make layout-image` on the
 
 The block is **not signed off**. The layout of `build/flow7` was built from the frozen RTL at the frozen outline and has had a complete `signoff run signoff/ppmrx.toml --record` on its ECO result (every group, all five modes at slow, fast and typical), described in `runs/2026-12-21-frozen-rebuild.rst`. The run ended `SIGNOFF OPEN`, with 28 checks passed and two open. Function, coverage, mutants, gate-level simulation on the routed netlist (MBIST through the TAP included), equivalence, crossings, placement, the grid, routing, antennas, power, IR drop, DRC, LVS, clocks, constraints and the goals pass. Its figures are in `runs/signoff.csv`.
 
-Two groups miss, and both stand in `signoff/pending`. Setup misses by -0.309 ns at slow on one endpoint, the read enable of `u_llr_b0`'s SRAM, from `u_llr_b2.write_request` through a long wire round the middle macro rows. Every hold check passes, `shift` included. The electrical limits miss on 36 pins for slew and 40 for capacitance at slow, mostly SRAM inputs (the macros allow 0.595 ns of slew) at the end of long wires, and on 7 clock buffers whose fanout is 9 or 10 against 8. The last comes from the flow's own step that moves stray registers off trunk nets onto a leaf, which does not yet look at the leaf's fanout.
+Two groups miss, and both stand in `signoff/pending`. Setup misses by -0.309 ns at slow on one endpoint, the read enable of `u_llr_b0`'s SRAM, from `u_llr_b2.write_request` through a long wire round the middle macro rows. Every hold check passes, `shift` included. The electrical limits miss on 36 pins for slew and 40 for capacitance at slow, mostly SRAM inputs (the macros allow 0.595 ns of slew) at the end of long wires, and on 7 clock buffers whose fanout is 9 or 10 against 8. The last comes from the flow's own step that moves stray registers off trunk nets onto a leaf. That step now looks at the leaf's fanout and otherwise gives the register a buffer of its own, but only after this build, so `build/flow7` does not have it.
 
 `make pause-check` also fails, and it is listed as a miss. A restart written while the time tags pause, and a pause of 30,000 cycles without one, each lose a codeword on the frozen RTL (`tests/pause/README.rst`). The fix is a change of the front end's RTL, which needs a new layout.
 
@@ -70,6 +70,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | `make flow-ci` | Synthesis to placement, with the constraint and floorplan checks |
 | `make placed-timing` | Setup and hold in `func` at the slow corner after placement, with ideal clocks |
 | `make reset-check` | Icarus simulation of the RTL in which no control output may be unknown after reset |
+| `make pause-check` | Pauses of the time tags at the block's ports, with and without a restart of the acquisition (two of its three cases fail on the frozen RTL) |
 | `bash tests/unit/*.sh` | Unit benches of the front end, the decoders and the control units |
 | `make check-floorplan-bad`, `make final-figures-bad`, `make shift-sim-bad` | Each of the project's checks on a broken input, which it must fail |
 | `python3 model/make_cases.py ...` | Regenerates the bench's cases (`tests/cases/README.rst` has the command line) |
