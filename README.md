@@ -14,6 +14,8 @@ Two groups miss, and both stand in `signoff/pending`. Setup misses by -0.309 ns 
 
 `make pause-check` also fails, and it is listed as a miss. A restart written while the time tags pause, and a pause of 30,000 cycles without one, each lose a codeword on the frozen RTL (`tests/pause/README.rst`). The fix is a change of the front end's RTL, which needs a new layout.
 
+Other known weaknesses are not covered by any check. In test mode a fall of `trst_n` puts a reset pulse of zero width on the 148 core-side flops of the TAP's link to the core. The link's synchronized reset then asserts within two `clk` edges, and an RTL simulation of 20 such falls found no output or register wrong afterwards, but the pulse has not been simulated at gate level. The macro clock branch's offset loop judges by placement parasitics and added one delay cell that a routed trial did not need. The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`, and the bench's ten runs take 46 s, over the 40 s that keeps gate-level simulation and mutants quick.
+
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
 | Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of `build/flow7` |
