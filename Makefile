@@ -76,6 +76,7 @@ signoff: gds
 	$(MAKE) --no-print-directory final-figures || status=1; \
 	$(MAKE) --no-print-directory shift-sim || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory pause-check || status=1; \
 	exit $$status
 
 # The taps move with the floorplan, so the committed copy is refreshed from the flow and checked against it.

@@ -64,7 +64,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: `signoff run` of lock, design, bench, coverage and mutants; the flow through placement with its scan chains and its constraint and floorplan checks; `signoff run --early` on the placed database; the four-state reset check |
-| `make signoff` | Every stage to GDS, the sign-off parasitics of the routed block, the timing ECO, then `signoff run` on `signoff/ppmrx.toml` (recorded in `runs/signoff.csv`), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), the final figures, the shift simulation and the reset check |
+| `make signoff` | Every stage to GDS, the sign-off parasitics of the routed block, the timing ECO, then `signoff run` on `signoff/ppmrx.toml` (recorded in `runs/signoff.csv`), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), the final figures, the shift simulation, the reset check and the pause check |
 | `make cts`, `make grt`, `make route`, `make gds` | The later flow stages |
 | `make routed-parasitics`, `make eco` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: slew, capacitance, setup and hold repair, then routing of the changed nets), which writes the `eco` variant that sign-off reads |
 | `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim`, `make handoff` | Clock arrivals by branch, timing at each corner, utilization and hold buffer area of the routed database, the scan shift simulation, and the chain order hand-off view |
