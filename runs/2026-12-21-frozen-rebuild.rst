@@ -180,4 +180,6 @@ The NOR gate drives 327 fF round the middle macro rows with 2.1 ns of slew, whic
 
 The seven fanout misses are clock leaf buffers with 9 or 10 registers (``clkbuf_leaf_41_clock_south_regs`` has 10). They come from this build's move of stray registers onto leaves, which did not look at the fanout. The register with the long stub is gone (65 ps is the worst clock pin slew at typical now), and the step now moves a register only to a leaf with room under 8, else gives it a buffer of its own (commit after this run, so ``build/flow7`` does not have it). On the tree of ``build/flow6`` the new step leaves no clock net over 8 loads.
 
+The run's own folder (``build/signoff/ppmrx``) was emptied half an hour later by a mistaken second start of the same command, stopped within a minute and before it wrote anything to ``runs/signoff.csv``. The figures above were taken from the run's ``report.json`` and timing reports before that, and its recorded figures are in ``runs/signoff.csv``.
+
 Not checked here: the kit's extra DRC rules and its density rules (see the README), and a second ECO round on the result.
