@@ -20,6 +20,10 @@ QUEUE_DEPTH = 16
 HALF_COUNT_MAX = 7
 COUNT_MAX = 3
 LOCK_PAIRS = 1024
+
+# running average of the step over about 2^14 slots, held after 256 slots without a tag
+AVERAGE_SHIFT = 14
+DARK_SLOTS = 256
 TAG_LANES = 4
 
 DATA_SLOTS = 16
@@ -62,6 +66,7 @@ class SlotTracker:
 
         # NCO, open slot and queue
         self.phase = CYCLE
+        self.residue = 0
         self.overdue = 0
         self.open_count = 0
         self.queue = []
@@ -90,6 +95,8 @@ class SlotTracker:
         self.prop = 0
         self.int_step = 0
         self.step = 0
+        self.rate_average = 0
+        self.dark_count = 0
         self.base_step = 0
         self.loaded_step = 0
         self.quarter_width = 0
@@ -178,16 +185,26 @@ class SlotTracker:
         pending = self.queue + closed
 
         # NCO update
+        # the step bits below the phase's resolution build up in the residue
         step = self.step >> (STEP_FRACTION - FRACTION)
+        fraction = self.step & ((1 << (STEP_FRACTION - FRACTION)) - 1)
+        once = self.residue + fraction
+        twice = self.residue + 2 * fraction
+        residue_mask = (1 << (STEP_FRACTION - FRACTION)) - 1
         candidate0 = phase + self.prop - CYCLE
-        candidate1 = phase + self.prop + step
-        candidate2 = phase + self.prop + 2 * step + CYCLE
+        candidate1 = phase + self.prop + step + (once >> (STEP_FRACTION - FRACTION))
+        candidate2 = phase + self.prop + 2 * step + CYCLE + (twice >> (STEP_FRACTION - FRACTION))
         if not referenced:
-            next_phase, next_overdue = step + CYCLE, 0
+            next_phase, next_overdue, next_residue = step + CYCLE, 0, 0
         elif take_boundary:
-            next_phase, next_overdue = (candidate2, 1) if candidate1 < 0 else (candidate1, 0)
+            if candidate1 < 0:
+                next_phase, next_overdue, next_residue = candidate2, 1, twice & residue_mask
+            else:
+                next_phase, next_overdue, next_residue = candidate1, 0, once & residue_mask
+        elif candidate0 < 0:
+            next_phase, next_overdue, next_residue = candidate1, 1, once & residue_mask
         else:
-            next_phase, next_overdue = (candidate1, 1) if candidate0 < 0 else (candidate0, 0)
+            next_phase, next_overdue, next_residue = candidate0, 0, self.residue
 
         # edge coincidence detector and lock pairs, lanes in time order
         if self.closed_overdue:
@@ -226,12 +243,27 @@ class SlotTracker:
 
         # loop filter
         reload = not enabled or self.base_step != self.loaded_step
+        dark = self.dark_count == DARK_SLOTS
         prop = saturate(self.error * self.prop_gain, PROP_LOW, PROP_HIGH)
         int_step = self.error * self.int_gain
         if reload:
             next_step = self.base_step
+        elif dark:
+            next_step = self.rate_average >> AVERAGE_SHIFT
         else:
             next_step = saturate(self.step + self.int_step, STEP_MIN, STEP_MAX)
+        if reload:
+            rate_average = self.base_step << AVERAGE_SHIFT
+        elif self.closed_boundary and not dark:
+            rate_average = self.rate_average + (((self.step << AVERAGE_SHIFT) - self.rate_average) >> AVERAGE_SHIFT)
+        else:
+            rate_average = self.rate_average
+        if self.lane_valid:
+            dark_count = 0
+        elif self.closed_boundary and not dark:
+            dark_count = self.dark_count + 1
+        else:
+            dark_count = self.dark_count
         width = (self.step >> (STEP_FRACTION - FRACTION)) + CYCLE
 
         # lock detector
@@ -266,11 +298,14 @@ class SlotTracker:
         self.prop_gain = min(width >> prop_shift, PROP_GAIN_MAX)
         self.int_gain = min((width << (STEP_FRACTION - FRACTION)) >> int_shift, INT_GAIN_MAX)
         self.step = next_step
+        self.rate_average = rate_average
 
         if enabled:
+            self.dark_count = dark_count
             self.referenced = referenced
             self.expected = expected
             self.phase = next_phase
+            self.residue = next_residue
             self.overdue = next_overdue
             self.open_count = count
             self.slot_valid = 1 if pending else 0
@@ -306,7 +341,9 @@ class SlotTracker:
         else:
             self.referenced = 0
             self.expected = expected
+            self.dark_count = 0
             self.phase = step + CYCLE
+            self.residue = 0
             self.overdue = 0
             self.open_count = 0
             self.slot_valid = 0
@@ -353,6 +390,7 @@ class Acquisition:
 
     def clear(self):
         self.mode = FOLD
+        self.photon_seen = 0
         self.phase = 0
         self.folded = 0
         self.ring = [0] * SYMBOL_SLOTS
@@ -419,12 +457,16 @@ class Acquisition:
         marker_end = self.marker_end
         start_over = False
 
+        # a fold waits for the first photon after a restart
+        photon_seen = 1 if self.photon_seen or (slot_valid and slot_count != 0) else 0
+        folding = mode == FOLD and slot_valid and self.photon_seen
+
         # slot phase while the gap is unknown
-        if mode in (FOLD, SEARCH) and slot_valid:
+        if (folding or mode == SEARCH) and slot_valid:
             phase = 0 if self.phase == SYMBOL_SLOTS - 1 else self.phase + 1
 
         # guard gap fold
-        if mode == FOLD and slot_valid:
+        if folding:
             ring = self.ring[1:] + [self.ring[0] + slot_count]
             if self.phase == SYMBOL_SLOTS - 1:
                 folded = self.folded + 1
@@ -514,6 +556,7 @@ class Acquisition:
             self.event = event
         else:
             self.mode = mode
+            self.photon_seen = photon_seen
             self.phase = phase
             self.folded = folded
             self.ring = ring

@@ -16,7 +16,7 @@ PREAMBLE_SYMBOLS = 1000
 TAIL_SYMBOLS = 32
 
 # exact case: one codeword below the decoding threshold, few iterations
-EXACT_PREAMBLE_SYMBOLS = 800
+EXACT_PREAMBLE_SYMBOLS = 1200
 EXACT_KS = 2.0
 EXACT_ITERATIONS = 4
 EXACT_SCALE = 11

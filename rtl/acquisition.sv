@@ -38,6 +38,7 @@ module acquisition
   } mode_t;
 
   mode_t                  mode;
+  logic                   photon_seen;
   logic [4:0]             phase;
   logic [15:0]            folded;
   logic [RING_BITS-1:0]   ring [SYMBOL_SLOTS];
@@ -109,6 +110,7 @@ module acquisition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= FOLD;
+      photon_seen <= 1'b0;
       phase <= '0;
       folded <= '0;
       for (int index = 0; index < SYMBOL_SLOTS; index++) begin
@@ -139,6 +141,7 @@ module acquisition
       word_last <= 1'b0;
     end else if (start_over) begin
       mode <= FOLD;
+      photon_seen <= 1'b0;
       phase <= '0;
       folded <= '0;
       for (int index = 0; index < SYMBOL_SLOTS; index++) begin
@@ -173,8 +176,14 @@ module acquisition
       symbol_done <= 1'b0;
       score_check <= 1'b0;
 
+      // The tracker stays locked through a pause in the tags, so a fold waits for the first
+      // photon after a restart. A fold of dark slots would take an arbitrary gap.
+      if (slot_valid && slot_count != '0) begin
+        photon_seen <= 1'b1;
+      end
+
       // fold one slot into the ring
-      if (mode == FOLD && slot_valid) begin
+      if (mode == FOLD && slot_valid && photon_seen) begin
         phase <= next_phase;
         for (int index = 0; index < SYMBOL_SLOTS - 1; index++) begin
           ring[index] <= ring[index+1];

@@ -36,6 +36,9 @@ module slot_tracker
   localparam int PROP_GAIN_MAX = 1 << 14;
   localparam int INT_GAIN_MAX = (1 << 25) - 1;
   localparam int LOCK_PAIRS = 1024;
+  localparam int AVERAGE_SHIFT = 14;
+  localparam int DARK_SLOTS = 256;
+  localparam int AVERAGE_BITS = STEP_BITS + AVERAGE_SHIFT + 1;
 
   // tag input register
   logic       in_enable;
@@ -65,6 +68,7 @@ module slot_tracker
   logic                      referenced;
   logic [9:0]                expected;
   logic [PHASE_BITS-1:0]     phase;
+  logic [15:0]               residue;
   logic                      overdue;
   logic [1:0]                open_count;
   logic [1:0]                queue [QUEUE_DEPTH];
@@ -226,34 +230,48 @@ module slot_tracker
   logic signed [SUM_BITS-1:0] candidate1;
   logic signed [SUM_BITS-1:0] candidate2;
   logic [PHASE_BITS-1:0]      width;
+  logic [16:0]                residue_once;
+  logic [17:0]                residue_twice;
   logic [PHASE_BITS-1:0]      next_phase;
+  logic [15:0]                next_residue;
   logic                       next_overdue;
 
+  // The phase takes the width to 1/256 unit, and the 16 step bits below that build up in
+  // the residue, whose carry lengthens a slot by 1/256 unit. So the NCO runs at the loop's
+  // full-precision rate, which it keeps through a pause in the tags.
   assign step_fine = SUM_BITS'($signed(step[STEP_BITS:16]));
   assign width = PHASE_BITS'(step_fine + SUM_BITS'(CYCLE));
+  assign residue_once = 17'(residue) + 17'(step[15:0]);
+  assign residue_twice = 18'(residue) + 18'({step[15:0], 1'b0});
   assign candidate0 = SUM_BITS'(phase) + SUM_BITS'(prop) - SUM_BITS'(CYCLE);
-  assign candidate1 = SUM_BITS'(phase) + SUM_BITS'(prop) + step_fine;
-  assign candidate2 = SUM_BITS'(phase) + SUM_BITS'(prop) + (step_fine <<< 1) + SUM_BITS'(CYCLE);
+  assign candidate1 = SUM_BITS'(phase) + SUM_BITS'(prop) + step_fine + SUM_BITS'(residue_once[16]);
+  assign candidate2 = SUM_BITS'(phase) + SUM_BITS'(prop) + (step_fine <<< 1) + SUM_BITS'(residue_twice[17:16])
+                    + SUM_BITS'(CYCLE);
 
   // A boundary that a correction pulls behind the next cycle start stays overdue and
   // closes its slot at that start.
   always_comb begin
     if (!next_referenced) begin
       next_phase = width;
+      next_residue = '0;
       next_overdue = 1'b0;
     end else if (take_boundary) begin
       if (candidate1 < 0) begin
         next_phase = PHASE_BITS'(candidate2);
+        next_residue = residue_twice[15:0];
         next_overdue = 1'b1;
       end else begin
         next_phase = PHASE_BITS'(candidate1);
+        next_residue = residue_once[15:0];
         next_overdue = 1'b0;
       end
     end else if (candidate0 < 0) begin
       next_phase = PHASE_BITS'(candidate1);
+      next_residue = residue_once[15:0];
       next_overdue = 1'b1;
     end else begin
       next_phase = PHASE_BITS'(candidate0);
+      next_residue = residue;
       next_overdue = 1'b0;
     end
   end
@@ -339,6 +357,18 @@ module slot_tracker
     return sum > 5'd7 ? 3'd7 : sum[2:0];
   endfunction
 
+  // Running average of the step over about 2^14 slots. The integrator alone wanders by about
+  // 20 ppm, which slips a slot in a pause of 30,000 cycles, so after 256 slots without a tag
+  // the integrator takes the average and holds it until the tags resume.
+  logic                           dark;
+  logic [8:0]                     dark_count;
+  logic signed [AVERAGE_BITS-1:0] step_average;
+  logic signed [AVERAGE_BITS:0]   average_difference;
+
+  assign dark = dark_count == 9'(DARK_SLOTS);
+  assign average_difference = $signed({step, AVERAGE_SHIFT'(0)})
+                            - $signed({step_average[AVERAGE_BITS-1], step_average});
+
   // loop filter
   logic                        reload;
   logic signed [21:0]          prop_product;
@@ -376,6 +406,8 @@ module slot_tracker
     end
     if (reload) begin
       next_step = {1'b0, base_step};
+    end else if (dark) begin
+      next_step = step_average[AVERAGE_BITS-1:AVERAGE_SHIFT];
     end else if (below_floor) begin
       next_step = {{(STEP_BITS + 1 - FLOOR_BITS){1'b1}}, FLOOR_BITS'(0)};
     end else if (above_ceiling) begin
@@ -404,6 +436,7 @@ module slot_tracker
       base_step <= '0;
       loaded_step <= '0;
       step <= '0;
+      step_average <= '0;
       quarter_width <= '0;
       half_width <= '0;
       three_quarter_width <= '0;
@@ -415,6 +448,11 @@ module slot_tracker
       base_step <= slot_width < STEP_UNIT ? '0 : {slot_width - STEP_UNIT, 8'b0};
       loaded_step <= base_step;
       step <= next_step;
+      if (reload) begin
+        step_average <= {1'b0, base_step, AVERAGE_SHIFT'(0)};
+      end else if (closed_boundary && !dark) begin
+        step_average <= step_average + AVERAGE_BITS'(average_difference >>> AVERAGE_SHIFT);
+      end
       quarter_width <= width >> 2;
       half_width <= width >> 1;
       three_quarter_width <= (width >> 1) + (width >> 2);
@@ -430,6 +468,8 @@ module slot_tracker
     if (!rst_n) begin
       referenced <= 1'b0;
       phase <= CYCLE;
+      residue <= '0;
+      dark_count <= '0;
       overdue <= 1'b0;
       open_count <= '0;
       occupancy <= '0;
@@ -466,6 +506,8 @@ module slot_tracker
     end else if (!in_enable) begin
       referenced <= 1'b0;
       phase <= width;
+      residue <= '0;
+      dark_count <= '0;
       overdue <= 1'b0;
       open_count <= '0;
       occupancy <= '0;
@@ -499,8 +541,14 @@ module slot_tracker
     end else begin
       referenced <= next_referenced;
       phase <= next_phase;
+      residue <= next_residue;
       overdue <= next_overdue;
       open_count <= next_open_count;
+      if (lane_valid != '0) begin
+        dark_count <= '0;
+      end else if (closed_boundary && !dark) begin
+        dark_count <= dark_count + 9'd1;
+      end
 
       // Queue. When it is full and two slots close, the later one is dropped, and the
       // NCO runs on so that the loop stays on the slot clock.

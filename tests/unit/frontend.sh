@@ -33,10 +33,10 @@ run() {
   fi
 }
 
-for name in track_latency track_integral track_queue track_lock track_wide track_stress track_fast track_wander track_slow track_step; do
+for name in track_latency track_integral track_queue track_lock track_wide track_stress track_fast track_wander track_slow track_step track_pause; do
   run "$out/slot_tracker_tb/slot_tracker_tb" +dir="$cases" +case=$name
 done
-for name in acq_chain acq_frames acq_miss acq_timeout acq_limit acq_lock; do
+for name in acq_chain acq_frames acq_miss acq_timeout acq_limit acq_lock acq_dark; do
   run "$out/acquisition_tb/acquisition_tb" +dir="$cases" +case=$name
 done
 run "$out/channel_buffer_tb/channel_buffer_tb" +test=functional

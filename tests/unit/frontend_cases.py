@@ -176,6 +176,36 @@ def tracker_case(directory, name, rng, cycles, slot_width, true_width, signal, b
     return frames, slots, slot_cycles, stats, problems
 
 
+def pause_case(directory, rng, cycles=200000, pause=(100000, 130000)):
+    """Tags cut off for 30,000 cycles on a slot clock 100 ppm slow: no slip across the pause."""
+    true_width = 64 * (1 + 1e-4)
+    valid, words, frames, starts = tag_stream(cycles, true_width, 0.0, 1, 2.5, 0.2, 4.0, rng,
+                                              start_symbol=int(rng.integers(0, frontend.FRAME_SYMBOLS)))
+    valid[pause[0]:pause[1]] = 0
+    words[pause[0]:pause[1]] = 0
+    enable = np.ones(cycles, dtype=np.int64)
+    enable[:20] = 0
+    widths = np.full(cycles, SLOT_WIDTH_64, dtype=np.int64)
+    seen, slots, slot_cycles, stats = run_tracker(enable, valid, words, widths, 7, 18)
+    write_tracker_case(directory, "track_pause", enable, valid, words, widths, 7, 18, seen)
+    print(f"track_pause: {cycles} cycles, {len(slots)} slots, lock at cycle {stats['lock_cycle']}, "
+          f"queue max {stats['queue_max']}, slots lost {stats['lost']}")
+    problems = []
+    if stats["lock_cycle"] is None:
+        return ["track_pause: never locked"]
+    first = next(index for index, cycle in enumerate(slot_cycles) if cycle >= stats["lock_cycle"])
+    last_before = next(index for index, cycle in enumerate(slot_cycles) if cycle >= pause[0])
+    first_after = next(index for index, cycle in enumerate(slot_cycles) if cycle >= pause[1] + 10000)
+    before, slipped, _ = check_alignment(slots[:last_before], frames.pulsed, first)
+    after, slipped_after, _ = check_alignment(slots, frames.pulsed, first_after)
+    print(f"track_pause: emitted slot j is true slot j{before:+d} before the pause and j{after:+d} after it")
+    if slipped is not None or slipped_after is not None or before != after:
+        problems.append("track_pause: FAIL slot stream slipped")
+    for problem in problems:
+        print(problem)
+    return problems
+
+
 def latency_case(directory, rng):
     """A tag right after a tag in the last quarter of the slot before, and the first phase register value
     that it changes, through the proportional path alone and through the integral path alone."""
@@ -379,6 +409,8 @@ def main():
                              SLOT_WIDTH_64, 64 * (1 + 1e-4), 2.5, 0.2, 4.0, step_cycle=100000,
                              step_width=64 * (1 - 1e-4))[4]
 
+    problems += pause_case(args.directory, np.random.default_rng(args.seed + 3))
+
     # acquisition
     problems += chain_case(args.directory, rng, frames, slots, slot_cycles, stats["locked"], 400000)
     problems += acquisition_case(args.directory, "acq_frames", rng, 4, 1200, 3.0, 0.05, 0.1,
@@ -412,6 +444,18 @@ def main():
     problems += acquisition_case(args.directory, "acq_lock", np.random.default_rng(args.seed + 2), 3, 3000,
                                  3.0, 0.05, 0.0, controls=lock_changes, expect_events=("framed", "synced", "hit"),
                                  expect_codewords=2, framed_after=3700 + 64 * frontend.SYMBOL_SLOTS)
+
+    def dark_restart(cycles):
+        # locked throughout, no photon until cycle 20,000, and a restart at cycle 1,000
+        cycles = list(cycles)
+        for cycle in range(0, 20000):
+            cycles[cycle] = cycles[cycle][:4] + (0,)
+        cycles[1000] = (1, 1) + cycles[1000][2:]
+        return cycles
+
+    problems += acquisition_case(args.directory, "acq_dark", np.random.default_rng(args.seed + 4), 3, 3000,
+                                 3.0, 0.05, 0.0, controls=dark_restart, expect_events=("framed", "synced", "hit"),
+                                 expect_codewords=1, framed_after=20000 + 64 * frontend.SYMBOL_SLOTS)
 
     print("CASES FAIL" if problems else "CASES PASS")
     return 1 if problems else 0
