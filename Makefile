@@ -229,8 +229,7 @@ reset-check: $(RESET)/reset_check.vvp
 	fi
 	@echo "reset check with the core reset undriven: $$(grep -c '^FAIL' $(RESET)/undriven_core_reset.log) outputs unknown, as expected"
 
-# Pauses of the time tags, with and without a restart of the acquisition. The restart inside a pause and the
-# 30,000-cycle pause fail on the frozen RTL, as tests/pause/README.rst lists.
+# Pauses of the time tags, with and without a restart of the acquisition
 pause-check:
 	tests/pause/run.sh
 

@@ -18,3 +18,9 @@ set_false_path -from [get_ports ahb_hresetn] -to [get_clocks clk]
 # free so that the shift paths into SI are timed and repaired for hold, but its own arrival at the SCE pins
 # would be timed as a clk path into every hclk flop.
 set_false_path -from [get_ports scan_en]
+
+# data slew
+# Repair after the tree keeps every slew within 1 ns. In the frozen rebuild longer slews on the wires round
+# the macro rows grew past the macro inputs' 0.595 ns limit once routed (36 pins at slow), and the one setup
+# miss went through a nor2_2 whose 2.1 ns slew took a fifth of the cycle.
+set_max_transition 1.0 [current_design]

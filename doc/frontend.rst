@@ -20,6 +20,8 @@ A proportional correction can also pull the next boundary in front of the next c
 
 The first tag places the first boundary one slot width after the start of its cycle, so the loop starts from an arbitrary phase and pulls in from there.
 
+The phase keeps 8 fraction bits, so it takes the width only to 1/256 unit (61 ppm at 64 units), while the integrator holds the width to 2^-24 unit. The 16 bits below the phase's resolution are added into a 16-bit ``residue`` at every boundary, and a carry out of the residue makes that slot 1/256 unit longer. The NCO therefore runs at the integrator's full precision on average. For example, a slot clock 20 ppm slower than ``clk`` at 64 units needs a width of 64.00128 units, about a third of a 1/256 step, and the residue's carry then lengthens about one slot in three. Without the residue the NCO would add 64.0 units and run 20 ppm fast whenever the proportional path is idle, which is the case through a pause in the tags.
+
 Timing error
 ~~~~~~~~~~~~
 
@@ -120,7 +122,7 @@ n+4    NCO update with p, and the width takes the integral product
 n+5    NCO update with the new width
 =====  ================================================================================
 
-So a tag presented in cycle n moves the phase register through the proportional path at the end of cycle n+4, and through the integral path at the end of n+5. Both are within the six cycles that the loop may take at the narrowest slots. The integral product is registered because the 7 x 26 bit multiplier and the 42-bit accumulator with its limits took 7.6 ns in one cycle in a quick synthesis at the slow corner without wires. Split, they take 5.6 and 5.7 ns, and the longest path of the tracker is then the coincidence walk at 6.1 ns. An extra cycle on the integral path is negligible against the 20 cycles of a symbol.
+So a tag presented in cycle n moves the phase register through the proportional path at the end of cycle n+4, and through the integral path at the end of n+5. Both are within the six cycles that the loop may take at the narrowest slots. The integral product is registered because the 7 x 26 bit multiplier and the 42-bit accumulator with its limits took 7.6 ns in one cycle in a quick synthesis at the slow corner without wires. Split, they take 5.6 and 5.7 ns, and the longest path of the tracker is then the coincidence walk at 6.1 ns. An extra cycle on the integral path is negligible against the 20 cycles of a symbol. These timing figures were taken before the residue and the running average were added (see Pauses in the tags). The residue's carry enters the NCO's adders, and the average adds a 56-bit subtract and add in one cycle, so the figures must be taken again.
 
 Slot queue
 ~~~~~~~~~~
@@ -129,14 +131,23 @@ Closed slots wait in a queue of 16 and leave one per cycle (``slot_valid``), wit
 
 The depth follows from the peak phase excursion and from the rate of the slot clock. Take any run of L cycles. Because an overdue boundary is handled one cycle late, the boundaries handled in it lie within L + 1 cycles, that is 64 (L + 1) units. Suppose the NCO boundaries stay within E units of a grid with one boundary every 64 (1 - r) units, for a slot clock r faster than ``clk``. Then at most (L + 1)(1 + r) + ceil(2E / 64) boundaries fall in that span, while L slots leave. The queue therefore holds at most 1 + ceil(2E / 64) + r L slots.
 
-Tracking errors stay well below 32 units, since a larger one slips a slot anyway, and need 2 places. The other 14 hold the slots that a fast slot clock gains, one every 10,000 cycles at 100 ppm. The queue follows such a clock for 140,000 cycles, 1.8 codeword periods at the fastest rate. In the ``drift`` case the slot clock runs 100 ppm fast for the 76,500 cycles of the second codeword and the tail, and the queue peaks at 8. A slot clock that is faster than ``clk`` on average cannot be followed for ever, because no more than one slot per cycle leaves. The backlog drains when the slot clock is slower than ``clk``. Through a pause in the stream the NCO keeps its last width, so the backlog drains there only if that width is above 64 units.
+Tracking errors stay well below 32 units, since a larger one slips a slot anyway, and need 2 places. The other 14 hold the slots that a fast slot clock gains, one every 10,000 cycles at 100 ppm. The queue follows such a clock for 140,000 cycles, 1.8 codeword periods at the fastest rate. In the ``drift`` case the slot clock runs 100 ppm fast for the 76,500 cycles of the second codeword and the tail, and the queue peaks at 8. A slot clock that is faster than ``clk`` on average cannot be followed for ever, because no more than one slot per cycle leaves. The backlog drains when the slot clock is slower than ``clk``. Through a pause in the stream the NCO runs at the held width (see Pauses in the tags), so the backlog drains there only if that width is above 64 units.
 
 If the queue is full when two slots close in one cycle, the later one is dropped. The NCO and the loop go on as usual, so the tracker stays on the slot clock, and the framing behind the lost slot slips by one slot. We first kept the second boundary overdue instead, which lengthened a slot. Once the queue had been full for a while, that boundary was held at the cycle start, and every tag of the cycle then fell in the tail of the slot before it. The loop took that as a late NCO and drove the width to its floor, which kept the boundary held. The tracker stayed in that state through a pause in the tags and on a slot clock 100 ppm slower than ``clk``.
 
 Lock detection
 ~~~~~~~~~~~~~~
 
-The detector compares two ways of cutting the photon stream into slots. One is the NCO grid, and the other is a grid moved by half a slot. Pairs of photons in the same NCO slot minus pairs in the same moved slot gives D = sum E(s) L(s) - sum L(s-1) E(s). T is the number of pairs on both grids. In lock a pulse falls in one NCO slot and is split by the moved grid, so D is about Ks^2 / 4 per symbol against T of about 3 Ks^2 / 4. Background adds the same to both grids. The sums run until T reaches 1,024 pairs. ``locked`` rises after a window with 8 D >= T, and it falls after a window with 16 D < T, which pulses ``lock_lost``. At the operating point above D is 0.81 and T is 4.9 per symbol in lock, and lock is lost when the error passes about 11 units. A window then takes about 200 symbols. Lock does not gate the slots, but the acquisition starts its fold only while locked.
+The detector compares two ways of cutting the photon stream into slots. One is the NCO grid, and the other is a grid moved by half a slot. Pairs of photons in the same NCO slot minus pairs in the same moved slot gives D = sum E(s) L(s) - sum L(s-1) E(s). T is the number of pairs on both grids. In lock a pulse falls in one NCO slot and is split by the moved grid, so D is about Ks^2 / 4 per symbol against T of about 3 Ks^2 / 4. Background adds the same to both grids. The sums run until T reaches 1,024 pairs. ``locked`` rises after a window with 8 D >= T, and it falls after a window with 16 D < T, which pulses ``lock_lost``. At the operating point above D is 0.81 and T is 4.9 per symbol in lock, and lock is lost when the error passes about 11 units. A window then takes about 200 symbols. With no tags no window ends, so ``locked`` keeps its value through a pause of any length, and the first window after the pause holds pairs from both sides of it. Lock does not gate the slots. The acquisition starts its fold only while locked, and only from the first photon after its start (see Guard gap).
+
+Pauses in the tags
+~~~~~~~~~~~~~~~~~~
+
+With no tags the error is zero, so the proportional step is zero and the integrator holds its last value. That value is not exactly the slot clock's rate. At the reset gains it wanders around that rate by about 20 ppm rms, and a linear model of the loop gives 21 ppm. At the fastest rate 20 ppm moves the boundary by 1.28 units every 1,000 cycles, which is about 38 units over a pause of 30,000 cycles and more than the 32 units at which a slot slips.
+
+The tracker therefore keeps a running average of the integrator in ``step_average``. At every slot boundary the average moves by 2^-14 of its distance to the integrator, which gives a time constant of 2^14 slots (16,384 cycles at the fastest rate). ``dark_count`` counts the slot boundaries since the last tag. When it reaches 256 (``dark``), the average stops and the integrator takes its value, which it holds until a tag clears the count. The loop then resumes from the averaged width. A reload of the integral path (``enable`` low or a new ``SLOT_WIDTH``) sets the average to the new width as well. Background photons are tags too, so the hold starts only when the tags stop altogether. When only the signal fades, the loop runs on the background, whose error averages to zero.
+
+In the 30,000-cycle pause of ``make pause-check``, with the slot clock 20 ppm slower than ``clk``, a probe of the tracker showed a held width of 64.001147 units against the slot clock's 64.00128, an error of 2 ppm. The boundary moved by 4.0 units over the pause, from -7.5 to -11.5 units. The average follows a change in the slot clock's rate only with its time constant, so a long pause soon after a rate step can still slip. The pause length that the block supports is given in Interface of the PPM receiver, section Lock and framing.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -154,9 +165,10 @@ error e                signed 7 bits                                     0
 counts E, L, T         unsigned 3 bits, saturating                       0
 lock sums D, T         signed 12 bits, unsigned 11 bits                  0
 queue                  16 entries of 2 bits                              empty
+residue                unsigned 16 bits, LSB 2^-24 unit                  0
+running average        W' - 64, signed, 55 bits with 38 fraction bits    ``SLOT_WIDTH`` - 64
+dark count             unsigned 9 bits, 0 to 256 slot boundaries         0
 =====================  ================================================  ====================
-
-The phase keeps 8 fraction bits, so the width that the NCO adds moves in steps of 1/256 unit (61 ppm at 64 units). The integrator keeps the fine value, and the loop dithers between two neighbouring widths.
 
 Acquisition
 -----------
@@ -164,7 +176,9 @@ Acquisition
 Guard gap
 ~~~~~~~~~
 
-After a restart the acquisition waits for the tracker's ``locked``. It then adds each slot count into a ring of 20 sums, one for each slot phase, over 2^FOLD_LOG2 symbols. If lock is lost before the gap is found, the fold starts again from zero, because a slip inside the fold would smear the gap over two phases. A sum holds up to 3 x 2^15, in 17 bits. The acquisition then takes the sums of the 20 windows of four adjacent phases, one window per cycle, and takes the smallest as the guard gap (the first, if two are equal). The data slot 0 is the phase after the gap. The fold needs enough symbols that every data phase collects pulses, because a data phase stays empty with probability (15/16)^N after N symbols. With little background and FOLD_LOG2 below 5, empty data windows can tie with the gap.
+After a restart the acquisition waits for the tracker's ``locked`` and then for a slot with a photon. Every start-over clears the flag ``photon_seen``, and the first slot with a non-zero count while locked sets it. From the next slot on, the acquisition adds each slot count into a ring of 20 sums, one for each slot phase, over 2^FOLD_LOG2 symbols. The slot phase counter runs only while the fold does. If lock is lost before the gap is found, the fold starts again from zero, because a slip inside the fold would smear the gap over two phases. A sum holds up to 3 x 2^15, in 17 bits. The acquisition then takes the sums of the 20 windows of four adjacent phases, one window per cycle, and takes the smallest as the guard gap (the first, if two are equal). The data slot 0 is the phase after the gap. The fold needs enough symbols that every data phase collects pulses, because a data phase stays empty with probability (15/16)^N after N symbols. With little background and FOLD_LOG2 below 5, empty data windows can tie with the gap.
+
+The wait for a photon matters for a restart written during a pause in the tags, because the tracker stays locked through a pause. A fold of dark slots would give 20 equal sums, the search would take the first window, and the hunt would then spend 3,812 symbols on a gap that it never saw. A pause that begins after the fold has started is folded as it comes. Its symbols add nothing to any phase but count toward the 2^FOLD_LOG2 symbols, so the decision rests on fewer photons.
 
 The gap is a statistical decision, and a wrong one costs a hunt of 3,812 symbols before the fold is tried again. At the operating point of the test cases (Ks 2.5, Kb 0.2) the four guard slots collect 0.8 photons per symbol and a window one slot off collects 0.96. Over 64 symbols (FOLD_LOG2 = 6) the two differ by about 10 photons against a spread of about 10, and a simulation of the fold picks a wrong gap in 27% of folds. It does so in 8% of folds at FOLD_LOG2 = 7 and in 1.2% at 8, so the reset value of FOLD_LOG2 is 8. The fold then takes 256 symbols (5,120 slots), which is short against the frame.
 
@@ -178,7 +192,7 @@ For a random data symbol the count in the marker slot is large with probability 
 Framing and words
 ~~~~~~~~~~~~~~~~~
 
-Once synced, the acquisition counts symbols through the frame of 3,780 codeword symbols and 16 marker symbols. It checks the score at the end of each marker. A miss is counted and framing goes on, while a hit clears the count. When the misses in a row reach ``MISS_LIMIT`` (0 acts as 1), the acquisition starts again from the fold. ``restart``, and ``enable`` low, also start it again. Lock no longer matters once the gap is found. The slot clock runs on at its last rate through an outage, so the frame is kept and a codeword across the outage is delivered with whatever the dark symbols did to it.
+Once synced, the acquisition counts symbols through the frame of 3,780 codeword symbols and 16 marker symbols. It checks the score at the end of each marker. A miss is counted and framing goes on, while a hit clears the count. When the misses in a row reach ``MISS_LIMIT`` (0 acts as 1), the acquisition starts again from the fold. ``restart``, and ``enable`` low, also start it again. Lock no longer matters once the gap is found. The slot clock runs on through an outage, on the background photons or at the held width in a pause of the tags, so the frame is kept and a codeword across the outage is delivered with whatever the dark symbols did to it.
 
 Codeword symbols are packed two to a word, symbol 2w in bits [31:0] and 2w+1 in bits [63:32], with the count of data slot s in bits [2s+1:2s] of each half. That makes 1,890 words per codeword, with ``word_first`` on word 0 and ``word_last`` on word 1,889. The score check runs two cycles after the last data slot of a symbol. The four guard slots, at one slot per cycle at most, leave time for it before the next symbol starts.
 
@@ -210,22 +224,24 @@ track_latency   a tag after a tag in the last quarter of the slot before, propor
 track_integral  the same tags, integral path alone                                                                     phase register moved at the end of cycle n+5
 track_queue     a late tag every cycle, PROP_SHIFT 0                                                                   queue of 16 full, 108 slots lost
 track_lock      Ks 3, bad coarse counts, a pause of ``enable``, new ``SLOT_WIDTH``                                     RTL equal to model
-track_wide      1,000.25 units, Ks 3, Kb 0.2, jitter 20 units, 200,000 cycles                                          locked at cycle 37,025, no slip
+track_wide      1,000.25 units, Ks 3, Kb 0.2, jitter 20 units, 200,000 cycles                                          locked at cycle 37,045, no slip
 track_stress    PROP_SHIFT 0, INT_SHIFT 2, Kb 1                                                                        RTL equal to model, no lock expected
-track_slow      64 units, slot clock 100 ppm slower than ``clk``, 400,000 cycles                                       no slip, queue at most 1, 21 cycles with two slots
+track_slow      64 units, slot clock 100 ppm slower than ``clk``, 400,000 cycles                                       no slip, queue at most 1, 20 cycles with two slots
 track_fast      ``SLOT_WIDTH`` 200 ppm above 64, slot clock 100 ppm slower, 400,000                                    no slip, queue at most 1
 track_wander    64 units, slot clock +-100 ppm with a 40,000-cycle period, 400,000                                     no slip, queue at most 1
-track_step      64 units, slot clock 100 ppm slow, 100 ppm fast from cycle 100,000, Ks 2.5, Kb 0.2, jitter 4, 200,000  no slip, no lock loss, queue at most 10, 60 cycles with two slots
+track_step      64 units, slot clock 100 ppm slow, 100 ppm fast from cycle 100,000, Ks 2.5, Kb 0.2, jitter 4, 200,000  no slip, no lock loss, queue at most 10, 51 cycles with two slots
+track_pause     64 units, slot clock 100 ppm slow, Ks 2.5, Kb 0.2, jitter 4, no tags from cycle 100,000 to 130,000      no slip, slot j is sent slot j+23 before and after the pause
 acq_chain       the slots and lock of track_slow                                                                       framed at once, 4 markers hit
 acq_frames      Ks 3, Kb 0.05, 10% idle cycles                                                                         3 codewords, each equal to the symbols after its marker
 acq_miss        markers of frames 2, 4 and 5 blanked                                                                   a miss with framing kept, then lost and found again
 acq_timeout     ``MARKER_THRESHOLD`` 49, a ``restart`` and a pause of ``enable``                                       hunt timeouts, no words
 acq_limit       ``FOLD_LOG2`` 5, ``MISS_LIMIT`` 0, one blanked marker                                                  lost at the first miss, found again
 acq_lock        no lock for 3,000 cycles, lost in mid-fold, lost for 6,000 cycles when framed                          fold restarted, gap found after a full fold, 2 codewords
+acq_dark        locked throughout, no photon until cycle 20,000, a ``restart`` at cycle 1,000                          gap found after a full fold from the first photon, 1 codeword
 channel buffer  six codewords, drop, abandon, release and start in one cycle, BIST order                               11,340 reads checked, one drop
 ==============  =====================================================================================================  =================================================================
 
-Every tracker and acquisition case gave the RTL equal to the model in every cycle. track_step and acq_lock draw from random generators of their own, so that they leave the streams of the other cases as they were.
+Every tracker and acquisition case gave the RTL equal to the model in every cycle. track_step, track_pause, acq_lock and acq_dark draw from random generators of their own, so that they leave the streams of the other cases as they were.
 
 A background of 0.5 photons per slot at Ks = 3 still slips at the reset gains. In 8 runs of 55,000 cycles at a steady 100 ppm offset (jitter 3 units), 4 slipped at least once and every run lost lock now and then. That operating point needs other gains and is not covered.
 

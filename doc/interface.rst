@@ -53,12 +53,23 @@ The converter time unit is 1/64 of the ``clk`` period. The converters are clocke
 
 The slot tracker takes the coarse count of the first tag it sees after it is enabled as its reference. From then on it expects the coarse count to advance by one every cycle. A tag whose coarse count differs from the expected one is dropped and counted. Tags are also dropped and counted while the receiver is disabled (``CONTROL.ENABLE`` low) or a memory BIST run is going. While the core is in reset tags are ignored and not counted.
 
-The tracker produces at most one slot per cycle, so ``SLOT_WIDTH`` is never less than 64 units. A value below 64.0 acts as 64.0. The slot clock itself may still run faster than ``clk`` for a while. The slots that it gains wait in the tracker, which holds 14 of them, so a slot clock 100 ppm faster than ``clk`` is followed for 140,000 cycles. After that the tracker drops one slot for each further slot gained and stays on the slot clock meanwhile. So slots are lost only while the slot clock runs faster than ``clk`` (through a pause in the tags, while the tracker's last rate does), and the backlog drains once it runs slower.
+The tracker produces at most one slot per cycle, so ``SLOT_WIDTH`` is never less than 64 units. A value below 64.0 acts as 64.0. The slot clock itself may still run faster than ``clk`` for a while. The slots that it gains wait in the tracker, which holds 14 of them, so a slot clock 100 ppm faster than ``clk`` is followed for 140,000 cycles. After that the tracker drops one slot for each further slot gained and stays on the slot clock meanwhile. So slots are lost only while the slot clock runs faster than ``clk`` (through a pause in the tags, while the tracker's held rate does), and the backlog drains once it runs slower.
 
 Lock and framing
 ----------------
 
-Once enabled, the slot tracker pulls its slot clock onto the photons and reports lock (``STATUS[0]``). The acquisition waits for lock before it folds the slot counts to find the guard gap (``STATUS[1]``), then searches for the marker (``STATUS[2]``) and frames codewords from then on. When photons stop arriving, the slot clock runs on at its last rate and the acquisition keeps its frame, so a short outage costs only the symbols it covers. The tracker may then report lock lost (``IRQ_STATUS[4]``), but the codeword that spans the outage is still decoded and delivered, and its ``out_crc_fail`` shows whether it decoded. The acquisition starts again only after ``MISS_LIMIT`` markers are missed in a row, or on ``CONTROL.RESTART``.
+Once enabled, the slot tracker pulls its slot clock onto the photons and reports lock (``STATUS[0]``). The acquisition waits for lock and then for a photon. It folds the slot counts over 2^FOLD_LOG2 symbols to find the guard gap (``STATUS[1]``), then searches for the marker (``STATUS[2]``) and frames codewords from then on. The wait for a photon is repeated at every start of the acquisition (``CONTROL.ENABLE`` rising, ``CONTROL.RESTART``, or the missed markers below), so ``STATUS[1]`` is set no earlier than 2^FOLD_LOG2 symbols after the first tag accepted since that start with ``STATUS[0]`` set. A restart written during a pause in the tags therefore folds from the first photon after the pause.
+
+When photons stop arriving, the slot clock runs on and the acquisition keeps its frame, so a short outage costs only the symbols it covers. While background photons still arrive, the tracker's loop runs on them. Once no tag at all has arrived for 256 slots, the tracker holds its slot width at a running average of its rate over about 2^14 slots until the next tag (Front end, section Pauses in the tags). ``STATUS[0]`` keeps its value through a pause in the tags, because lock is judged only on photon pairs. Lock lost (``IRQ_STATUS[4]``) is therefore never reported during a pause, only once photons arrive again, while photons without slot structure, such as background alone, can report it at any time. In either case the codeword that spans the outage is still decoded and delivered, and its ``out_crc_fail`` shows whether it decoded. The acquisition starts again only after ``MISS_LIMIT`` markers are missed in a row, or on ``CONTROL.RESTART``.
+
+Length of a pause
+~~~~~~~~~~~~~~~~~
+
+A pause in the tags keeps the frame as long as the tracker's slot boundary stays within half a slot of where the photons would put it, which is 32 units at the fastest rate. The boundary starts the pause with the loop's phase error, 3.1 units rms at the reset gains and the operating point of the test cases (Front end, section Loop filter). At three sigma that is about 10 units, which leaves about 22 units for the pause. The held rate then moves the boundary by 0.064 units every 1,000 cycles for each ppm of its error. The loop's integrator alone wanders by about 20 ppm rms, which would use up the 22 units in about 17,000 cycles. The average over 2^14 slots removes most of that wander. In the 30,000-cycle pause of ``make pause-check`` the held rate was 2 ppm off and the boundary moved by 4 units. At 2 ppm the 22 units would last about 170,000 cycles, but that is one sample of the average's error and not a bound on it.
+
+The block was tested with one pause of 30,000 cycles (1,500 symbols) at the fastest rate, with the slot clock 20 ppm slower than ``clk``. That is the ``long-pause`` case of ``make pause-check``, whose criterion is codeword 2 delivered with its own data and ``out_crc_fail`` low. The outage that the block supports is therefore 30,000 cycles at the fastest rate. Longer pauses, other positions in the stream and slower slot rates were not tested, and the estimates above are no guarantee for them.
+
+The average follows a change of the slot clock's rate with a time constant of 2^14 slots (16,384 cycles at the fastest rate), so a pause soon after a rate step holds a rate between the old and the new one. We estimate that right after a step of 200 ppm the held rate is nearly 200 ppm off, which uses up the 22 units within about 2,000 cycles of pause. It stays more than 10 ppm off for about three time constants (49,000 slots), and 10 ppm over 30,000 cycles moves the boundary by 19 units. A long pause within about 50,000 slots of a rate step can therefore slip a slot, and the frame is then lost at the next markers.
 
 Decoded output
 --------------

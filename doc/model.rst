@@ -199,7 +199,7 @@ Test cases
      - 2
      - Ks = 2.0, ``CHANNEL_SCALE`` 11 and four iterations, with the bit-exact decoder output as the expected words
 
-The four cases above decode with a wide margin, so a small error in a metric of either decoder is corrected by the later iterations and never shows in the information bits. The ``exact`` case closes that gap. It sends one codeword at Ks = 2.0 (below the threshold of about 2.1) after 800 random symbols, and the testbench programs ``ITERATIONS`` 4 and ``CHANNEL_SCALE`` 11. The expected words are not the sent bits but what the hardware computes, so every output bit depends on the arithmetic of both decoders.
+The four cases above decode with a wide margin, so a small error in a metric of either decoder is corrected by the later iterations and never shows in the information bits. The ``exact`` case closes that gap. It sends one codeword at Ks = 2.0 (below the threshold of about 2.1) after 1,200 random symbols, and the testbench programs ``ITERATIONS`` 4 and ``CHANNEL_SCALE`` 11. The expected words are not the sent bits but what the hardware computes, so every output bit depends on the arithmetic of both decoders.
 
 ``make_cases.py`` gets them in three steps:
 
@@ -207,7 +207,7 @@ The four cases above decode with a wide margin, so a small error in a metric of 
 #. The counts go through two iterations of ``inner_siso.inner_pass`` and ``outer_siso.outer_pass`` with W = 32 and ``CHANNEL_SCALE`` 12. The first inner pass has zero a priori LLRs, and the second outer pass gives the decisions.
 #. The decisions are packed into 236 words as the drain packs them, and the CRC flag is set when the CRC of the decoded information bits differs from the decoded CRC bits.
 
-With seed 2 the slot tracker needs about 4,900 cycles to lock, and the fold ends well before the marker at cycle 16,004. The codeword comes out with 1,834 of its 7,526 information bits wrong and a failing CRC. Note that 866 of its 3,780 symbols differ from the counts of the ideal slot tracker, mostly photons near a slot edge, which is why the front-end model is needed. A changed bit in a state metric, a branch metric or an LLR of either decoder now moves some of the decoded bits. With two iterations at ``CHANNEL_SCALE`` 12 the case did not show a wrong compare in the inner decoder's training recursion or in its branch-metric pair maximum. Four iterations at 11 move 186 and 8 decisions for those two faults.
+The preamble is 1,200 symbols because with 800 the present slot tracker locked only in its third lock window, at cycle 15,276, and the fold then ended after the case's only marker. With seed 2 the marker starts at cycle 24,005. The codeword comes out with 1,386 of its 7,526 information bits wrong and a failing CRC. Note that 656 of its 3,780 symbols differ from the counts of the ideal slot tracker, mostly photons near a slot edge, which is why the front-end model is needed. A changed bit in a state metric, a branch metric or an LLR of either decoder now moves some of the decoded bits. With two iterations at ``CHANNEL_SCALE`` 12 the case did not show a wrong compare in the inner decoder's training recursion or in its branch-metric pair maximum. On the earlier stream with 800 preamble symbols, four iterations at 11 moved 186 and 8 decisions for those two faults, and these two counts have not been taken again.
 
 In every case except ``drift`` the tags of a cycle occupy lanes 0 upward. In ``outage`` only the second codeword is held to its information bits. The block keeps its frame through the gap, so the first codeword is delivered too, and its CRC flag shows whether it decoded.
 

@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 read_sdc $::env(ECO_SOURCE)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -20,6 +21,10 @@ proc report_corners {label} {
 foreach corner {slow fast} {
   read_spef -corner $corner [lindex [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
 }
+# Nets that repair changes lose their extracted parasitics. Left alone the resizer gives them none, so a
+# driver on a long wire looks better than it is. With placement as the source they get a Steiner estimate
+# on the slow corner's raised wire values, and every other net keeps its extracted values.
+est::set_parasitics_src placement
 report_corners before
 
 # A clean block is written as it is.
@@ -55,11 +60,9 @@ global_route -use_cugr -verbose
 # Fillers come out so that repair has room beside the loads.
 remove_fillers
 global_route -start_incremental
-# Repair works on the sign-off parasitics. For the nets that it changes the resizer has no estimate of its own
-# and falls back on wire load models, which this kit has none of, so a driver sized up on a long wire looks
-# better than it is. Slew and capacitance repair therefore aims 20% inside the limits, as in the flow. (Global
-# routes of the routed block cannot stand in: CUGR leaves some nets short of a pin, RSZ-0074.) Long wires that
-# detour round the macros once routed outgrow the drivers that placement chose.
+# Repair works on the sign-off parasitics, and slew and capacitance repair aims 20% inside the limits, as in
+# the flow. (Global routes of the routed block cannot stand in: CUGR leaves some nets short of a pin,
+# RSZ-0074.) Long wires that detour round the macros once routed outgrow the drivers that placement chose.
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 utl::report "ECO after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"

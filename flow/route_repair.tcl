@@ -3,6 +3,8 @@
 # The stock stage ends each repair with an incremental FastRoute, which stops on the few nets that must
 # detour round the middle macro rows (GRT-0116 after 18 minutes of hold repair). Here the incremental
 # routes may leave overflow, and the detailed routing stage routes every net again with CUGR first.
+source flow/wire_rc.tcl
+estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement

@@ -12,7 +12,7 @@ The block is **not signed off**. The layout of `build/flow7` was built from the 
 
 Two groups miss, and both stand in `signoff/pending`. Setup misses by -0.309 ns at slow on one endpoint, the read enable of `u_llr_b0`'s SRAM, from `u_llr_b2.write_request` through a long wire round the middle macro rows. Every hold check passes, `shift` included. The electrical limits miss on 36 pins for slew and 40 for capacitance at slow, mostly SRAM inputs (the macros allow 0.595 ns of slew) at the end of long wires, and on 7 clock buffers whose fanout is 9 or 10 against 8. The last comes from the flow's own step that moves stray registers off trunk nets onto a leaf. That step now looks at the leaf's fanout and otherwise gives the register a buffer of its own, but only after this build, so `build/flow7` does not have it.
 
-`make pause-check` also fails, and it is listed as a miss. A restart written while the time tags pause, and a pause of 30,000 cycles without one, each lose a codeword on the frozen RTL (`tests/pause/README.rst`). The fix is a change of the front end's RTL, which needs a new layout.
+`make pause-check` failed on the RTL of that layout: a restart written while the time tags paused, and a pause of 30,000 cycles without one, each lost a codeword (`tests/pause/README.rst`). Commit 3a75508 changes the front end's RTL for it, and the check passes on the RTL since then. The layout of `build/flow7` predates that change, and a new one is being built.
 
 Other known weaknesses are not covered by any check. In test mode a fall of `trst_n` puts a reset pulse of zero width on the 148 core-side flops of the TAP's link to the core. The link's synchronized reset then asserts within two `clk` edges, and an RTL simulation of 20 such falls found no output or register wrong afterwards, but the pulse has not been simulated at gate level. The macro clock branch's offset loop judges by placement parasitics and added one delay cell that a routed trial did not need. The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`, and the bench's ten runs take 46 s, over the 40 s that keeps gate-level simulation and mutants quick.
 
@@ -33,7 +33,7 @@ Other known weaknesses are not covered by any check. In test mode a fall of `trs
 | Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops | `handoff/ppmrx_scan_chains.tsv` from the routed database |
 | Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim WORK=build/flow7` |
 | Four-state reset check | passes, and fails with the core reset undriven | `make reset-check` |
-| Time tag pauses | fails in two of three cases | `make pause-check` |
+| Time tag pauses | passes (3 of 3 cases) on the RTL of commit 3a75508, which the layout above predates | `make pause-check` |
 
 The `build/flow7` figures come from one run of the flow with the scripts of commit 3bb84e7 to GDS, then the ECO at commit 01c9b46.
 
@@ -41,7 +41,7 @@ DRC runs the kit's main rules only (`extra_rules = false` in the sign-off config
 
 ## RTL freeze
 
-The RTL is frozen from commit 5b80f4a, the slot tracker's fix for a full queue (`runs/2026-12-20-tracker-overflow.rst`). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen from commit 5b80f4a, the slot tracker's fix for a full queue (`runs/2026-12-20-tracker-overflow.rst`). Later RTL changes need a reason from a report, a review or a failing test. The freeze moved to commit 3a75508, whose front-end change answers the two failing cases of `make pause-check` (`tests/pause/README.rst`).
 
 The outline comes from the routed block of `build/flow6` (first sign-off run), whose RTL is that of commit f2b5d09. The tracker fix takes 29 cells of the slot tracker's 6,465 away in a synthesis of that unit alone, which does not move these figures.
 
@@ -72,7 +72,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | `make flow-ci` | Synthesis to placement, with the constraint and floorplan checks |
 | `make placed-timing` | Setup and hold in `func` at the slow corner after placement, with ideal clocks |
 | `make reset-check` | Icarus simulation of the RTL in which no control output may be unknown after reset |
-| `make pause-check` | Pauses of the time tags at the block's ports, with and without a restart of the acquisition (two of its three cases fail on the frozen RTL) |
+| `make pause-check` | Pauses of the time tags at the block's ports, with and without a restart of the acquisition  |
 | `bash tests/unit/*.sh` | Unit benches of the front end, the decoders and the control units |
 | `make check-floorplan-bad`, `make final-figures-bad`, `make shift-sim-bad` | Each of the project's checks on a broken input, which it must fail |
 | `python3 model/make_cases.py ...` | Regenerates the bench's cases (`tests/cases/README.rst` has the command line) |
