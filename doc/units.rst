@@ -46,7 +46,7 @@ Front end
      - Run; a restart pulse forgets the frame and the guard gap.
    * - ``locked``
      - in
-     - The tracker's ``locked``. The fold runs only while it is high, and starts over when it falls before the gap is found. It is ignored once the gap is found.
+     - The tracker's ``locked``. The fold runs only while it is high and after the first slot with a photon since the start, and starts over when it falls before the gap is found. It is ignored once the gap is found.
    * - ``fold_log2``, ``marker_threshold``, ``miss_limit``, ``marker[63:0]``
      - in
      - Configuration.

@@ -23,6 +23,8 @@ EXACT_SCALE = 11
 EXACT_WIDTH = 64.0
 EXACT_DRIFT = (20e-6, 20e-6)
 EXACT_JITTER = 2.0
+EXACT_PAUSE_SYMBOL = 500
+EXACT_PAUSE_CYCLES = 200
 
 # register values the testbench leaves at reset
 MARKER_REGISTER = 0x27D84B1E_A590F6C3
@@ -191,6 +193,19 @@ def make_exact(args, rng):
     cycles, mask, fines, delivered = scppm.time_tags(times, False, rng)
     stream_cycles = int(np.ceil((starts[-1] + widths[-1]) / scppm.TDC_PER_CYCLE))
 
+    # Tags stop for 200 slots inside the codeword. A pause under 256 slots holds the tracker's integrator
+    # and a longer one its running average, so the counts after this one show which was held.
+    pause_slot = first_marker + (scppm.MARKER_SYMBOLS + EXACT_PAUSE_SYMBOL) * scppm.SYMBOL_SLOTS
+    pause_start = int(starts[pause_slot] // scppm.TDC_PER_CYCLE)
+    pause_end = pause_start + EXACT_PAUSE_CYCLES
+    outside = (cycles < pause_start) | (cycles >= pause_end)
+    cut_lines = int((~outside).sum())
+    cycles, mask, fines = cycles[outside], mask[outside], fines[outside]
+    delivered_cycle = delivered // scppm.TDC_PER_CYCLE
+    kept = (delivered_cycle < pause_start) | (delivered_cycle >= pause_end)
+    cut_tags = int((~kept).sum())
+    delivered = delivered[kept]
+
     # front end cycle by cycle, then the decoders as the hardware computes them
     counts, framed_at = run_front_end(cycles, mask, fines, stream_cycles)
     decisions = hardware_decisions(counts, EXACT_SCALE, EXACT_ITERATIONS, args.window)
@@ -226,6 +241,7 @@ def make_exact(args, rng):
     print(f"exact     cycles {stream_cycles:7d} tag lines {len(lines):6d} photons {len(times):6d} "
           f"first marker {meta[5]:6d} last word framed {framed_at:7d} "
           f"symbols counted off the ideal tracker {int((counts != ideal).any(axis=1).sum())}")
+    print(f"exact     pause of the tags in cycles {pause_start} to {pause_end - 1}: {cut_tags} tags in {cut_lines} lines cut")
     print(f"exact     Ks {EXACT_KS} CHANNEL_SCALE {EXACT_SCALE} iterations {EXACT_ITERATIONS}: "
           f"{info_errors} information bits wrong ({code_errors} with the CRC), "
           f"CRC {'fails' if crc_fail else 'passes'}")

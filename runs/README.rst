@@ -229,5 +229,5 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - 
      - 
-     - control passes; restart inside a pause and a 30,000-cycle pause fail
+     - control passes; restart inside a pause and a 30,000-cycle pause fail on the RTL of commit 5b80f4a, all three pass from commit 3a75508
      - ``tests/pause/README.rst``
