@@ -197,17 +197,19 @@ Test cases
      - 64.0
      - +20 ppm
      - 2
-     - Ks = 2.0, ``CHANNEL_SCALE`` 11 and four iterations, with the bit-exact decoder output as the expected words
+     - Ks = 2.0, ``CHANNEL_SCALE`` 11 and four iterations, with the bit-exact decoder output as the expected words, and no tags for 200 slots inside the codeword
 
 The four cases above decode with a wide margin, so a small error in a metric of either decoder is corrected by the later iterations and never shows in the information bits. The ``exact`` case closes that gap. It sends one codeword at Ks = 2.0 (below the threshold of about 2.1) after 1,200 random symbols, and the testbench programs ``ITERATIONS`` 4 and ``CHANNEL_SCALE`` 11. The expected words are not the sent bits but what the hardware computes, so every output bit depends on the arithmetic of both decoders.
 
 ``make_cases.py`` gets them in three steps:
 
-#. The tag stream is run through ``frontend.py``, the cycle model of ``slot_tracker`` and ``acquisition``, with the testbench's register values (``SLOT_WIDTH`` 64.0, ``LOOP_GAIN`` and ``ACQ_CONFIG`` at reset, so ``FOLD_LOG2`` is 8). This gives the slot counts of the first framed codeword exactly as the channel buffer stores them. The tracker holds its NCO until the first tag arrives, so the result does not depend on when the receiver was enabled.
-#. The counts go through two iterations of ``inner_siso.inner_pass`` and ``outer_siso.outer_pass`` with W = 32 and ``CHANNEL_SCALE`` 12. The first inner pass has zero a priori LLRs, and the second outer pass gives the decisions.
+#. The tag stream, with the pause cut out (see below), is run through ``frontend.py``, the cycle model of ``slot_tracker`` and ``acquisition``, with the testbench's register values (``SLOT_WIDTH`` 64.0, ``LOOP_GAIN`` and ``ACQ_CONFIG`` at reset, so ``FOLD_LOG2`` is 8). This gives the slot counts of the first framed codeword exactly as the channel buffer stores them. The tracker holds its NCO until the first tag arrives, so the result does not depend on when the receiver was enabled.
+#. The counts go through four iterations of ``inner_siso.inner_pass`` and ``outer_siso.outer_pass`` with W = 32 and ``CHANNEL_SCALE`` 11. The first inner pass has zero a priori LLRs, and the last outer pass gives the decisions.
 #. The decisions are packed into 236 words as the drain packs them, and the CRC flag is set when the CRC of the decoded information bits differs from the decoded CRC bits.
 
-The preamble is 1,200 symbols because with 800 the present slot tracker locked only in its third lock window, at cycle 15,276, and the fold then ended after the case's only marker. With seed 2 the marker starts at cycle 24,005. The codeword comes out with 1,386 of its 7,526 information bits wrong and a failing CRC. Note that 656 of its 3,780 symbols differ from the counts of the ideal slot tracker, mostly photons near a slot edge, which is why the front-end model is needed. A changed bit in a state metric, a branch metric or an LLR of either decoder now moves some of the decoded bits. With two iterations at ``CHANNEL_SCALE`` 12 the case did not show a wrong compare in the inner decoder's training recursion or in its branch-metric pair maximum. On the earlier stream with 800 preamble symbols, four iterations at 11 moved 186 and 8 decisions for those two faults, and these two counts have not been taken again.
+The preamble is 1,200 symbols because with 800 the present slot tracker locked only in its third lock window, at cycle 15,276, and the fold then ended after the case's only marker. With seed 2 the marker starts at cycle 24,005. The codeword comes out with 1,411 of its 7,526 information bits wrong and a failing CRC. Note that 654 of its 3,780 symbols differ from the counts of the ideal slot tracker, mostly photons near a slot edge, which is why the front-end model is needed. A changed bit in a state metric, a branch metric or an LLR of either decoder now moves some of the decoded bits. With two iterations at ``CHANNEL_SCALE`` 12 the case did not show a wrong compare in the inner decoder's training recursion or in its branch-metric pair maximum. On the earlier stream with 800 preamble symbols, four iterations at 11 moved 186 and 8 decisions for those two faults, and these two counts have not been taken again.
+
+The tags of ``exact`` stop for 200 cycles, which is 200 slots, from the start of codeword symbol 500 (stream cycles 34,325 to 34,524, so 62 tags in 46 cycles are cut). The slot tracker holds its integrator through a pause of fewer than 256 empty slots and takes the running average of the step once 256 have passed. Without the pause the stream never has more than 35 empty slots in a row, so none of the cases depended on when the average is taken. After this pause the NCO runs on with whichever step was held, and the counts that follow, and so the expected words, depend on it. In a copy of ``frontend.py`` that takes the average after 128 empty slots, 226 of the 236 words come out differently. The stream ahead of the pause is unchanged, so the tracker locks and the fold ends long before the marker, as they did without it.
 
 In every case except ``drift`` the tags of a cycle occupy lanes 0 upward. In ``outage`` only the second codeword is held to its information bits. The block keeps its frame through the gap, so the first codeword is delivered too, and its CRC flag shows whether it decoded.
 
