@@ -64,6 +64,8 @@ global_route -start_incremental
 # the flow. (Global routes of the routed block cannot stand in: CUGR leaves some nets short of a pin,
 # RSZ-0074.) Long wires that detour round the macros once routed outgrow the drivers that placement chose.
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+source flow/eco_long_wires.tcl
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 utl::report "ECO after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 report_corners repaired
