@@ -122,7 +122,7 @@ n+4    NCO update with p, and the width takes the integral product
 n+5    NCO update with the new width
 =====  ================================================================================
 
-So a tag presented in cycle n moves the phase register through the proportional path at the end of cycle n+4, and through the integral path at the end of n+5. Both are within the six cycles that the loop may take at the narrowest slots. The integral product is registered because the 7 x 26 bit multiplier and the 42-bit accumulator with its limits took 7.6 ns in one cycle in a quick synthesis at the slow corner without wires. Split, they take 5.6 and 5.7 ns, and the longest path of the tracker is then the coincidence walk at 6.1 ns. An extra cycle on the integral path is negligible against the 20 cycles of a symbol. These timing figures were taken before the residue and the running average were added (see Pauses in the tags). The residue's carry enters the NCO's adders, and the average adds a 56-bit subtract and add in one cycle, so the figures must be taken again.
+So a tag presented in cycle n moves the phase register through the proportional path at the end of cycle n+4, and through the integral path at the end of n+5. Both are within the six cycles that the loop may take at the narrowest slots. The integral product is registered because the 7 x 26 bit multiplier and the 42-bit accumulator with its limits took 7.6 ns in one cycle in a quick synthesis at the slow corner without wires. Split, they take 5.6 and 5.7 ns, and the longest path of the tracker is then the coincidence walk at 6.1 ns. An extra cycle on the integral path is negligible against the 20 cycles of a symbol. These timing figures were taken before the residue and the running average were added (see Pauses in the tags). The residue's carry enters the NCO's adders, and the average adds a 56-bit subtract and add in one cycle. The unit alone has not been timed again, but the routed block with them meets setup at slow in every mode (sign-off run of ``build/flow8``).
 
 Slot queue
 ~~~~~~~~~~

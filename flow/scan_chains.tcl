@@ -196,7 +196,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # scan_out from a gate in place of the RTL's tie
+  # scan_out from a gate and a port buffer in place of the RTL's tie
   set port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$port getNet]
   foreach iterm [$out_net getITerms] {
@@ -210,10 +210,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set out_buffer [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
-  [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm B] connect $test_mode_net
+  set gate [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
+  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $gated
   [$out_buffer findITerm X] connect $out_net
+  place_at $gate [$pin_box xMin] $edge_y
   place_at $out_buffer [$pin_box xMin] $edge_y
 
   set parts {}

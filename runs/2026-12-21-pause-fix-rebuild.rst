@@ -106,3 +106,63 @@ ECO
     ECO: 1711 nets to route again
 
 The detailed route of the changed nets ended with 0 markers, and one antenna round took 9 violations to none.
+
+Sign-off
+--------
+
+``signoff run signoff/ppmrx.toml --record -j 12 -D work=build/flow8`` ran every group on the ``eco`` variant from commit fd438d9 in 42 minutes, with ``signoff run signoff/ppmrx_bist.toml --only power,ir`` beside it. A first start a minute earlier stopped on ``rebuilt`` because the chain order of the ``eco`` variant had not been written yet (``make handoff`` does it), and was stopped and started again::
+
+    SIGNOFF OPEN ppmrx (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, levels, faults, record
+
+.. list-table:: Sign-off of ``build/flow7`` against ``build/flow8``, both ``eco`` variants
+   :header-rows: 1
+
+   * - Figure
+     - ``build/flow7``
+     - ``build/flow8``
+   * - setup at slow
+     - -0.309 ns, 1 endpoint in four modes
+     - met, +0.393 ns
+   * - hold at fast
+     - met, +0.042 ns
+     - -0.027 ns, 5 endpoints in every mode (0.074 ns in all)
+   * - slew / capacitance / fanout pins over at slow
+     - 36 / 40 / 7
+     - 0 / 0 / 0
+   * - ports without a port buffer
+     - not in the run's report; the netlist has the same ``scan_out`` gates at the ports
+     - 8 (``scan_out``)
+   * - worst clock pin slew at typical
+     - 65.0 ps
+     - 62.9 ps
+   * - DRC (main rules) / LVS
+     - 0 markers / pass
+     - 0 markers / pass
+   * - coverage, lines / branches
+     - 99.35% / 98.31%
+     - 99.47% / 98.47%
+   * - utilization, hold buffers, clock tree buffers
+     - 56.0%, 0.87%, 3,053
+     - 56.6%, 0.88% (942), 3,134
+   * - IR drop and power, decoding
+     - 0.88% (10.6 mV), 152.0 mW
+     - 0.83% (10.0 mV), 154.2 mW
+   * - IR drop and power, BIST
+     - 0.82% (9.8 mV), 139.5 mW
+     - 0.77% (9.3 mV), 140.6 mW
+
+The hold misses are flop-to-flop paths into the outer decoder's window buffer, whose capture clock comes through a chain of delay buffers::
+
+    Startpoint: u_outer.arriving[19]$_DFF_PN0_
+    Endpoint: u_outer.g_buffer[0].u_window.g_row[1].contents[1]$_DFF_PN0_
+      u_outer.arriving[19]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)   1.8968
+      .../contents[1]$_DFF_PN0_/D                           1.9114
+                                        -0.0266   slack (VIOLATED)
+
+The ECO had repaired hold to +0.050 ns at fast in its own view. Its estimates for the nets it changes come from Steiner trees on the platform's fast wire values, while sign-off's fast corner takes 0.88 of the extracted capacitance, so short changed nets come out faster in sign-off than the ECO expected. A second ECO round on the ECO result's own sign-off parasitics is the fix, and did not fit in this session.
+
+The electrical group's one failing item is ``port_buffers``: the eight ``scan_out`` ports are driven straight by their ``test_mode`` gates. The netlist of ``build/flow7`` has the same gates at those ports, and its pending row named only the slew, capacitance and fanout misses. ``flow/scan_chains.tcl`` now puts a ``sg13g2_buf_1`` between each gate and its port. A placement with it (``build/flow9``, from the synthesis and floorplan of ``build/flow8``) gave the same chains, and the floorplan and constraint checks pass on it, but it has not been routed.
+
+The shift simulation passes on the routed netlist of the ``eco`` variant (``make shift-sim WORK=build/flow8``, 8 chains), and the chain order from it is the committed hand-off view.
+
+Not checked here: the kit's extra DRC rules and its density rules (see the README), the second ECO round, and the routed layout with the port buffers.

@@ -222,6 +222,15 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - DRC 0 markers, LVS pass; 36 slew, 40 capacitance and 7 fanout pins over
      - 1.69 mm2, 56.0%, hold buffers 0.87%; IR 0.88% decoding, 0.82% BIST
      - ``2026-12-21-frozen-rebuild.rst``
+   * - Rebuild after the front-end change, ECO and complete sign-off run (``make place``, ``make gds``, ``make routed-parasitics``, ``make eco``, then ``signoff run signoff/ppmrx.toml --record``, ``eco`` variant of ``build/flow8``)
+     - sign-off, ``SIGNOFF OPEN``
+     - +0.393 (slow)
+     - 0
+     - -0.027 (fast), 5 endpoints in every mode
+     - 
+     - DRC 0 markers, LVS pass; no slew, capacitance or fanout miss; 8 ``scan_out`` ports without a port buffer
+     - 1.74 mm2, 56.6%, hold buffers 0.88%; IR 0.83% decoding, 0.77% BIST
+     - ``2026-12-21-pause-fix-rebuild.rst``
    * - Time tag pauses (``make pause-check``)
      - RTL
      - 

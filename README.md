@@ -4,38 +4,38 @@
 
 ![routed ppmrx](runs/ppmrx_layout.png)
 
-The picture is the routed block after the timing ECO (`make layout-image` on the `eco` variant of `build/flow7`, fill cells left out): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
+The picture is the routed block after the timing ECO (`make layout-image` on the `eco` variant of `build/flow8`, fill cells left out): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
 
 ## Status
 
-The block is **not signed off**. The layout of `build/flow7` was built from the frozen RTL at the frozen outline and has had a complete `signoff run signoff/ppmrx.toml --record` on its ECO result (every group, all five modes at slow, fast and typical), described in `runs/2026-12-21-frozen-rebuild.rst`. The run ended `SIGNOFF OPEN`, with 28 checks passed and two open. Function, coverage, mutants, gate-level simulation on the routed netlist (MBIST through the TAP included), equivalence, crossings, placement, the grid, routing, antennas, power, IR drop, DRC, LVS, clocks, constraints and the goals pass. Its figures are in `runs/signoff.csv`.
+The block is **not signed off**. The layout of `build/flow8` was built from the RTL of commit 3a75508 at the frozen outline and has had a complete `signoff run signoff/ppmrx.toml --record` on its ECO result (every group, all five modes at slow, fast and typical), described in `runs/2026-12-21-pause-fix-rebuild.rst`. The run ended `SIGNOFF OPEN`, with 28 checks passed and two open. Function, coverage, mutants, gate-level simulation on the routed netlist (MBIST through the TAP included), equivalence, crossings, placement, the grid, routing, antennas, power, IR drop, DRC, LVS, clocks, constraints and the goals pass. Its figures are in `runs/signoff.csv`.
 
-Two groups miss, and both stand in `signoff/pending`. Setup misses by -0.309 ns at slow on one endpoint, the read enable of `u_llr_b0`'s SRAM, from `u_llr_b2.write_request` through a long wire round the middle macro rows. Every hold check passes, `shift` included. The electrical limits miss on 36 pins for slew and 40 for capacitance at slow, mostly SRAM inputs (the macros allow 0.595 ns of slew) at the end of long wires, and on 7 clock buffers whose fanout is 9 or 10 against 8. The last comes from the flow's own step that moves stray registers off trunk nets onto a leaf. That step now looks at the leaf's fanout and otherwise gives the register a buffer of its own, but only after this build, so `build/flow7` does not have it.
+Both open groups stand in `signoff/pending`. Setup is met in every mode at slow, but hold misses by -0.027 ns at fast on 5 endpoints in every mode, flop-to-flop paths into the outer decoder's window buffer (`u_outer.arriving[19]` to `u_outer.g_buffer[0].u_window.g_row[1].contents[1]`). The ECO had repaired them to +0.050 ns in its own view, where the nets it changes carry estimates and not extracted wires. The electrical group passes slew, capacitance and fanout everywhere but misses one item: the eight `scan_out` ports are driven straight by their `test_mode` gates, with no port buffer. The scan stitching now puts a `sg13g2_buf_1` between each gate and its port, but only after this build, so `build/flow8` does not have it. A second ECO round on the ECO result's own sign-off parasitics, or a rebuild, is the next step for both.
 
-`make pause-check` failed on the RTL of that layout: a restart written while the time tags paused, and a pause of 30,000 cycles without one, each lost a codeword (`tests/pause/README.rst`). Commit 3a75508 changes the front end's RTL for it, and the check passes on the RTL since then. The layout of `build/flow7` predates that change, and a new one is being built.
+`make pause-check` failed on the RTL of the previous layout (`build/flow7`): a restart written while the time tags paused, and a pause of 30,000 cycles without one, each lost a codeword (`tests/pause/README.rst`). Commit 3a75508 changes the front end for it, and all three cases pass since then.
 
-Other known weaknesses are not covered by any check. In test mode a fall of `trst_n` puts a reset pulse of zero width on the 148 core-side flops of the TAP's link to the core. The link's synchronized reset then asserts within two `clk` edges, and an RTL simulation of 20 such falls found no output or register wrong afterwards, but the pulse has not been simulated at gate level. The macro clock branch's offset loop judges by placement parasitics and added one delay cell that a routed trial did not need. The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`, and the bench's ten runs take 46 s, over the 40 s that keeps gate-level simulation and mutants quick.
+Other known weaknesses are not covered by any check. In test mode a fall of `trst_n` puts a reset pulse of zero width on the 148 core-side flops of the TAP's link to the core. The link's synchronized reset then asserts within two `clk` edges, and an RTL simulation of 20 such falls found no output or register wrong afterwards, but the pulse has not been simulated at gate level. The macro clock branch's offset loop judges by placement parasitics and added one delay cell that a routed trial did not need. The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`, and the bench's ten runs take 46 s, over the 40 s that keeps gate-level simulation and mutants quick. The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles.
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
-| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of `build/flow7` (`eco` variant, commit 4f3ae35, `runs/2026-12-21-frozen-rebuild.rst`) |
+| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of `build/flow8` (`eco` variant, `runs/2026-12-21-pause-fix-rebuild.rst`) |
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same |
-| Coverage, 90% of lines and branches | 99.35% of lines, 98.31% of branches | same |
+| Coverage, 90% of lines and branches | 99.47% of lines, 98.47% of branches | same |
 | Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 18 of 20 (survivors and reasons in `runs/2026-12-20-bench-mutants.rst`) | same |
 | Size: at most 1.5 times 62,000 planned cells | passes | same |
-| Setup and hold in all five modes at slow and fast | setup -0.309 ns at slow on 1 endpoint in `func`, `capture`, `bist` and `jtag`; hold met in every mode | same |
-| Slew, capacitance and fanout | 36, 40 and 7 pins over at slow | same |
-| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 2.17 ns at slow, 0.60 ns at fast after the tree (placement parasitics) | `make clock-report WORK=build/flow7` |
-| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.88% (10.6 mV) at 152.0 mW; all-macro BIST 0.82% (9.8 mV) at 139.5 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it |
-| Hold buffers under 8% of cell area | 0.87% (907 buffers) | `make final-figures WORK=build/flow7` on the `eco` variant |
-| 56% utilization, rectangle up to 1.5:1 | 56.0%, core 2,733.6 x 2,581.74 um (1.06:1) | same |
-| DRC and LVS with no waiver | DRC 0 markers over 590 rules, LVS passes (879,877 instances compared) | sign-off run; the kit's extra rules are left out (see below) |
-| Scan chains within 1% of each other | 8 chains of 1,830 and 1,831 flops | `handoff/ppmrx_scan_chains.tsv` from the routed database |
-| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim WORK=build/flow7` |
+| Setup and hold in all five modes at slow and fast | setup met everywhere; hold -0.027 ns at fast on 5 endpoints in every mode | same |
+| Slew, capacitance and fanout | no pin over its limit; 8 `scan_out` ports without a port buffer | same |
+| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 2.35 ns at slow, 0.70 ns at fast after the tree (placement parasitics) | `make clock-report WORK=build/flow8` |
+| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.83% (10.0 mV) at 154.2 mW; all-macro BIST 0.77% (9.3 mV) at 140.6 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it |
+| Hold buffers under 8% of cell area | 0.88% (942 buffers) | `make final-figures WORK=build/flow8` on the `eco` variant |
+| 56% utilization, rectangle up to 1.5:1 | 56.6%, core 2,733.6 x 2,581.74 um (1.06:1) | same |
+| DRC and LVS with no waiver | DRC 0 markers over the main rules, LVS passes | sign-off run; the kit's extra rules are left out (see below) |
+| Scan chains within 1% of each other | 8 chains of 1,840 and 1,841 flops | `handoff/ppmrx_scan_chains.tsv` from the routed database |
+| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim WORK=build/flow8` |
 | Four-state reset check | passes, and fails with the core reset undriven | `make reset-check` |
-| Time tag pauses | passes (3 of 3 cases) on the RTL of commit 3a75508, which the layout above predates | `make pause-check` |
+| Time tag pauses | passes (3 of 3 cases) | `make pause-check` |
 
-The `build/flow7` figures come from one run of the flow with the scripts of commit 3bb84e7 to GDS, then the ECO at commit 01c9b46.
+The `build/flow8` figures come from one run of the flow with the scripts of commit babe38d to GDS, then the ECO at the same commit.
 
 DRC runs the kit's main rules only (`extra_rules = false` in the sign-off configuration), as a release of a block of over 10,000 cells does. In the first sign-off run two of the six extra decks, which run flat on one thread, had not ended after two and a half hours, and the other four found nothing. The density rules are not checked, because the block has no metal fill of its own.
 
@@ -53,7 +53,7 @@ The outline comes from the routed block of `build/flow6` (first sign-off run), w
 | Core outline, 683 rows of 3.78 um | 2,733.6 x 2,581.74 um (7.0575 mm2, 55.97%) |
 | Die outline, with the present margins of 6.72 and 7.56 um | 2,747.04 x 2,596.86 um (7.1337 mm2, 1.06:1) |
 
-The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um of height over `build/flow6` goes to the two logic channels. The floorplan takes these 683 rows (`flow/geometry.tcl`), and sign-off holds the die to the outline as a goal (`die_area_um2`). The rebuild at the frozen RTL (`build/flow7`) came out at 1,693,073 um2 of cells and 56.0% once routed.
+The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um of height over `build/flow6` goes to the two logic channels. The floorplan takes these 683 rows (`flow/geometry.tcl`), and sign-off holds the die to the outline as a goal (`die_area_um2`). The rebuild at the first frozen RTL (`build/flow7`) came out at 1,693,073 um2 of cells and 56.0% once routed, and the rebuild at commit 3a75508 (`build/flow8`) at 1,738,446 um2 and 56.6% after its ECO, so the outline stays.
 
 ## Tools
 
