@@ -18,7 +18,7 @@ Other known weaknesses are not covered by any check. In test mode a fall of `trs
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
-| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of `build/flow8` (`eco` variant, `runs/2026-12-21-pause-fix-rebuild.rst`) |
+| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of `build/flow8` (`eco` variant, commit fd438d9, `runs/2026-12-21-pause-fix-rebuild.rst`) |
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same |
 | Coverage, 90% of lines and branches | 99.47% of lines, 98.47% of branches | same |
 | Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 18 of 20 (survivors and reasons in `runs/2026-12-20-bench-mutants.rst`) | same |
