@@ -19,7 +19,7 @@ export TMPDIR = /tmp
 
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
-.PHONY: synth floorplan place cts grt route gds routed-parasitics eco signoff flow-ci check-constraints check-floorplan \
+.PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 signoff flow-ci check-constraints check-floorplan \
 	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check pause-check ci clean-flow
 
 # flow stages
@@ -54,21 +54,34 @@ grt: $(MACRO_LIBS)
 gds: $(MACRO_LIBS)
 	$(ORFS) finish
 
-# timing ECO on the routed block, against the sign-off parasitics of the routed database
-FINAL = $(WORK)/results/ihp-sg13g2/ppmrx/eco
+# Timing ECO on the routed block, in two rounds, each against sign-off's extraction of the database it starts
+# from. The first round sees the nets that it changes only by estimates, so the second repairs what is left
+# on the first round's own extraction, and finds nothing to do on a block that the first round closed.
+ECO1 = $(WORK)/results/ihp-sg13g2/ppmrx/eco
+FINAL = $(WORK)/results/ihp-sg13g2/ppmrx/eco2
 ROUTED = build/signoff/routed
+ECO_ROUTED = build/signoff/eco-routed
 routed-parasitics:
 	signoff run signoff/ppmrx.toml --only parasitics --out $(ROUTED) -D work=$(WORK) -D variant=base
 
 eco: $(MACRO_LIBS)
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$(RESULTS) ECO_SPEF_DIR=$(ROUTED)/parasitics run
-	test -f $(FINAL)/5_route.odb
+	test -f $(ECO1)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+eco-parasitics:
+	signoff run signoff/ppmrx.toml --only parasitics --out $(ECO_ROUTED) -D work=$(WORK) -D variant=eco
+
+eco2: $(MACRO_LIBS)
+	$(ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(ECO1) ECO_SPEF_DIR=$(ECO_ROUTED)/parasitics run
+	test -f $(FINAL)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco2 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: gds
-	$(MAKE) --no-print-directory routed-parasitics eco
+	$(MAKE) --no-print-directory routed-parasitics eco eco-parasitics eco2
 	$(MAKE) --no-print-directory chain-order CHAIN_DB=$(FINAL_DB)
 	status=0; \
 	signoff run signoff/ppmrx.toml --record -D work=$(WORK) || status=1; \

@@ -60,13 +60,15 @@ global_route -use_cugr -verbose
 # Fillers come out so that repair has room beside the loads.
 remove_fillers
 global_route -start_incremental
+source flow/eco_ports.tcl
 # Repair works on the sign-off parasitics, and slew and capacitance repair aims 20% inside the limits, as in
 # the flow. (Global routes of the routed block cannot stand in: CUGR leaves some nets short of a pin,
 # RSZ-0074.) Long wires that detour round the macros once routed outgrow the drivers that placement chose.
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source flow/eco_long_wires.tcl
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -verbose
+source flow/eco_hold_cells.tcl
 utl::report "ECO after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 report_corners repaired
 

@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # the resizer names its hold buffers holdN, and the ECO its delay cells eco_hold_N
+  if {[regexp {^(hold|eco_hold_)[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }

@@ -2,10 +2,10 @@
 design = "design.json"
 patience = 4
 
-# the flow's work folder, and the variant that holds the final database (eco after the timing ECO)
+# the flow's work folder, and the variant that holds the final database (eco2 after the two rounds of the timing ECO)
 [vars]
 work = "build/flow"
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "$work/results/ihp-sg13g2/ppmrx/base/1_2_yosys.v"
