@@ -9,6 +9,17 @@ source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The cells that an ECO step adds are numbered on from those of an earlier round, so that the names stay new.
+proc eco_first_free {prefix} {
+  set next 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}(\[0-9\]+)\$" [$inst getName] -> number] && $number >= $next} {
+      set next [expr {$number + 1}]
+    }
+  }
+  return $next
+}
+
 proc report_corners {label} {
   foreach corner {slow fast} {
     set setup [sta::worst_slack -max -corner $corner]

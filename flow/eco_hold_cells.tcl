@@ -29,13 +29,7 @@ set endpoints [hold_endpoints $hold_margin]
 utl::report "ECO hold: [llength $endpoints] endpoints under the $hold_margin ns margin on the extracted parasitics"
 set block [ord::get_db_block]
 set hold_count 0
-# numbered on from the cells of an earlier round
-set hold_next 0
-foreach inst [$block getInsts] {
-  if {[regexp {^eco_hold_([0-9]+)$} [$inst getName]  -> number] && $number >= $hold_next} {
-    set hold_next [expr {$number + 1}]
-  }
-}
+set hold_next [eco_first_free eco_hold_]
 set short 0
 foreach pin $endpoints {
   # A cell in front of another load of the same net can already have brought this one to the margin.

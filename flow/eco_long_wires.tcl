@@ -6,6 +6,7 @@
 set macro_slew_limit [expr {0.5952 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
 set block [ord::get_db_block]
 set macro_buffers 0
+set macro_first [eco_first_free macro_input_buffer_]
 
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -20,12 +21,16 @@ foreach inst [$block getInsts] {
     if {[get_property $pin slew_max] <= $macro_slew_limit} {
       continue
     }
-    set name "macro_input_buffer_$macro_buffers"
+    set index [expr {$macro_first + $macro_buffers}]
+    set name "macro_input_buffer_$index"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 908 "ECO: cell $name could not be made."
+    }
     set box [$iterm getBBox]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    set pin_net [odb::dbNet_create $block "macro_input_$macro_buffers"]
+    set pin_net [odb::dbNet_create $block "macro_input_$index"]
     $iterm disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $pin_net
@@ -72,14 +77,19 @@ foreach name [concat [violating_pins -max_capacitance] [violating_pins -max_slew
 }
 
 set driver_buffers 0
+set driver_first [eco_first_free driver_buffer_]
 dict for {net_name driver} $drivers {
   set net [$driver getNet]
-  set name "driver_buffer_$driver_buffers"
+  set index [expr {$driver_first + $driver_buffers}]
+  set name "driver_buffer_$index"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 908 "ECO: cell $name could not be made."
+  }
   set box [$driver getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  set driver_net [odb::dbNet_create $block "driver_net_$driver_buffers"]
+  set driver_net [odb::dbNet_create $block "driver_net_$index"]
   $driver disconnect
   $driver connect $driver_net
   [$buffer findITerm A] connect $driver_net

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 set core [$block getCoreArea]
 set port_buffers 0
+set port_first [eco_first_free port_buffer_]
 
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} {
@@ -25,9 +26,13 @@ foreach port [$block getBTerms] {
   }
 
   # The buffer takes over the port net, and the driver gets a net of its own.
-  set name "port_buffer_$port_buffers"
+  set index [expr {$port_first + $port_buffers}]
+  set name "port_buffer_$index"
   set buffer [odb::dbInst_create $block $port_buffer_master $name]
-  set driven [odb::dbNet_create $block "port_buffer_input_$port_buffers"]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 908 "ECO: cell $name could not be made."
+  }
+  set driven [odb::dbNet_create $block "port_buffer_input_$index"]
   $driver disconnect
   $driver connect $driven
   [$buffer findITerm A] connect $driven
