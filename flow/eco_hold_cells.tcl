@@ -29,7 +29,6 @@ set endpoints [hold_endpoints $hold_margin]
 utl::report "ECO hold: [llength $endpoints] endpoints under the $hold_margin ns margin on the extracted parasitics"
 set block [ord::get_db_block]
 set hold_count 0
-set hold_next [eco_first_free eco_hold_]
 set short 0
 foreach pin $endpoints {
   # A cell in front of another load of the same net can already have brought this one to the margin.
@@ -40,16 +39,15 @@ foreach pin $endpoints {
   set setup_before [pin_slack $pin max]
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   set box [[$iterm getInst] getBBox]
-  set name "eco_hold_[expr {$hold_next + $hold_count}]"
   set made [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin] \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-    -buffer_name $name -net_name "${name}_net"]
+    -buffer_name eco_hold_ -net_name eco_hold_net_]
   if {[catch {get_full_name $made} made_name]} {
     utl::error FLW 906 "ECO hold: the cell in front of $pin was not made ($made)."
   }
-  # The hold buffer figures count the cells by this name.
+  # The resizer numbers the names, and the hold buffer figures count the cells by them.
   set inst [$block findInst $made_name]
-  if {$inst eq "NULL" || $made_name ne $name} {
+  if {$inst eq "NULL" || ![regexp {^eco_hold_[0-9]+$} $made_name]} {
     utl::error FLW 906 "ECO hold: the cell in front of $pin came out as $made_name."
   }
   incr hold_count
