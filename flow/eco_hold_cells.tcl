@@ -78,9 +78,9 @@ foreach pin $endpoints {
     if {$hold_before + [cell_delay $made_name] >= $hold_margin} {
       break
     }
-    replace_cell $inst $cell
+    replace_cell [get_cells $made_name] $cell
     if {[pin_slack $pin max] < 0} {
-      replace_cell $inst $chosen
+      replace_cell [get_cells $made_name] $chosen
       break
     }
     set chosen $cell
