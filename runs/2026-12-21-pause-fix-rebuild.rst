@@ -159,7 +159,7 @@ The hold misses are flop-to-flop paths into the outer decoder's window buffer, w
       .../contents[1]$_DFF_PN0_/D                           1.9114
                                         -0.0266   slack (VIOLATED)
 
-The ECO had repaired hold to +0.050 ns at fast in its own view. Its estimates for the nets it changes come from Steiner trees on the platform's fast wire values, while sign-off's fast corner takes 0.88 of the extracted capacitance, so short changed nets come out faster in sign-off than the ECO expected. A second ECO round on the ECO result's own sign-off parasitics is the fix, and did not fit in this session.
+The ECO had repaired hold to +0.050 ns at fast in its own view. Its estimates for the nets it changes come from Steiner trees on the platform's fast wire values, while sign-off's fast corner takes 0.88 of the extracted capacitance, so short changed nets come out faster in sign-off than the ECO expected. (Correction: that explanation is wrong, as the worst path had not changed; the resizer re-estimates the nets it tries a move on, see ``2026-12-21-eco-second-round.rst``.) A second ECO round on the ECO result's own sign-off parasitics is the fix, and did not fit in this session.
 
 The electrical group's one failing item is ``port_buffers``: the eight ``scan_out`` ports are driven straight by their ``test_mode`` gates. The netlist of ``build/flow7`` has the same gates at those ports, and its pending row named only the slew, capacitance and fanout misses. ``flow/scan_chains.tcl`` now puts a ``sg13g2_buf_1`` between each gate and its port. A placement with it (``build/flow9``, from the synthesis and floorplan of ``build/flow8``) gave the same chains, and the floorplan and constraint checks pass on it, but it has not been routed.
 

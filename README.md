@@ -10,7 +10,7 @@ The picture is the routed block after the timing ECO (`make layout-image` on the
 
 The block is **not signed off**. The layout of `build/flow8` was built from the RTL of commit 3a75508 at the frozen outline and has had a complete `signoff run signoff/ppmrx.toml --record` on its ECO result (every group, all five modes at slow, fast and typical), described in `runs/2026-12-21-pause-fix-rebuild.rst`. The run ended `SIGNOFF OPEN`, with 28 checks passed and two open. Function, coverage, mutants, gate-level simulation on the routed netlist (MBIST through the TAP included), equivalence, crossings, placement, the grid, routing, antennas, power, IR drop, DRC, LVS, clocks, constraints and the goals pass. Its figures are in `runs/signoff.csv`.
 
-Both open groups stand in `signoff/pending`. Setup is met in every mode at slow, but hold misses by -0.027 ns at fast on 5 endpoints in every mode, flop-to-flop paths into the outer decoder's window buffer (`u_outer.arriving[19]` to `u_outer.g_buffer[0].u_window.g_row[1].contents[1]`). The ECO had repaired them to +0.050 ns in its own view, where the nets it changes carry estimates and not extracted wires. The electrical group passes slew, capacitance and fanout everywhere but misses one item: the eight `scan_out` ports are driven straight by their `test_mode` gates, with no port buffer. The scan stitching now puts a `sg13g2_buf_1` between each gate and its port, but only after this build, so `build/flow8` does not have it. A second ECO round on the ECO result's own sign-off parasitics is the next step for hold, and the next rebuild brings the port buffers.
+Both open groups stood in `signoff/pending` for that run. Their rows were dropped once the stitching buffered each `scan_out` port and the ECO had its second round, so a rebuild that still misses either fails until the row is written again. Setup is met in every mode at slow, but hold misses by -0.027 ns at fast on 5 endpoints in every mode, flop-to-flop paths into the outer decoder's window buffer (`u_outer.arriving[19]` to `u_outer.g_buffer[0].u_window.g_row[1].contents[1]`). The ECO had repaired them to +0.050 ns in its own view, where the nets it changes carry estimates and not extracted wires. The electrical group passes slew, capacitance and fanout everywhere but misses one item: the eight `scan_out` ports are driven straight by their `test_mode` gates, with no port buffer. The scan stitching now puts a `sg13g2_buf_1` between each gate and its port, but only after this build, so `build/flow8` does not have it. A second ECO round on the ECO result's own sign-off parasitics is the next step for hold, and the next rebuild brings the port buffers.
 
 `make pause-check` failed on the RTL of the previous layout (`build/flow7`): a restart written while the time tags paused, and a pause of 30,000 cycles without one, each lost a codeword (`tests/pause/README.rst`). Commit 3a75508 changes the front end for it, and all three cases pass since then.
 
@@ -64,9 +64,9 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: `signoff run` of lock, design, bench, coverage and mutants; the flow through placement with its scan chains and its constraint and floorplan checks; `signoff run --early` on the placed database; the four-state reset check |
-| `make signoff` | Every stage to GDS, the sign-off parasitics of the routed block, the timing ECO, then `signoff run` on `signoff/ppmrx.toml` (recorded in `runs/signoff.csv`), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), the final figures, the shift simulation, the reset check and the pause check |
+| `make signoff` | Every stage to GDS, the sign-off parasitics of the routed block, the timing ECO in two rounds, then `signoff run` on `signoff/ppmrx.toml` (recorded in `runs/signoff.csv`), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), the final figures, the shift simulation, the reset check and the pause check |
 | `make cts`, `make grt`, `make route`, `make gds` | The later flow stages |
-| `make routed-parasitics`, `make eco` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: slew and capacitance repair, buffers at macro inputs and drivers that long wires still leave over their limits (`flow/eco_long_wires.tcl`), setup and hold repair, then routing of the changed nets), which writes the `eco` variant that sign-off reads |
+| `make routed-parasitics`, `make eco`, `make eco-parasitics`, `make eco2` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: a port buffer for each output port driven by a cell other than a buffer (`flow/eco_ports.tcl`), slew and capacitance repair, buffers at macro inputs and drivers that long wires still leave over their limits (`flow/eco_long_wires.tcl`), setup repair, delay cells in front of the hold endpoints chosen on the extracted slack and the cell's own delay (`flow/eco_hold_cells.tcl`), then routing of the changed nets), which writes the `eco` variant; then sign-off's extraction of that variant and a second round on it, which writes the `eco2` variant that sign-off reads |
 | `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim`, `make handoff` | Clock arrivals by branch, timing at each corner, utilization and hold buffer area of the routed database, the scan shift simulation, and the chain order hand-off view |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving its database under `build/flow` |
 | `make flow-ci` | Synthesis to placement, with the constraint and floorplan checks |
