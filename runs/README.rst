@@ -240,3 +240,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - control passes; restart inside a pause and a 30,000-cycle pause fail on the RTL of commit 5b80f4a, all three pass from commit 3a75508
      - ``tests/pause/README.rst``
+   * - Second ECO round on ``build/flow8`` (``make eco2``, five starts, commits 3ebc3bc to f1b3d46)
+     - ECO; the last start cut off in its detailed route by a shutdown of the machine
+     - 
+     - 
+     - ECO's view +0.035 (fast, estimates on changed nets); 2f474df start: -0.021 (fast) in sign-off timing on 3 endpoints it had skipped
+     - 
+     - 406 router markers after the third pass when cut off
+     - 47 delay cells, 8 port buffers
+     - ``2026-12-21-eco-second-round.rst``
