@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# the project's own scripts read these from the environment
+export FLOW_HOME PDK_ROOT
 
 # Eight threads, fixed so that every run repeats exactly.
 NUM_CORES := 8
