@@ -249,3 +249,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 406 router markers after the third pass when cut off
      - 47 delay cells, 8 port buffers
      - ``2026-12-21-eco-second-round.rst``
+   * - Release run: clean clone, ``make signoff`` under ``env -i`` (commit f1b3d46, ``eco2`` variant)
+     - sign-off, ``SIGNOFF PASS``
+     - +0.411 (slow)
+     - 0
+     - +0.009 (fast), every mode
+     - 0
+     - 0 router markers; antenna 161, 4, 1, then 0; DRC 0 markers, LVS pass; no slew, capacitance or fanout miss; shift simulation stopped on an unset ``FLOW_HOME``, passes after commit 7e029b1
+     - 1.74 mm2, 56.6%, hold buffers 0.91%; IR 0.86% decoding, 0.80% BIST
+     - ``2026-12-21-clean-rebuild.rst``
