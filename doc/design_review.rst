@@ -21,7 +21,7 @@ First review
      - A_DIN and A_BM need 1.05 to 1.11 ns of hold at slow and 0.41 to 0.43 ns at fast. With a 0.4 ns offset and 0.38 ns clock-to-Q they miss by about 0.34 ns at slow and 0.13 ns at fast, on about 3,300 inputs. The delay cells would take 54,000 um2, 6% of the cell area, out of the 8% allowed for all hold buffers.
      - serious
      - The macro clock branch is at least 1.0 ns early at slow and 0.45 ns at fast after derates. It is set with ideal latencies from the floorplan and built after the tree. Delay cells that remain count against the 8%.
-     - Sign-off hold at the macro inputs in every mode at slow and fast. The hold buffer area script on every routed run.
+     - Sign-off hold at the macro inputs in every mode at slow and fast, met in the release run (``runs/2026-12-21-clean-rebuild.rst``, worst hold +0.009 ns at fast over all endpoints). The hold buffer area script on every routed run, 0.91% there.
    * - R2
      - First AHB-Lite transfer after a fabric reset is lost
      - ``ahb_hresetn`` rises after ``hclk`` edge 0 and the master drives NONSEQ. A two-flop release still holds the slave at edge 2 while HREADYOUT is 1, so the write ends OKAY and is dropped.
@@ -63,7 +63,7 @@ First review
      - At Test-Logic-Reset ``test_mode`` falls and the resets come from synchronizers that still hold the last pattern, so ``out_valid`` or A_BIST_EN can be high.
      - minor
      - ``rst_n`` and ``ahb_hresetn`` are held low through the instruction update and three clocks after. The test procedure says so.
-     - The scan shift simulation (``make shift-sim``) ends with the exit sequence and checks that no control output is unknown or active. It found ``scan_out`` following SRAM read data after the exit, and the stitching now gates it with ``test_mode``. It passes on the routed netlists of ``build/flow6``, ``build/flow7`` and ``build/flow8``.
+     - The scan shift simulation (``make shift-sim``) ends with the exit sequence and checks that no control output is unknown or active. It found ``scan_out`` following SRAM read data after the exit, and the stitching now gates it with ``test_mode``. It passes on the routed netlists of ``build/flow6``, ``build/flow7``, ``build/flow8`` and the release run (``runs/2026-12-21-clean-rebuild.rst``).
    * - R9
      - Read path margin overstated
      - At 0.19 ns clock slew and 10 fF the 1024x64 access is 7.36 ns (7.73 ns derated) and the scan flop's setup about 0.30 ns, so 9.71 - 0.29 - 7.73 - 0.30 = 1.39 ns, not 1.6 ns.
@@ -75,7 +75,7 @@ First review
      - With a VDD and a VSS bus on each edge, the inner bus cuts every strap of the outer net. Each rail is then fed from one edge only, which a mesh estimate puts at 11 to 15 mV, still under 19.2 mV.
      - minor
      - VDD is outermost on the north edge and VSS on the south. The outer net's straps cross under the inner bus on short Metal5 jumpers.
-     - Sign-off grid and IR drop with the six taps per rail as power sources. Both pass in the first sign-off run (``runs/2026-12-20-first-signoff.rst``): 0.77% drop on the all-macro BIST workload, 0.84% (10.0 mV) on decoding. In the sign-off run of ``build/flow7`` (``runs/2026-12-21-frozen-rebuild.rst``) they give 0.82% on BIST and 0.88% (10.6 mV) on decoding, and in that of ``build/flow8`` (``runs/2026-12-21-pause-fix-rebuild.rst``) 0.77% and 0.83% (10.0 mV).
+     - Sign-off grid and IR drop with the six taps per rail as power sources. Both pass in the first sign-off run (``runs/2026-12-20-first-signoff.rst``): 0.77% drop on the all-macro BIST workload, 0.84% (10.0 mV) on decoding. In the sign-off run of ``build/flow7`` (``runs/2026-12-21-frozen-rebuild.rst``) they give 0.82% on BIST and 0.88% (10.6 mV) on decoding, in that of ``build/flow8`` (``runs/2026-12-21-pause-fix-rebuild.rst``) 0.77% and 0.83% (10.0 mV), and in the release run (``runs/2026-12-21-clean-rebuild.rst``) 0.80% and 0.86% (10.4 mV).
 
 The reviewers also checked the following and found them sound:
 

@@ -4,38 +4,40 @@
 
 ![routed ppmrx](runs/ppmrx_layout.png)
 
-The picture is the routed block after the timing ECO (`make layout-image` on the `eco` variant of `build/flow8`, fill cells left out): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
+The picture is the routed block after the two rounds of the timing ECO (`make layout-image` on the `eco2` variant of the release run's build, fill cells left out): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
 
 ## Status
 
-The block is **not signed off**. The layout of `build/flow8` was built from the RTL of commit 3a75508 at the frozen outline and has had a complete `signoff run signoff/ppmrx.toml --record` on its ECO result (every group, all five modes at slow, fast and typical), described in `runs/2026-12-21-pause-fix-rebuild.rst`. The run ended `SIGNOFF OPEN`, with 28 checks passed and two open. Function, coverage, mutants, gate-level simulation on the routed netlist (MBIST through the TAP included), equivalence, crossings, placement, the grid, routing, antennas, power, IR drop, DRC, LVS, clocks, constraints and the goals pass. Its figures are in `runs/signoff.csv`.
+The block is **signed off**: `signoff run signoff/ppmrx.toml --record` on the `eco2` variant ended `SIGNOFF PASS ppmrx: 30 passed; not applicable: frozen, levels, faults, record`, with every group passed in all five modes at slow, fast and typical, and the lock compared. The run was the release run of `runs/2026-12-21-clean-rebuild.rst`: `make signoff` in a clean clone of commit f1b3d46 under an empty environment, built from the RTL of commit 3a75508 at the frozen outline. Its figures are in `runs/signoff.csv`, and `signoff/pending` holds no row.
 
-Both open groups stood in `signoff/pending` for that run. Their rows were dropped once the stitching buffered each `scan_out` port and the ECO had its second round, so a rebuild that still misses either fails until the row is written again. Setup is met in every mode at slow, but hold misses by -0.027 ns at fast on 5 endpoints in every mode, flop-to-flop paths into the outer decoder's window buffer (`u_outer.arriving[19]` to `u_outer.g_buffer[0].u_window.g_row[1].contents[1]`). The ECO had repaired them to +0.050 ns in its own view, where the nets it changes carry estimates and not extracted wires. The electrical group passes slew, capacitance and fanout everywhere but misses one item: the eight `scan_out` ports are driven straight by their `test_mode` gates, with no port buffer. The scan stitching now puts a `sg13g2_buf_1` between each gate and its port, but only after this build, so `build/flow8` does not have it. A second ECO round on the ECO result's own sign-off parasitics is the next step for hold, and the next rebuild brings the port buffers.
+That `make signoff` ended with exit 2 all the same, because the shift simulation did not find `FLOW_HOME` in an empty environment. The Makefile exports it since commit 7e029b1, and `make shift-sim` and `make shift-sim-bad` then passed in the same clone. The whole `make signoff` has not been run again after that change.
+
+Hold at fast is met with little to spare. The worst endpoint is +0.009 ns (`scan_in[5]` into `u_regs.u_config_receive.data_out[122]`), and the worst flop-to-flop path +0.035 ns. The ECO's second round had expected these above its 0.05 ns margin, and why one of them moved by about 0.04 ns between the two extractions has not been analysed.
 
 `make pause-check` failed on the RTL of the previous layout (`build/flow7`): a restart written while the time tags paused, and a pause of 30,000 cycles without one, each lost a codeword (`tests/pause/README.rst`). Commit 3a75508 changes the front end for it, and all three cases pass since then.
 
-Other known weaknesses are not covered by any check. In test mode a fall of `trst_n` puts a reset pulse of zero width on the 148 core-side flops of the TAP's link to the core. The link's synchronized reset then asserts within two `clk` edges, and an RTL simulation of 20 such falls found no output or register wrong afterwards, but the pulse has not been simulated at gate level. The macro clock branch's offset loop judges by placement parasitics and added one delay cell that a routed trial did not need. The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`, and the bench's ten runs take 46 s, over the 40 s that keeps gate-level simulation and mutants quick. The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles.
+Other known weaknesses are not covered by any check. In test mode a fall of `trst_n` puts a reset pulse of zero width on the 148 core-side flops of the TAP's link to the core. The link's synchronized reset then asserts within two `clk` edges, and an RTL simulation of 20 such falls found no output or register wrong afterwards, but the pulse has not been simulated at gate level. The macro clock branch's offset loop judges by placement parasitics and added one delay cell that a routed trial did not need. The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`, and the bench's ten runs take 46 s, over the 40 s that keeps gate-level simulation and mutants quick. The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles. The ECO chooses each hold cell by the extracted slack plus the cell's own delay, without the changed wire and slew at the pin, and in the release run two endpoints came out 0.03 to 0.04 ns below what it expected (`runs/2026-12-21-clean-rebuild.rst`).
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
-| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of `build/flow8` (`eco` variant, commit fd438d9, `runs/2026-12-21-pause-fix-rebuild.rst`) |
+| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of the release run (`eco2` variant, clean clone of commit f1b3d46, `runs/2026-12-21-clean-rebuild.rst`) |
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same |
 | Coverage, 90% of lines and branches | 99.47% of lines, 98.47% of branches | same |
 | Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 18 of 20 (survivors and reasons in `runs/2026-12-20-bench-mutants.rst`) | same |
-| Size: at most 1.5 times 62,000 planned cells | passes | same |
-| Setup and hold in all five modes at slow and fast | setup met everywhere; hold -0.027 ns at fast on 5 endpoints in every mode | same |
-| Slew, capacitance and fanout | no pin over its limit; 8 `scan_out` ports without a port buffer | same |
-| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 2.35 ns at slow, 0.70 ns at fast after the tree (placement parasitics) | `make clock-report WORK=build/flow8` |
-| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.83% (10.0 mV) at 154.2 mW; all-macro BIST 0.77% (9.3 mV) at 140.6 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it |
-| Hold buffers under 8% of cell area | 0.88% (942 buffers) | `make final-figures WORK=build/flow8` on the `eco` variant |
+| Size: at most 1.5 times 62,000 planned cells | 68,321 cells, buffers and ties aside | same |
+| Setup and hold in all five modes at slow and fast | setup +0.411 ns at slow; hold +0.009 ns at fast (+0.035 ns flop to flop) | same |
+| Slew, capacitance and fanout | no pin over its limit; every `scan_out` port buffered | same |
+| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 2.35 ns at slow, 0.70 ns at fast after the tree (placement parasitics) | `make clock-report` on the release run's build |
+| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.86% (10.4 mV) at 154.4 mW; all-macro BIST 0.80% (9.6 mV) at 140.7 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` after it |
+| Hold buffers under 8% of cell area | 0.91% (1,045 buffers) | `make final-figures` on the `eco2` variant, release run |
 | 56% utilization, rectangle up to 1.5:1 | 56.6%, core 2,733.6 x 2,581.74 um (1.06:1) | same |
 | DRC and LVS with no waiver | DRC 0 markers over the main rules, LVS passes | sign-off run; the kit's extra rules are left out (see below) |
-| Scan chains within 1% of each other | 8 chains of 1,840 and 1,841 flops | `handoff/ppmrx_scan_chains.tsv` from the routed database |
-| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim WORK=build/flow8` |
-| Four-state reset check | passes, and fails with the core reset undriven | `make reset-check` |
-| Time tag pauses | passes (3 of 3 cases) | `make pause-check` |
+| Scan chains within 1% of each other | 8 chains of 1,840 and 1,841 flops | `handoff/ppmrx_scan_chains.tsv`, which sign-off's rebuilt check matched to the release run's database |
+| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim` and `make shift-sim-bad` in the release run's clone, after commit 7e029b1 |
+| Four-state reset check | passes, and fails with the core reset undriven | `make reset-check`, release run |
+| Time tag pauses | passes (3 of 3 cases) | `make pause-check`, release run |
 
-The `build/flow8` figures come from one run of the flow with the scripts of commit babe38d to GDS, then the ECO at the same commit.
+The release run built every stage from a clean clone with the scripts of commit f1b3d46, and its sign-off read the `eco2` variant. The records of the earlier builds (`build/flow6` to `build/flow8`) keep their own figures.
 
 DRC runs the kit's main rules only (`extra_rules = false` in the sign-off configuration), as a release of a block of over 10,000 cells does. In the first sign-off run two of the six extra decks, which run flat on one thread, had not ended after two and a half hours, and the other four found nothing. The density rules are not checked, because the block has no metal fill of its own.
 
@@ -53,7 +55,7 @@ The outline comes from the routed block of `build/flow6` (first sign-off run), w
 | Core outline, 683 rows of 3.78 um | 2,733.6 x 2,581.74 um (7.0575 mm2, 55.97%) |
 | Die outline, with the present margins of 6.72 and 7.56 um | 2,747.04 x 2,596.86 um (7.1337 mm2, 1.06:1) |
 
-The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um of height over `build/flow6` goes to the two logic channels. The floorplan takes these 683 rows (`flow/geometry.tcl`), and sign-off holds the die to the outline as a goal (`die_area_um2`). The rebuild at the first frozen RTL (`build/flow7`) came out at 1,693,073 um2 of cells and 56.0% once routed, and the rebuild at commit 3a75508 (`build/flow8`) at 1,738,446 um2 and 56.6% after its ECO, so the outline stays.
+The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um of height over `build/flow6` goes to the two logic channels. The floorplan takes these 683 rows (`flow/geometry.tcl`), and sign-off holds the die to the outline as a goal (`die_area_um2`). The rebuild at the first frozen RTL (`build/flow7`) came out at 1,693,073 um2 of cells and 56.0% once routed, the rebuild at commit 3a75508 (`build/flow8`) at 1,738,446 um2 and 56.6% after its ECO, and the release run at 1,739,933 um2 and 56.6% after its two ECO rounds, so the outline stays.
 
 ## Tools
 
