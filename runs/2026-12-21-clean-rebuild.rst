@@ -118,7 +118,21 @@ The worst hold path at fast, from the ``func`` report::
                                        -2.1051   data arrival time
                                         0.0087   slack (MET)
 
-The next paths at fast are a window buffer row of the outer decoder (+0.035 ns, ``u_outer.arriving[8]`` to ``g_row[24].contents[14]``) and ``scan_in[0]`` into ``u_chbuf.g_macro[2].u_sram.dout[17]`` (+0.036 ns). All three are above zero but under the ECO's 0.05 ns margin. The second round expected more. It left ``data_out[122]`` alone, so that endpoint read at least 0.05 ns on the ``eco`` extraction, and it put a ``sg13g2_buf_1`` in front of ``dout[17]`` for an expected 0.028 + 0.039 = 0.067 ns, where sign-off now gives 0.036 ns. The ECO's estimate takes the extracted slack plus the cell's own delay and ignores the changed wire and slew at the pin, which may explain ``dout[17]``. Why ``data_out[122]`` lost about 0.04 ns between the two extractions has not been analysed. The margin that is left at fast is therefore thin, and a later ECO should compare its expected slacks with the next extraction.
+The worst setup path at slow is the ``scan_in[7]`` input into the register file under its 9.71 ns maximum delay (the report starts its input delay at a window buffer row's clock pin); the worst flop-to-flop path, ``u_outer.control[18]`` to ``u_outer.u_llr.sum_q[108]``, has +1.077 ns::
+
+    Startpoint: scan_in[7] (input port clocked by clk)
+    Endpoint: u_regs.data_word[7]$_DFFE_PN0P_
+    Path Group: path delay
+    ...
+                              3.8840    8.6369 v input external delay
+         1   37.0157    0.1111    0.0848    8.7217 v scan_in[7] (in)
+         1  128.2252    0.0548    0.1688    8.8905 v scan_in_buffer_7/X (sg13g2_buf_16)
+                        0.1065    0.0463    8.9367 v u_regs.data_word[7]$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)
+                              9.7100    9.7100   max_delay
+                             -0.3628    9.3472   library setup time
+                                        0.4105   slack (MET)
+
+After the worst hold path, the next at fast are a window buffer row of the outer decoder (+0.035 ns, ``u_outer.arriving[8]`` to ``g_row[24].contents[14]``) and ``scan_in[0]`` into ``u_chbuf.g_macro[2].u_sram.dout[17]`` (+0.036 ns). All three are above zero but under the ECO's 0.05 ns margin. The second round expected more. It left ``data_out[122]`` alone, so that endpoint read at least 0.05 ns on the ``eco`` extraction, and it put a ``sg13g2_buf_1`` in front of ``dout[17]`` for an expected 0.028 + 0.039 = 0.067 ns, where sign-off now gives 0.036 ns. The ECO's estimate takes the extracted slack plus the cell's own delay and ignores the changed wire and slew at the pin, which may explain ``dout[17]``. Why ``data_out[122]`` lost about 0.04 ns between the two extractions has not been analysed. The margin that is left at fast is therefore thin, and a later ECO should compare its expected slacks with the next extraction.
 
 The project's scripts on the ``eco2`` database: utilization 56.6% (target 56%), hold buffers 1,045 with 15,852 um2 (0.91% of cell area, limit 8%), 3,142 clock tree buffers; the reset check passes and fails with the core reset undriven; the pause check passes its three cases; the shift simulation passes on the routed netlist (``SHIFT PASS``) and fails with chain 5 cut. Clock arrivals after the tree (``make clock-report``, placement parasitics): macro offset 2.353 ns at slow and 0.697 ns at fast.
 
