@@ -131,11 +131,6 @@ model = ["tb/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
-# outline at RTL freeze: 56% utilization of the routed area, three macro columns wide
-[[goal]]
-figure = "die_area_um2"
-max = 7133701
-
 # DRC: the kit's main rules. The extra rules are left out, as a release of a block of over 10,000 cells leaves
 # them out: in the first sign-off run two of their six decks, which run flat on one thread, had not ended after
 # two and a half hours, while the other four found nothing.
