@@ -111,4 +111,4 @@ The fall of ``rst_n`` reaches the AHB-Lite logic through the two settle flops of
 Test mode
 ---------
 
-While ``test_mode`` is high every ``reset_sync`` passes its reset pin straight through, and every ``link_reset`` forms its output from the two reset pins alone, so each flop's asynchronous reset follows the pins. The clock gates take ``cg_test_en``, which is ``test_mode`` and ``scan_en`` together. The TAP is on ``trst_n`` directly in both modes.
+While ``test_mode`` is high every ``reset_sync`` passes its reset pin straight through, and every ``link_reset`` forms its output from the two reset pins alone, so each flop's asynchronous reset follows the pins. The clock gates take ``cg_test_en``, which is ``test_mode`` and ``scan_en`` together. The TAP is on ``trst_n`` directly in both modes. The core end of the TAP's link is the exception: in test mode it follows ``rst_n`` alone. A fall of ``trst_n`` also clears ``test_mode``, so if that end took ``trst_n`` in test mode it would see the reset only until ``test_mode`` followed, a pulse of no defined width on its 148 flops. It takes the TAP reset through its synchronizer once test mode has ended instead, and enters reset two ``clk`` edges after ``trst_n`` falls, as it does in functional operation. The TAP unit bench fails on any reset of that end, not driven by ``rst_n``, that is shorter than a ``clk`` period.

@@ -201,12 +201,18 @@ module jtag_tap
 
   // core end
   logic    core_link_rst_n;
+  logic    core_end_trst_n;
   status_t status_word;
+
+  // A fall of trst_n also clears test_mode, so in test mode it would reach the core end's flops only until
+  // test_mode follows, a pulse of no defined width. The core end therefore leaves trst_n out while in test
+  // mode, when rst_n alone resets it, and takes the TAP reset through its synchronizer once test mode ends.
+  assign core_end_trst_n = trst_n || test_mode;
 
   link_reset u_core_reset (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .other_rst_n    (trst_n),
+    .other_rst_n    (core_end_trst_n),
     .test_mode      (test_mode),
     .other_caught_n (),
     .other_ready    (),

@@ -96,6 +96,20 @@ module jtag_tap_tb;
     end
   end
 
+  // A reset of the link's core end that the rst_n pin does not drive lasts at least one clk period. A fall
+  // of trst_n in test mode once reached it only until test_mode followed, a pulse of no width here.
+  realtime core_reset_fell = -1.0;
+  int runt_resets = 0;
+
+  always @(dut.core_link_rst_n) begin
+    if (dut.core_link_rst_n === 1'b0) begin
+      core_reset_fell = rst_n ? $realtime : -1.0;
+    end else if (dut.core_link_rst_n === 1'b1 && core_reset_fell >= 0.0 && $realtime - core_reset_fell < 9.71) begin
+      runt_resets++;
+      $display("FAIL %0t: core end of the TAP link reset for %0.3f ns", $time, $realtime - core_reset_fell);
+    end
+  end
+
   // count the core's accepted runs
   int runs = 0;
 
@@ -448,6 +462,7 @@ module jtag_tap_tb;
     check(runs == runs_before + 1 && !bist_running, "rst_n stops the AHB-Lite run and starts none");
 
     check(tdo_edge_errors == 0, "TDO changes on the falling edge only");
+    check(runt_resets == 0, "no reset of the link's core end from trst_n shorter than a clk period");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

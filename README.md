@@ -43,7 +43,7 @@ DRC runs the kit's main rules only (`extra_rules = false` in the sign-off config
 
 ## RTL freeze
 
-The RTL was frozen from commit 5b80f4a, the slot tracker's fix for a full queue (`runs/2026-12-20-tracker-overflow.rst`). Later RTL changes need a reason from a report, a review or a failing test. The freeze moved to commit 3a75508, whose front-end change answers the two failing cases of `make pause-check` (`tests/pause/README.rst`).
+The RTL was frozen from commit 5b80f4a, the slot tracker's fix for a full queue (`runs/2026-12-20-tracker-overflow.rst`). Later RTL changes need a reason from a report, a review or a failing test. The freeze moved to commit 3a75508, whose front-end change answers the two failing cases of `make pause-check` (`tests/pause/README.rst`). The TAP's link to the core changed after it: in test mode the link's core end no longer takes `trst_n`, which removes the reset pulse of no defined width that a fall of `trst_n` put on its flops (Control, section Test mode). The reason is the review finding on that pulse, and the TAP unit bench now fails on it.
 
 The outline comes from the routed block of `build/flow6` (first sign-off run), whose RTL is that of commit f2b5d09. The tracker fix takes 29 cells of the slot tracker's 6,465 away in a synthesis of that unit alone, which does not move these figures.
 
