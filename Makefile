@@ -168,7 +168,7 @@ FINAL_DB ?= $(FINAL)/6_final.odb
 final-figures:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/final_figures.tcl > $(CHECKS)/final_figures.log 2>&1; \
-	  status=$$?; grep -E '^(cell area|utilization|hold buffers|clock tree|FAIL|final figures)' $(CHECKS)/final_figures.log; exit $$status
+	  status=$$?; grep -E '^(cell area|utilization|hold buffers|clock tree|spare cells|FAIL|final figures)' $(CHECKS)/final_figures.log; exit $$status
 
 # The figures must fail on a copy with a tenth more area in hold buffers.
 final-figures-bad:

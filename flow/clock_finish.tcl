@@ -176,9 +176,14 @@ foreach pin [sta::all_registers -clock_pins] {
 # The macro pins must see the clock 1.0 ns before the registers at the slow corner and 0.45 ns at the fast
 # one. The branch's long wires keep most of their delay at the fast corner while the tree's buffers speed
 # up, so the fast corner binds. Delay cells go between the clk port and the register tree until both
-# offsets hold with a few tens of picoseconds to spare, since each cell adds 0.8 ns at the slow corner.
+# offsets hold with a few tens of picoseconds to spare. Each cell starts at the shortest delay gate and is
+# sized up only while the offset is still short, because the longest adds 0.7 ns at the slow corner where
+# a few tens of picoseconds were missing at the fast one, and every picosecond over the target comes off
+# the setup of the paths into the macros.
 set offset_target [dict create slow 1.05 fast 0.48]
+set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set delays 0
+set delay NULL
 while 1 {
   estimate_parasitics -placement
   set registers [clock_arrivals $register_pins]
@@ -187,14 +192,26 @@ while 1 {
   dict for {corner values} $registers {
     lappend offsets $corner [format %.3f [expr {[dict get $values mean] - [dict get $macros $corner late]}]]
   }
-  utl::report "Clock: macro offset with $delays delay cells: $offsets"
+  set last [expr {$delay eq "NULL" ? "" : " (last [[$delay getMaster] getName])"}]
+  utl::report "Clock: macro offset with $delays delay cells$last: $offsets"
   set short 0
   dict for {corner target} $offset_target {
     if {[dict exists $offsets $corner] && [dict get $offsets $corner] < $target} {
       set short 1
     }
   }
-  if {!$short || $delays >= 6} {
+  if {!$short} {
+    break
+  }
+
+  if {$delay ne "NULL"} {
+    set size [lsearch $delay_masters [[$delay getMaster] getName]]
+    if {$size < [llength $delay_masters] - 1} {
+      $delay swapMaster [$db findMaster [lindex $delay_masters [expr {$size + 1}]]]
+      continue
+    }
+  }
+  if {$delays >= 6} {
     break
   }
 
@@ -206,7 +223,7 @@ while 1 {
   }
   set first [lindex $loads 0]
   set box [[$first getInst] getBBox]
-  set delay [add_cell sg13g2_dlygate4sd3_1 "clock_delay_$delays" [$box xMin] [$box yMin]]
+  set delay [add_cell [lindex $delay_masters 0] "clock_delay_$delays" [$box xMin] [$box yMin]]
   set delayed [odb::dbNet_create $block "clk_delayed_$delays"]
   $delayed setSigType CLOCK
   [$delay findITerm A] connect $clock_net

@@ -49,7 +49,7 @@ export MACRO_PLACE_HALO = 10 10
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/pdn.tcl
-export POST_PDN_TCL = flow/power_buses.tcl
+export POST_PDN_TCL = flow/floorplan_finish.tcl
 
 # placement
 # Routability-driven placement took two thirds of a 13 minute global placement, so congestion is judged at global route instead.

@@ -235,12 +235,15 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# scan: every flop but the TAP's tck flops
+# scan: every flop but the TAP's tck flops and the spare flops
 source flow/clock_source.tcl
 set plain 0
 set scan_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match sg13g2_df* $master]} {
     if {[string match u_tap.* [$inst getName]] && [clock_source [$inst findITerm CLK]] eq "tck"} {
       continue

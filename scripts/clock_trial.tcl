@@ -94,3 +94,9 @@ if {[info exists ::env(TRIAL_DB)]} {
   write_db $::env(TRIAL_DB)
 }
 puts "trial clock buffers [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sg13g2_buf_*]] (all buffers)"
+
+# setup into the macro inputs at the slow corner, before repair
+set macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+  -filter "direction == input"]
+report_checks -path_delay max -corner slow -to $macro_inputs -group_path_count 5 -endpoint_path_count 1 \
+  -format end -digits 3

@@ -65,6 +65,54 @@ puts [format "utilization %.1f%% (target 56%%)" [expr {100 * $utilization}]]
 puts [format "hold buffers %d, %.0f um2, %.2f%% of cell area (limit 8%%)" $hold_count $hold_area [expr {100 * $hold_share}]]
 puts "clock tree buffers $clock_count"
 
+# spare cells: inputs on their own tie cells, outputs open, in both channels
+set spare_area 0.0
+set spare_count 0
+set spare_halves [dict create north 0 south 0]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  incr spare_count
+  dict incr spare_halves [expr {[[$inst getBBox] yMin] > $middle ? "north" : "south"}]
+  set tie [string match *_tie_* [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver [[$pin getInst] getName]
+          }
+        }
+      }
+      if {![string match spare_*_tie_* $driver]} {
+        fail "spare input [$inst getName]/[[$iterm getMTerm] getName] is not on a spare tie cell"
+      }
+    } elseif {!$tie && $net ne "NULL"} {
+      fail "spare output [$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+  }
+}
+set spare_share [expr {$spare_area / $cell_area}]
+puts [format "spare cells %d, %.0f um2, %.2f%% of cell area, %d north and %d south of the middle" $spare_count \
+  $spare_area [expr {100 * $spare_share}] [dict get $spare_halves north] [dict get $spare_halves south]]
+if {$spare_share < 0.003 || $spare_share > 0.008} {
+  fail [format "spare cells take %.2f%% of the cell area, not about 0.5%%" [expr {100 * $spare_share}]]
+}
+dict for {half count} $spare_halves {
+  if {$count == 0} {
+    fail "no spare cells in the $half channel"
+  }
+}
+
 if {abs($utilization - $utilization_target) > $utilization_margin} {
   fail [format "utilization %.1f%% is not within 2 points of 56%%" [expr {100 * $utilization}]]
 }

@@ -1,4 +1,5 @@
-# A copy of a database with a tenth more cell area in added hold buffers, which the final figures must fail
+# A copy of a database with a tenth more cell area in added hold buffers and one spare input left open,
+# which the final figures must fail
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -16,4 +17,12 @@ while {$added * $buffer_area < 0.1 * $area} {
   incr added
 }
 puts "added $added unplaced hold buffers"
+
+foreach inst [$block getInsts] {
+  if {[string match spare_*_nand2_* [$inst getName]]} {
+    [$inst findITerm A] disconnect
+    puts "[$inst getName]/A left open"
+    break
+  }
+}
 write_db $::env(BAD_DB)
