@@ -208,11 +208,55 @@ shift-sim:
 shift-sim-bad:
 	tests/shift/run.sh --break $(SHIFT)/ppmrx_final.v $(SHIFT)/chains.tsv
 
+# The hand-off test procedures (TAP in SVF, BIST over AHB-Lite) replayed on the final netlist
+.PHONY: test-procedures test-procedures-bad
+PROCEDURE_NETLIST ?= $(dir $(FINAL_DB))6_final.v
+test-procedures:
+	tests/procedures/run.sh $(PROCEDURE_NETLIST)
+
+# Both replays must fail with a stuck bit planted in one macro and name its first failing address.
+test-procedures-bad:
+	tests/procedures/run.sh --fault $(PROCEDURE_NETLIST)
+
 # hand-off views from the final database; sign-off holds the committed copy to a fresh one
 handoff:
 	$(MAKE) --no-print-directory chain-order CHAIN_DB=$(FINAL_DB)
 	mkdir -p handoff
 	cp $(dir $(FINAL_DB))chains.tsv handoff/ppmrx_scan_chains.tsv
+
+# scan protocol in STIL for the ATPG tool, from the chain order of the final database
+.PHONY: scan-stil check-stil check-stil-bad
+STIL = build/stil
+STIL_CHAINS ?= $(dir $(FINAL_DB))chains.tsv
+scan-stil:
+	python3 scripts/scan_stil.py $(STIL_CHAINS) build/handoff/ppmrx_scan.stil --make-target scan-stil
+	mkdir -p handoff
+	cp build/handoff/ppmrx_scan.stil handoff/ppmrx_scan.stil
+
+# The protocol against the chain order, the TAP, the SDCs and the lengths that the last shift simulation ran
+# with (run.sh writes them under build/shift whatever SHIFT is). STIL_SHIFT_INCLUDE= leaves those out.
+STIL_FILE ?= handoff/ppmrx_scan.stil
+STIL_SHIFT_INCLUDE ?= build/shift/ppmrx_final/chains.svh
+check-stil:
+	python3 scripts/scan_stil_check.py $(STIL_FILE) $(STIL_CHAINS) $(if $(STIL_SHIFT_INCLUDE),--shift-include $(STIL_SHIFT_INCLUDE))
+
+# The check must fail on a copy with chain 3 one cell longer and on one with the scan_out of chains 5 and 6
+# swapped.
+check-stil-bad:
+	mkdir -p $(STIL)
+	awk '/ScanChain "chain3"/ { found = 1 } found && /ScanLength/ { sub(/[0-9]+/, $$2 + 1); found = 0 } { print }' \
+	  $(STIL_FILE) > $(STIL)/bad_length.stil
+	sed -e 's/ScanOut "scan_out\[5\]"/ScanOut "swap"/' -e 's/ScanOut "scan_out\[6\]"/ScanOut "scan_out[5]"/' \
+	  -e 's/ScanOut "swap"/ScanOut "scan_out[6]"/' $(STIL_FILE) > $(STIL)/bad_scan_out.stil
+	@for case in length:chain3 scan_out:chain5; do \
+	  name=$${case%%:*}; log=$(STIL)/bad_$$name.log; \
+	  if python3 scripts/scan_stil_check.py $(STIL)/bad_$$name.stil $(STIL_CHAINS) > $$log 2>&1; then \
+	    echo "STIL check passed the copy with a changed $$name"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $${case#*:}" $$log || { cat $$log; echo "STIL check failed the copy with a changed $$name for another reason"; exit 1; }; \
+	  grep '^FAIL' $$log; \
+	done
+	@echo "STIL check failed both broken copies, as expected"
 
 # four-state reset check on the RTL as Yosys elaborates it, since Icarus reads none of the SystemVerilog here
 
