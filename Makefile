@@ -21,7 +21,7 @@ export TMPDIR = /tmp
 
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
-.PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 signoff flow-ci check-constraints check-floorplan \
+.PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 final-parasitics signoff flow-ci check-constraints check-floorplan \
 	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check pause-check ci clean-flow
 
 # flow stages
@@ -82,14 +82,28 @@ eco2: $(MACRO_LIBS)
 	$(ORFS) FLOW_VARIANT=eco2 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# sign-off's extraction of the final variant, which the hand-off views and the ECO's comparison read
+FINAL_ROUTED = build/signoff/final-routed
+final-parasitics:
+	signoff run signoff/ppmrx.toml --only parasitics --out $(FINAL_ROUTED) -D work=$(WORK)
+
+# Every check runs even when an earlier one fails, and the target fails if any did. The release run gives
+# SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?= --record
+HANDOFF_BUILT = HANDOFF_SPEF=$(FINAL_ROUTED)/parasitics STIL_FILE=$(HANDOFF)/ppmrx_scan.stil STIL_CHAINS=$(HANDOFF)/ppmrx_scan_chains.tsv
 signoff: gds
-	$(MAKE) --no-print-directory routed-parasitics eco eco-parasitics eco2
+	$(MAKE) --no-print-directory routed-parasitics eco eco-parasitics eco2 final-parasitics
 	$(MAKE) --no-print-directory chain-order CHAIN_DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_BUILT)
 	status=0; \
-	signoff run signoff/ppmrx.toml --record -D work=$(WORK) || status=1; \
+	signoff run signoff/ppmrx.toml $(SIGNOFF_FLAGS) -D work=$(WORK) || status=1; \
 	signoff run signoff/ppmrx_bist.toml --only power,ir --out build/signoff/ppmrx-bist -D work=$(WORK) || status=1; \
 	$(MAKE) --no-print-directory final-figures || status=1; \
 	$(MAKE) --no-print-directory shift-sim || status=1; \
+	$(MAKE) --no-print-directory shift-sim-bad || status=1; \
+	$(MAKE) --no-print-directory check-stil check-stil-bad $(HANDOFF_BUILT) || status=1; \
+	$(MAKE) --no-print-directory check-handoff check-handoff-bad $(HANDOFF_BUILT) || status=1; \
+	$(MAKE) --no-print-directory test-procedures test-procedures-bad || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
 	$(MAKE) --no-print-directory pause-check || status=1; \
 	exit $$status
@@ -218,20 +232,143 @@ test-procedures:
 test-procedures-bad:
 	tests/procedures/run.sh --fault $(PROCEDURE_NETLIST)
 
-# hand-off views from the final database; sign-off holds the committed copy to a fresh one
-handoff:
-	$(MAKE) --no-print-directory chain-order CHAIN_DB=$(FINAL_DB)
-	mkdir -p handoff
-	cp $(dir $(FINAL_DB))chains.tsv handoff/ppmrx_scan_chains.tsv
+# Hand-off views from the final database and sign-off's extraction of it, built under build/handoff. Sign-off
+# holds the committed copies in handoff/ to them, so only make handoff, after a sign-off run, writes there.
+.PHONY: handoff-views check-handoff check-handoff-bad
+HANDOFF = build/handoff
+HANDOFF_CHECK = build/handoff-check
+FINAL_GDS ?= $(basename $(FINAL_DB)).gds
+HANDOFF_SPEF ?= build/signoff/ppmrx/parasitics
+HANDOFF_OPENROAD = openroad -no_splash -threads 2
+HANDOFF_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+HANDOFF_KIT_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(foreach macro,$(HANDOFF_MACROS),$(KIT_LEF)/$(macro).lef)
+# sign-off's corners, each as the corner of the standard cells and the extraction, and that of the SRAMs
+HANDOFF_CORNERS = slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C
+HANDOFF_LIBS = $(KIT_LIB)/sg13g2_stdcell_$$cell.lib $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF)/views/$(macro)_$$sram.lib)
+HANDOFF_PROCEDURES = ppmrx_tap.svf ppmrx_bist_ahb.txt
+# the output load at which the Liberty check reads the models, that of constraints/common.sdc
+HANDOFF_LOAD = 0.020
+
+handoff-views:
+	mkdir -p $(HANDOFF)/views $(HANDOFF)/log $(HANDOFF)/model $(HANDOFF)/lef $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/constraints handoff
+	@for file in $(FINAL_DB) $(FINAL_GDS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF)/$(firstword $(subst :, ,$(corner))).spef); do \
+	  test -f $$file || { echo "missing $$file"; exit 1; }; \
+	done
+	for macro in $(HANDOFF_MACROS); do for sram in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C; do \
+	  sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $(KIT_LIB)/$${macro}_$$sram.lib > $(HANDOFF)/views/$${macro}_$$sram.lib; \
+	done; done
+
+	# Timing models in func, one corner a session, in parallel
+	sed -e '/^set_driving_cell/d' -e '/^set_load/d' -e '/^set_timing_derate/d' constraints/common.sdc > $(HANDOFF)/model/common.sdc
+	sed 's|^source constraints/common.sdc|source $(HANDOFF)/model/common.sdc|' constraints/func.sdc > $(HANDOFF)/model/func.sdc
+	grep -q '^source $(HANDOFF)/model/common.sdc' $(HANDOFF)/model/func.sdc
+	! grep -E '^(set_driving_cell|set_load|set_timing_derate)' $(HANDOFF)/model/common.sdc
+	status=0; pids=""; \
+	for corner in $(HANDOFF_CORNERS); do cell=$${corner%%:*}; sram=$${corner##*:}; \
+	  HANDOFF_CORNER=$$cell HANDOFF_LIBS="$(HANDOFF_LIBS)" HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=$(HANDOFF_SPEF)/$$cell.spef \
+	    HANDOFF_SDC=$(HANDOFF)/model/func.sdc HANDOFF_MODEL=$(HANDOFF)/ppmrx_$$cell.lib \
+	    $(HANDOFF_OPENROAD) -exit scripts/handoff_model.tcl > $(HANDOFF)/log/model_$$cell.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E 'Error|ERROR' $(HANDOFF)/log/model_*.log; exit $$status
+
+	# LEF abstract with antenna data
+	HANDOFF_DB=$(FINAL_DB) HANDOFF_POWER=signoff/ppmrx.power.toml HANDOFF_RAW_LEF=$(HANDOFF)/lef/ppmrx_raw.lef \
+	  HANDOFF_CONNECTIONS=$(HANDOFF)/lef/connections.tsv $(HANDOFF_OPENROAD) -exit scripts/handoff_lef.tcl > $(HANDOFF)/log/lef.log 2>&1
+	python3 scripts/handoff_lef.py antenna $(HANDOFF)/lef/ppmrx_raw.lef $(HANDOFF)/lef/connections.tsv $(HANDOFF)/ppmrx.lef $(HANDOFF_KIT_LEFS)
+
+	# netlists, with and without the physical-only cells
+	HANDOFF_DB=$(FINAL_DB) HANDOFF_LOGIC=$(HANDOFF)/ppmrx.v HANDOFF_PHYSICAL=$(HANDOFF)/ppmrx_physical.v \
+	  $(HANDOFF_OPENROAD) -exit scripts/handoff_netlist.tcl > $(HANDOFF)/log/netlist.log 2>&1
+	grep '^left out' $(HANDOFF)/log/netlist.log
+
+	# chain order
+	CHECK_DB=$(FINAL_DB) CHAIN_FILE=$(HANDOFF)/chains.tsv $(HANDOFF_OPENROAD) -exit scripts/chain_order.tcl > $(HANDOFF)/log/chains.log 2>&1
+	{ echo "# Scan chain order of ppmrx, generated by make handoff (scripts/chain_order.tcl on the final database). Do not edit."; \
+	  cat $(HANDOFF)/chains.tsv; } > $(HANDOFF)/ppmrx_scan_chains.tsv
+
+	# SDC of each mode, as sign-off reads it, and written out with its reference pins resolved at slow
+	cp constraints/common.sdc constraints/fabric_crossing.sdc $(foreach mode,$(MODES),constraints/$(mode).sdc) $(HANDOFF)/constraints/
+	status=0; pids=""; cell=slow_1p08V_125C; sram=slow_1p08V_125C; \
+	for mode in $(MODES); do \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS)" HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=$(HANDOFF_SPEF)/$$cell.spef HANDOFF_SDC=constraints/$$mode.sdc \
+	    HANDOFF_OUT=$(HANDOFF)/sdc/ppmrx_$$mode.sdc $(HANDOFF_OPENROAD) -exit scripts/handoff_sdc.tcl > $(HANDOFF)/log/sdc_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
+	# GDS, SPEF, power model and the test procedures that exist
+	$(PYTHON_EXE) scripts/handoff_gds.py $(FINAL_GDS) ppmrx $(HANDOFF_MACROS)
+	cp $(FINAL_GDS) $(HANDOFF)/ppmrx.gds
+	for corner in $(HANDOFF_CORNERS); do cell=$${corner%%:*}; cp $(HANDOFF_SPEF)/$$cell.spef $(HANDOFF)/spef/ppmrx_$$cell.spef; done
+	cp doc/ppmrx_power_model.upf $(HANDOFF)/
+	$(MAKE) --no-print-directory scan-stil STIL_CHAINS=$(HANDOFF)/ppmrx_scan_chains.tsv
+	for file in $(HANDOFF_PROCEDURES); do if [ -f handoff/$$file ]; then cp handoff/$$file $(HANDOFF)/; fi; done
+
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF)/MANIFEST.tsv
+
+HANDOFF_COMMITTED = ppmrx.lef ppmrx_scan_chains.tsv ppmrx_scan.stil \
+	$(foreach corner,$(HANDOFF_CORNERS),ppmrx_$(firstword $(subst :, ,$(corner))).lib)
+handoff: handoff-views
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) handoff/
+
+# The LEF against the netlist, the floorplan's pin edges and the taps; each Liberty model against flat timing of
+# the routed block at its corner in func, one corner a session, to 10 ps or 1%.
+HANDOFF_LEF ?= $(HANDOFF)/ppmrx.lef
+check-handoff:
+	mkdir -p $(HANDOFF_CHECK)
+	HANDOFF_KIT_LEFS="$(HANDOFF_KIT_LEFS)" HANDOFF_NETLIST=$(HANDOFF)/ppmrx.v HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_POWER=signoff/ppmrx.power.toml \
+	  $(HANDOFF_OPENROAD) -exit scripts/handoff_lef_check.tcl > $(HANDOFF_CHECK)/lef.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|signal pins|VDD|VSS|lef check)' $(HANDOFF_CHECK)/lef.log; exit $$status
+	# The flat sessions drop the helper's reference pins, because an input delay with one can't be replaced.
+	sed 's|^source /opt/signoff/sdc.tcl|proc at_mean_arrival {clock} { list -clock $$clock }|' $(HANDOFF)/model/common.sdc > $(HANDOFF_CHECK)/common.sdc
+	sed 's|^source $(HANDOFF)/model/common.sdc|source $(HANDOFF_CHECK)/common.sdc|' $(HANDOFF)/model/func.sdc > $(HANDOFF_CHECK)/func.sdc
+	grep -q '^proc at_mean_arrival' $(HANDOFF_CHECK)/common.sdc
+	grep -q '^source $(HANDOFF_CHECK)/common.sdc' $(HANDOFF_CHECK)/func.sdc
+	status=0; pids=""; \
+	for corner in $(HANDOFF_CORNERS); do cell=$${corner%%:*}; sram=$${corner##*:}; \
+	  python3 scripts/handoff_liberty.py arcs $(HANDOFF)/ppmrx_$$cell.lib $(HANDOFF_LOAD) > $(HANDOFF_CHECK)/arcs_$$cell.tsv || exit 1; \
+	  rm -f $(HANDOFF_CHECK)/flat_$$cell.tsv; \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS)" HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=$(HANDOFF_SPEF)/$$cell.spef HANDOFF_SDC=$(HANDOFF_CHECK)/func.sdc \
+	    HANDOFF_LOAD=$(HANDOFF_LOAD) HANDOFF_ARCS=$(HANDOFF_CHECK)/arcs_$$cell.tsv HANDOFF_FLAT=$(HANDOFF_CHECK)/flat_$$cell.tsv \
+	    $(HANDOFF_OPENROAD) -exit scripts/handoff_flat_timing.tcl > $(HANDOFF_CHECK)/flat_$$cell.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(HANDOFF_CORNERS); do cell=$${corner%%:*}; echo "$$cell:"; \
+	  python3 scripts/handoff_liberty.py compare $(HANDOFF_CHECK)/arcs_$$cell.tsv $(HANDOFF_CHECK)/flat_$$cell.tsv \
+	    $(HANDOFF_CHECK)/liberty_$$cell.tsv || status=1; \
+	done; exit $$status
+
+# Both checks must fail: the LEF with tag_time[17] moved to the east edge, and with one VDD tap pin left out;
+# the slow model with the setup of tag_time[0] 50 ps later, against the flat timing of the last check-handoff.
+check-handoff-bad:
+	mkdir -p $(HANDOFF_CHECK)
+	python3 scripts/handoff_lef.py move $(HANDOFF)/ppmrx.lef $(HANDOFF_CHECK)/bad_edge.lef 'tag_time[17]' east
+	python3 scripts/handoff_lef.py drop $(HANDOFF)/ppmrx.lef $(HANDOFF_CHECK)/bad_supply.lef VDD
+	@for case in edge supply; do \
+	  if HANDOFF_KIT_LEFS="$(HANDOFF_KIT_LEFS)" HANDOFF_NETLIST=$(HANDOFF)/ppmrx.v HANDOFF_LEF=$(HANDOFF_CHECK)/bad_$$case.lef \
+	    HANDOFF_POWER=signoff/ppmrx.power.toml $(HANDOFF_OPENROAD) -exit scripts/handoff_lef_check.tcl > $(HANDOFF_CHECK)/bad_$$case.log 2>&1; then \
+	    echo "LEF check passed the abstract with a broken $$case pin"; exit 1; \
+	  fi; \
+	  grep -q '^lef check: [0-9]* failures' $(HANDOFF_CHECK)/bad_$$case.log || { tail -5 $(HANDOFF_CHECK)/bad_$$case.log; exit 1; }; \
+	  grep '^FAIL' $(HANDOFF_CHECK)/bad_$$case.log; \
+	done
+	test -f $(HANDOFF_CHECK)/flat_slow_1p08V_125C.tsv || { echo "run make check-handoff first"; exit 1; }
+	python3 scripts/handoff_liberty.py shift $(HANDOFF)/ppmrx_slow_1p08V_125C.lib $(HANDOFF_CHECK)/bad_slow.lib 'tag_time[0]' setup_rising 50
+	python3 scripts/handoff_liberty.py arcs $(HANDOFF_CHECK)/bad_slow.lib $(HANDOFF_LOAD) > $(HANDOFF_CHECK)/bad_arcs.tsv
+	@if python3 scripts/handoff_liberty.py compare $(HANDOFF_CHECK)/bad_arcs.tsv $(HANDOFF_CHECK)/flat_slow_1p08V_125C.tsv \
+	    $(HANDOFF_CHECK)/bad_liberty.tsv; then \
+	  echo "Liberty check passed a model with one arc 50 ps off"; exit 1; \
+	fi
+	@echo "both checks failed the broken views, as expected"
 
 # scan protocol in STIL for the ATPG tool, from the chain order of the final database
 .PHONY: scan-stil check-stil check-stil-bad
 STIL = build/stil
 STIL_CHAINS ?= $(dir $(FINAL_DB))chains.tsv
 scan-stil:
+	mkdir -p build/handoff
 	python3 scripts/scan_stil.py $(STIL_CHAINS) build/handoff/ppmrx_scan.stil --make-target scan-stil
-	mkdir -p handoff
-	cp build/handoff/ppmrx_scan.stil handoff/ppmrx_scan.stil
 
 # The protocol against the chain order, the TAP, the SDCs and the lengths that the last shift simulation ran
 # with (run.sh writes them under build/shift whatever SHIFT is). STIL_SHIFT_INCLUDE= leaves those out.

@@ -6,32 +6,51 @@ The ``ppmrx`` block goes into the receiver chip as a hard macro. It has one supp
 Hand-off views
 --------------
 
-The project's Makefile builds every view from a clean checkout. None of them is kept in the repository.
+``make handoff`` builds the views from the final database (``FINAL_DB``, the ``eco2`` variant of the flow by default) and from sign-off's extraction of it, into ``build/handoff``. Its ``MANIFEST.tsv`` gives the size of each file, what it holds, the command that made it and the commit it was built from, with ``-dirty`` when the tree had changes. A test procedure that does not exist yet is listed there as missing. The LEF, the three Liberty models and the chain order are small text files, so the target also copies them to ``handoff/``, where they are committed, and sign-off's rebuilt check holds each committed copy to a fresh build. GDS, netlists and SPEF are never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 26 58
 
    * - View
+     - File in ``build/handoff``
      - Contents
    * - GDS
-     - The final layout of the block.
+     - ``ppmrx.gds``
+     - The final layout with the twelve SRAM macros merged, a copy of the flow's ``6_final.gds``. The target first checks that both macros' layouts are present and that no cell placed in the block is empty.
    * - LEF
-     - The abstract, with the signal pins, the VDD and VSS pins at the supply taps, and the obstructions. The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid, so the chip can route over it in TopMetal2 only.
+     - ``ppmrx.lef``
+     - The abstract. Signal pins are where the layout has them, on Metal3 on the west and east edges and on Metal2 on the south edge. VDD and VSS each have six pins, squares of TopMetal1 as tall as their bus (20 um), centred on the taps of the supply section below. The rest of the buses is obstruction, and obstructions cover the block on Metal1 to Metal5 and TopMetal1, so the chip can route over it in TopMetal2 only. Each input carries ANTENNAGATEAREA, the gate area of the cell inputs on its net, and each output ANTENNADIFFAREA, the diffusion area of its driver, both from the kit's LEF of those cells. An input with an antenna diode on its net also carries the diode's diffusion area. ``ahb_htrans[0]`` is not read and has a gate area of zero.
    * - Liberty
-     - Port timing at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit's fast SRAM data is at -55 C, the nearest that it ships.
+     - ``ppmrx_slow_1p08V_125C.lib``, ``ppmrx_typ_1p20V_25C.lib``, ``ppmrx_fast_1p32V_m40C.lib``
+     - Port timing at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written by OpenSTA's ``write_timing_model`` in a session with only that corner and its SPEF loaded. The kit's fast SRAM data is at -55 C, the nearest that it ships. See below for what the models cover.
    * - Netlist
-     - The final Verilog netlist with the scan chains stitched and the lockup latches in place.
+     - ``ppmrx.v``, ``ppmrx_physical.v``
+     - The final Verilog netlist with the scan chains stitched and the lockup latches in place. ``ppmrx.v`` leaves out the physical-only cells, which in this layout are the fill (``sg13g2_fill_1``, ``sg13g2_fill_2``) and the antenna diodes (``sg13g2_antennanp``). The block has no tap, end-cap or decap cells. ``ppmrx_physical.v`` holds every cell with its supply connections.
    * - SPEF
-     - Parasitics extracted from the final layout at the RC corners used at sign-off.
+     - ``spef/ppmrx_<corner>.spef``
+     - Sign-off's extraction of the final layout at each of its three corners.
    * - SDC
-     - One file per mode (``func``, ``shift``, ``capture``, ``bist``, ``jtag``) in ``constraints/``.
+     - ``constraints/<mode>.sdc``, ``sdc/ppmrx_<mode>.sdc``
+     - One file per mode (``func``, ``shift``, ``capture``, ``bist``, ``jtag``) as sign-off reads it, with ``common.sdc`` and ``fabric_crossing.sdc`` beside them. These source the sign-off command's helper, which places the port budgets at the mean clock arrival of the port registers. For tools without the helper, ``sdc/`` holds each mode as OpenSTA writes it back after reading it on the final database at the slow corner, with those reference pins resolved.
    * - Chain order
+     - ``ppmrx_scan_chains.tsv``
      - The flops and lockup latches of each of the eight chains, from ``scan_in`` to ``scan_out``.
-   * - Test procedure
-     - The procedures for memory BIST and scan below.
+   * - Test procedures
+     - ``ppmrx_tap.svf``, ``ppmrx_scan.stil``, ``ppmrx_bist_ahb.txt``
+     - Copies of the files in ``handoff/``, described under Test procedures below.
    * - Power model
-     - ``doc/ppmrx_power_model.upf``, described at the end of this page.
+     - ``ppmrx_power_model.upf``
+     - A copy of ``doc/ppmrx_power_model.upf``, described at the end of this page.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models cover the functional mode (``func``) only. For the test modes the chip has the SDC and SPEF of each mode, and times the block flat. Each model has setup and hold arcs from every timed input to its clock, recovery arcs of ``rst_n`` and ``trst_n`` as setup arcs, clock-to-output arcs of every timed output, and the clock tree's insertion delay on ``clk``, ``hclk`` and ``tck``. Clocks are propagated, so every arc starts at the clock pin and includes the insertion delay. ``scan_en`` and ``scan_out`` have no arcs, because ``func`` holds them constant.
+
+The models are written from ``func``'s constraints without ``set_driving_cell``, ``set_load`` and the 5% OCV derates. ``write_timing_model`` counts a driving cell or a port load into every arc, and it leaves derates out in any case, so the chip applies its own OCV to the block's arcs as it does to its own paths. The writer also leaves out the wire of an output's own net (up to 40 fF here), so the target gives each output that wire as its load before the model is written. The output tables are then indexed by the load outside the block.
+
+``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. On the release database the largest difference over the 670 arcs was 2.2 ps at slow, 1.6 ps at typical and 0.9 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later.
 
 Supplies
 --------
@@ -151,28 +170,67 @@ The sink takes words with the valid/ready rules of :doc:`interface`. It must tak
 Test procedures
 ---------------
 
+The procedures for the TAP and for the memory BIST are two files in ``handoff/`` that a tester or the chip's test software can load. Both are written by hand, and ``make test-procedures`` replays them on the final routed netlist. Scan follows below in prose, with its chains in the chain order view.
+
+TAP procedures in SVF
+~~~~~~~~~~~~~~~~~~~~~
+
+``handoff/ppmrx_tap.svf`` is in Serial Vector Format (SVF) and has three parts, each marked by a comment. Every IR scan also compares the captured 0b0001.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Part
+     - Sequence
+     - Compared
+   * - (a) IDCODE and BYPASS
+     - TRST with ``rst_n`` and ``ahb_hresetn`` low, then their release. A DR scan of the IDCODE that the reset selects, the ``IDCODE`` instruction and its scan, and ``BYPASS`` with a 16-bit pattern.
+     - The outputs after reset, IDCODE 0x10A5_C001 with a full mask, and the pattern one bit late behind the captured 0.
+   * - (b) Memory BIST
+     - ``MBIST``, a 136-bit scan with bit 0 set, which requests a run at Update-DR, 2,400 ``tck`` cycles in Run-Test/Idle, and a 136-bit scan with TDI 0.
+     - Bits 15:0 of the result: done 1, pass 1, busy 0, refused 0 and no fail flag.
+   * - (c) Scan mode
+     - ``SCAN_MODE`` and a scan of its one-bit register. Then the exit: both resets low, ``IDCODE`` loaded, 4 ``tck`` cycles, and both resets released.
+     - The outputs after the exit, the IDCODE, and an MBIST result of zeros, which shows that the exit reset the core.
+
+A run ends within 12,000 ``clk`` cycles, which is 116.5 us at 103 MHz. With ``tck`` at 20 MHz there are 5.15 ``clk`` cycles to a ``tck`` cycle, so the run needs 2,331 ``tck`` cycles, and part (b) waits 2,400 (120 us). A slower ``tck`` only waits longer, but a ``clk`` below 103 MHz needs the count raised in proportion. In a replay with shorter waits the result was complete after 2,000 ``tck`` cycles and not yet after 1,990.
+
+SVF has no statement for clocks, so ``clk`` and ``hclk`` must run throughout. ``rst_n`` and ``ahb_hresetn`` are driven with the PIOMAP and PIO statements of SVF, and the same PIO lines compare ``out_valid``, ``ahb_hresp``, ``ahb_hreadyout`` and ``ahb_irq`` after each reset. A PIO statement takes one ``tck`` cycle, and ``ahb_hresetn`` changes at the next rising edge of ``hclk``. A tester whose SVF player has no PIO must apply these steps from its own program at the same points.
+
+In a chain with other devices, the header and trailer statements (HIR, TIR, HDR and TDR), which the file sets to zero, take their bits. The manufacturer field of the IDCODE is zero until integration sets it, and the expected TDO of the three IDCODE scans changes with it.
+
+A failing part fails the result scan of part (b). Bit 4 + k of the result flags macro k, numbered as in :doc:`interface`, and bits 10k + 25 to 10k + 16 hold its first failing address. A refused run (bit 3) means that the decoder was busy or a run from AHB-Lite was going.
+
 Memory BIST over AHB-Lite
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-#. Clear ``CONTROL.ENABLE`` and wait until ``STATUS[3]`` reads 0, so that the decoder is idle.
-#. Write 1 to ``BIST_CONTROL``.
-#. Wait for ``IRQ_STATUS[3]`` (with ``IRQ_ENABLE[3]`` set), or poll ``BIST_STATUS`` until done reads 1.
-#. Check that ``BIST_STATUS`` shows pass 1 and refused 0. For each macro whose fail flag is set, ``BIST_FAIL_ADDR`` gives the first failing address. ``BIST_CYCLES`` gives the length of the run.
-#. Set ``CONTROL.ENABLE`` again. The acquisition starts afresh by itself, because the run destroyed the channel buffer's contents.
+``handoff/ppmrx_bist_ahb.txt`` lists the register accesses of a BIST run for the chip's test software, one per line: operation, address (an offset from the block's base), value, mask, and on a poll a limit. Text after ``#`` is a comment.
 
-Memory BIST through the TAP
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
 
-The TAP can run BIST on a tester without software. After ``rst_n`` the decoder is idle, because ``CONTROL.ENABLE`` resets to 0.
+   * - Operation
+     - Meaning
+   * - ``write``
+     - Write the value. A write always takes the whole word, so its mask is 0xFFFFFFFF.
+   * - ``read``
+     - Read once. The data must equal the value under the mask, and a mask of zero only logs the data.
+   * - ``poll``
+     - Read until the data equals the value under the mask, within the limit in microseconds. A read that ends with ERROR counts as not yet, since core registers answer ERROR while the core is in reset.
 
-#. Bring the TAP to Run-Test/Idle. Either pulse ``trst_n`` low or clock five ``tck`` cycles with TMS high, and then clock one with TMS low.
-#. Shift 0b1000 (``MBIST``) into the instruction register and pass Update-IR.
-#. Shift the 136-bit data register with bit 0 set and pass Update-DR. This requests a run.
-#. Stay in Run-Test/Idle for at least 12,000 ``clk`` cycles, which is 116.5 us or about 2,400 ``tck`` cycles at 20 MHz.
-#. Pass Capture-DR and shift the 136 bits out, shifting in 0 at bit 0 so that the following Update-DR does not request another run.
-#. Check done 1, refused 0 and pass 1. If macro k failed, bit 4 + k is set and bits 10k + 25 to 10k + 16 hold its first failing address.
+Every access other than a poll must end with OKAY. The sequence clears ``CONTROL.ENABLE`` and polls ``STATUS`` until the decoder is idle and no run is going. It clears ``IRQ_STATUS[3]``, writes 1 to ``BIST_CONTROL`` and polls ``BIST_STATUS`` until busy falls, which ends a run and a refusal alike. It then logs the twelve ``BIST_FAIL_ADDR`` registers and compares ``BIST_STATUS`` (done 1, pass 1, busy 0, refused 0, no fail flag), ``BIST_CYCLES`` (10,249) and ``IRQ_STATUS[3]``, which it clears. Software that prefers the interrupt sets ``IRQ_ENABLE[3]`` and waits for ``ahb_irq`` instead of the poll. The sequence leaves ``CONTROL.ENABLE`` at 0. Software sets it again to decode, and the acquisition then starts afresh, because the run destroyed the channel buffer's contents.
 
-A refused run means that the decoder was busy or a run from AHB-Lite was going.
+Replay on the netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+``make test-procedures`` replays both files on ``6_final.v`` beside ``FINAL_DB`` (the ``eco2`` variant by default, or ``PROCEDURE_NETLIST=...``). ``tests/procedures/convert.py`` turns the SVF into one line per ``tck`` cycle (TMS, TDI, expected TDO and its mask, and the PIO steps) and checks the syntax of the access list. The bench ``tests/procedures/procedure_tb.sv`` applies them in Verilator with ``clk`` at 9.71 ns, ``hclk`` at 20 ns and ``tck`` at 50 ns, as the sign-off testbench clocks them. Like sign-off's gate-level run it takes the cell functions from the Liberty, without delays, and the SRAM models of the testbench. It fails on a TDO or PIO mismatch, a ``jtag_tdo_en`` outside the shift states, a read that differs under its mask, a poll past its limit, an access that ends with ERROR, or a line it cannot read. Each file is replayed from random and from all-ones initial state, and the build and the four replays take about 3.5 minutes.
+
+``make test-procedures-bad`` plants a stuck bit with the SRAM models' ``+stuck`` option: bit 41 of address 300 in A1 for the SVF, and bit 5 of address 901 in CB1 for the access list. It passes only when both replays fail and name that macro alone with that first failing address::
+
+   tap.fault: MBIST macro 5 (A1): first failing address 300
+   ahb.fault: BIST macro 1 (CB1): first failing address 901
 
 Scan
 ~~~~
@@ -189,7 +247,63 @@ Leaving scan mode must reset the core, because the reset synchronizers still hol
 #. Load another instruction (``IDCODE``) or reset the TAP, while both resets stay low.
 #. Keep both resets low for three more cycles of ``clk`` and of ``hclk``, then release them, ``ahb_hresetn`` on an ``hclk`` edge.
 
-``scan_out`` is low outside test mode.
+Part (c) of the SVF file takes the TAP through the entry and these exit steps. ``scan_out`` is low outside test mode.
+
+Scan protocol
+~~~~~~~~~~~~~
+
+``handoff/ppmrx_scan.stil`` gives the ATPG tool the procedure above in the Standard Test Interface Language (STIL, IEEE 1450-1999). It is generated by ``make scan-stil`` from the chain order of the final database, the ports of ``rtl/ppmrx.sv``, the TAP's instruction codes in ``rtl/jtag_tap.sv`` and the shift and capture SDCs, so it is never edited by hand. The target writes ``build/handoff/ppmrx_scan.stil`` and copies it to ``handoff/``. ``STIL_CHAINS`` names another chain order file if needed.
+
+The file holds every port bit as a signal, with ``scan_in`` and ``scan_out`` marked ScanIn and ScanOut and gathered in the groups ``_si`` and ``_so``. Each of the eight chains is a ScanChain with its ports, ScanLength and ScanCells from ``scan_in`` to ``scan_out``. The cells are named as the netlist's instances, without the Verilog escape. The chain that changes clock notes its lockup latch (``scan_lockup_7`` between cells 571 on ``hclk`` and 572 on ``clk`` in the release build). The latch is open while ``hclk`` is low and adds no shift, so ScanLength counts flops only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Waveform table
+     - Period
+     - Use
+   * - ``shift``
+     - 40 ns
+     - Shift, and the forced inputs and strobed outputs of every capture procedure. ``clk`` and ``hclk`` pulse together from 24 to 38 ns, inputs change at 0 ns and outputs are strobed at 20 ns.
+   * - ``capture_clk``
+     - 9.71 ns
+     - At-speed ``clk`` pulses, high for half the period.
+   * - ``capture_hclk``
+     - 20 ns
+     - At-speed ``hclk`` pulses, high for half the period.
+   * - ``tap``
+     - 50 ns
+     - ``test_setup``. ``tck`` is high from 30 to 45 ns, and TDO is strobed at 20 ns.
+
+The periods are those of the SDCs. The shift pulse is narrower than the SDC's half period, because the inputs must lead it, and ``scan_out`` must be strobed after the previous pulse, by the 60% of the period that the 40% port budget leaves inside the block. The same holds for ``tck`` in the ``tap`` table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Procedure
+     - Vectors
+   * - ``test_setup`` (macro)
+     - ``trst_n`` low, then high with TMS low into Run-Test/Idle. SCAN_MODE (0b1001) is shifted into the 4-bit instruction register least significant bit first, while TDO is expected to give the Capture-IR value 0b0001, and the TAP returns to Run-Test/Idle through Update-IR. ``tck`` then stays low.
+   * - ``load_unload``
+     - ``scan_en`` high for one cycle with the clocks off, then one shift per vector with ``clk`` and ``hclk`` pulsed.
+   * - ``capture``, ``capture_clk``, ``capture_hclk``
+     - Inputs forced and outputs strobed in the ``shift`` table, then no pulse, one ``clk`` pulse or one ``hclk`` pulse.
+   * - ``launch_capture_clk``, ``launch_capture_hclk``
+     - Inputs forced, then launch and capture pulses one period apart, with the inputs held and the outputs not strobed.
+
+Every procedure after ``test_setup`` holds ``rst_n``, ``ahb_hresetn`` and ``trst_n`` high and ``tck`` and ``jtag_tms`` low (F statements), and sets ``scan_en`` to 1 in ``load_unload`` and 0 in the capture procedures, as the shift and capture SDCs assume. No procedure pulses both ``clk`` and ``hclk``, because they are asynchronous in capture. Leaving test mode is not part of the file and follows the steps of the Scan section above.
+
+``make check-stil`` reads the file back and compares it with its sources and with the shift simulation. It checks the signals against the ports, every chain's ScanIn, ScanOut, ScanLength, clocks, lockup latch and cell order against the chain order file (read with the shift simulation's own reader), the lengths against those that the last ``make shift-sim`` ran with (``build/shift/ppmrx_final/chains.svh``, or none with ``STIL_SHIFT_INCLUDE=``), the periods against the SDCs and the clocks of ``shift_tb.sv``, the input and strobe times against the port budgets, and the held pins and ``scan_en`` against the SDCs' case analysis. It also runs ``test_setup`` through a model of the TAP, which must end in Run-Test/Idle holding SCAN_MODE. ``make check-stil-bad`` gives the check one copy with chain 3 a cell longer and one with the ``scan_out`` ports of chains 5 and 6 swapped, and passes only if the check fails on both.
+
+``scripts/scan_stil_bench.py`` runs the file itself on a gate-level netlist, outside make::
+
+   python3 scripts/scan_stil_bench.py handoff/ppmrx_scan.stil build/flow/results/ihp-sg13g2/ppmrx/eco2/6_final.v
+
+It expands ``test_setup`` and two calls of ``load_unload`` into vectors with the waveform tables' timing, and builds a Verilator bench in ``build/stil/bench/`` with the cell models of the shift simulation. The first call loads a random pattern, and the second unloads it while the strobes of ``_so`` expect it. Inputs that the protocol leaves undriven (N) get a random value in every vector. After the load, 50 cells of each chain (both ends and an even spread, 400 in all) are read in the netlist and must hold the bit that their ScanCells position was given. No capture procedure is run, since that needs the ATPG tool's expected values. On the netlist of the release build (``eco2`` variant) the run passed with 3,697 vectors, 14,735 strobes and 400 cells, none of them wrong. On the copy of ``make check-stil-bad`` with the ``scan_out`` ports of chains 5 and 6 swapped it failed with 1,816 wrong strobes, and the 20 that it lists are all on those two ports. A run takes about 2.5 minutes, nearly all of it the Verilator build.
+
+No ATPG tool is part of this flow, so the file has been read only by the check and the bench above, and not by a tool that it is written for.
 
 Power model
 -----------

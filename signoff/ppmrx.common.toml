@@ -137,7 +137,27 @@ model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 [decks]
 extra_rules = false
 
-# hand-off views
+# hand-off views, which make handoff builds under build/handoff and copies to handoff/
 [[rebuilt]]
 committed = "handoff/ppmrx_scan_chains.tsv"
-built = "$work/results/ihp-sg13g2/ppmrx/$variant/chains.tsv"
+built = "build/handoff/ppmrx_scan_chains.tsv"
+
+[[rebuilt]]
+committed = "handoff/ppmrx.lef"
+built = "build/handoff/ppmrx.lef"
+
+[[rebuilt]]
+committed = "handoff/ppmrx_slow_1p08V_125C.lib"
+built = "build/handoff/ppmrx_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/ppmrx_typ_1p20V_25C.lib"
+built = "build/handoff/ppmrx_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "handoff/ppmrx_fast_1p32V_m40C.lib"
+built = "build/handoff/ppmrx_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "handoff/ppmrx_scan.stil"
+built = "build/handoff/ppmrx_scan.stil"
