@@ -302,12 +302,13 @@ handoff-views:
 	cp $(FINAL_GDS) $(HANDOFF)/ppmrx.gds
 	for corner in $(HANDOFF_CORNERS); do cell=$${corner%%:*}; cp $(HANDOFF_SPEF)/$$cell.spef $(HANDOFF)/spef/ppmrx_$$cell.spef; done
 	cp doc/ppmrx_power_model.upf $(HANDOFF)/
+	HANDOFF_DB=$(FINAL_DB) HANDOFF_SPARES=$(HANDOFF)/ppmrx_spare_cells.tsv $(HANDOFF_OPENROAD) -exit scripts/handoff_spares.tcl
 	$(MAKE) --no-print-directory scan-stil STIL_CHAINS=$(HANDOFF)/ppmrx_scan_chains.tsv
 	for file in $(HANDOFF_PROCEDURES); do if [ -f handoff/$$file ]; then cp handoff/$$file $(HANDOFF)/; fi; done
 
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF)/MANIFEST.tsv
 
-HANDOFF_COMMITTED = ppmrx.lef ppmrx_scan_chains.tsv ppmrx_scan.stil \
+HANDOFF_COMMITTED = ppmrx.lef ppmrx_scan_chains.tsv ppmrx_scan.stil ppmrx_spare_cells.tsv \
 	$(foreach corner,$(HANDOFF_CORNERS),ppmrx_$(firstword $(subst :, ,$(corner))).lib)
 handoff: handoff-views
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) handoff/

@@ -167,6 +167,44 @@ Decoded output
 
 The sink takes words with the valid/ready rules of :doc:`interface`. It must take the 236 words of a codeword within about 10,000 ``clk`` cycles on average, because a slower sink holds the decoder. The channel buffer then fills, and arriving codewords are dropped and counted in ``CODEWORDS`` and ``IRQ_STATUS``. The sink sits beside the east edge, where ``out_*`` leaves the block at the height of the decoder channel.
 
+Spare cells
+-----------
+
+The layout holds spare cells for a metal-only ECO after release. They are placed at the floorplan, before any other cell, in 51 groups spread over the two logic channels, three rows of groups in each and the columns evenly across the core's width. The decoder channel (C1) takes 28 groups and the front-end channel (C2) 23, in proportion to their heights. Each group sits in one row and holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - Count
+     - Instance names
+   * - ``sg13g2_nand2_1``
+     - 3
+     - ``spare_<group>_nand2_<k>``
+   * - ``sg13g2_nor2_1``
+     - 3
+     - ``spare_<group>_nor2_<k>``
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``spare_<group>_inv_<k>``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``spare_<group>_mux2_0``
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - ``spare_<group>_buf_0``, ``spare_<group>_bufx4_0``
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - ``spare_<group>_flop_0``
+   * - ``sg13g2_tielo``
+     - 3
+     - ``spare_<group>_tie_<k>``, driving the nets ``spare_<group>_low_<k>``
+
+Every input, the flop's clock and reset included, is tied low by the group's own tie cells, at most eight pins to a tie cell (the kit's fanout limit). The outputs are left open. The flop is therefore held in reset, is on no clock tree and is in no scan chain. The cells are fixed and marked do-not-touch, so no later step moves, resizes or removes them. Together they take about 0.5% of the routed cell area. ``make handoff-views`` lists every spare cell with its position, orientation and tie net in ``ppmrx_spare_cells.tsv``, and the final figures check that their inputs are tied, that their outputs are open and that both channels have some.
+
+To use one, an ECO disconnects the input from its tie net, connects the cell to the logic to be changed, and routes the changed nets on the metal layers only.
+
 Test procedures
 ---------------
 

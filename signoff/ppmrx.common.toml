@@ -161,3 +161,7 @@ built = "build/handoff/ppmrx_fast_1p32V_m40C.lib"
 [[rebuilt]]
 committed = "handoff/ppmrx_scan.stil"
 built = "build/handoff/ppmrx_scan.stil"
+
+[[rebuilt]]
+committed = "handoff/ppmrx_spare_cells.tsv"
+built = "build/handoff/ppmrx_spare_cells.tsv"

@@ -66,17 +66,19 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: `signoff run` of lock, design, bench, coverage and mutants; the flow through placement with its scan chains and its constraint and floorplan checks; `signoff run --early` on the placed database; the four-state reset check |
-| `make signoff` | Every stage to GDS, the sign-off parasitics of the routed block, the timing ECO in two rounds, then `signoff run` on `signoff/ppmrx.toml` (recorded in `runs/signoff.csv`), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), the final figures, the shift simulation, the reset check and the pause check |
+| `make signoff` | Every stage to GDS, sign-off's extraction of the routed block, the timing ECO in two rounds, sign-off's extraction of the final variant, the hand-off views, then `signoff run` on `signoff/ppmrx.toml` (with `SIGNOFF_FLAGS`, `--record` by default and `--release --record` for a release), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), and every project check below with its broken-input twin |
 | `make cts`, `make grt`, `make route`, `make gds` | The later flow stages |
 | `make routed-parasitics`, `make eco`, `make eco-parasitics`, `make eco2` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: a port buffer for each output port driven by a cell other than a buffer (`flow/eco_ports.tcl`), slew and capacitance repair, buffers at macro inputs and drivers that long wires still leave over their limits (`flow/eco_long_wires.tcl`), setup repair, delay cells in front of the hold endpoints chosen on the extracted slack and the cell's own delay (`flow/eco_hold_cells.tcl`), then routing of the changed nets), which writes the `eco` variant; then sign-off's extraction of that variant and a second round on it, which writes the `eco2` variant that sign-off reads |
-| `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim`, `make handoff` | Clock arrivals by branch, timing at each corner, utilization and hold buffer area of the routed database, the scan shift simulation, and the chain order hand-off view |
+| `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim` | Clock arrivals by branch, timing at each corner, utilization, hold buffer and spare cell area of the routed database, and the scan shift simulation |
+| `make handoff-views`, `make handoff` | The hand-off views of the final database in `build/handoff` (GDS, netlists, LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, test procedures, power model and a manifest); `make handoff` also copies the small text views to `handoff/` for a commit |
+| `make check-handoff`, `make check-stil`, `make test-procedures` | The LEF abstract against the pin edges and supply taps, and the Liberty models against flat timing; the STIL protocol against the chain order, TAP, SDCs and shift simulation; the SVF and AHB-Lite test procedures replayed on the final netlist |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving its database under `build/flow` |
 | `make flow-ci` | Synthesis to placement, with the constraint and floorplan checks |
 | `make placed-timing` | Setup and hold in `func` at the slow corner after placement, with ideal clocks |
 | `make reset-check` | Icarus simulation of the RTL in which no control output may be unknown after reset |
 | `make pause-check` | Pauses of the time tags at the block's ports, with and without a restart of the acquisition  |
 | `bash tests/unit/*.sh` | Unit benches of the front end, the decoders and the control units |
-| `make check-floorplan-bad`, `make final-figures-bad`, `make shift-sim-bad` | Each of the project's checks on a broken input, which it must fail |
+| `make check-floorplan-bad`, `make final-figures-bad`, `make shift-sim-bad`, `make check-handoff-bad`, `make check-stil-bad`, `make test-procedures-bad` | Each of the project's checks on a broken input, which it must fail |
 | `python3 model/make_cases.py ...` | Regenerates the bench's cases (`tests/cases/README.rst` has the command line) |
 
 `build/` holds every generated file and is not committed.
