@@ -75,3 +75,96 @@ The third column comes from ``signoff run signoff/ppmrx.toml --only lock,design,
 Mutant 108 was the compare of place 12 of the queue. Places 14 and 15 act only with 15 or 16 slots waiting, beyond the 14 that the interface promises, and place 16 never acts, because the occupancy cannot pass 16. The ``exact`` case with a slot clock 50 ppm fast did not catch 108 because it gains only about four slots over its stream, and place 12 needs 13.
 
 The control bar is met with four mutants to spare. The check of ``trst_n`` relies on the parity of the status rounds at the second pulse, and the late-request check catches mutant 22 only through its fixed timing (it works for request delays of 0 to 10 cycles).
+
+Survivors 2, 27, 102 and 104 (2026-12-21)
+------------------------------------------
+
+We went back to the four survivors of the release run. None of them can be caught by the top-level bench from what the specification lets it see, so the bench is unchanged and its ten runs take what they took before. The mutants check runs the top-level bench alone (the configuration has no ``[[extra_bench]]``), so a check in a unit bench would not count either. Each mutant stays listed as a survivor with its argument below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Line, as the mutants check reads it
+     - Change
+     - Why it stands
+   * - 2
+     - ``rtl/clock_gate.sv:9``, ``sg13g2_slgcp_1 u_cell (``, pin SCE
+     - The test enable of ``u_outer.u_forward_store.g_row[31].u_gate.u_cell`` alone is stuck at 0, so that row's 24 flops stay gated in shift.
+     - Acts only in scan shift, which the RTL does not have. The shift simulation catches it on the netlist.
+   * - 104
+     - ``rtl/test_control.sv:19``, ``assign cg_test_en = test_mode && scan_en;``
+     - ``test_mode`` stuck at 0, so ``cg_test_en`` is always 0 and every clock gate stays closed in shift.
+     - As for 2
+   * - 27
+     - ``rtl/bist_responder.sv:26``, the process whose reset clears ``deciding``
+     - ``u_tap.u_bist_responder.deciding`` loses its reset and keeps its value until the next ``clk`` edge.
+     - Differs only after a reset pulse with no ``clk`` edge, which needs test mode, and every way out of test mode that the Interface allows resets both ends
+   * - 102
+     - ``rtl/llr_bank.sv:74``, ``read_pending[0] <= read_request && !write_request;``
+     - In ``u_llr_a2``, ``read_request`` stuck at 1, so ``rdata`` is also loaded two cycles after every cycle with no access.
+     - The only reader samples A2 exactly at the read latency of its own reads, so the extra loads are never used
+
+Clock gates' test enable (2 and 104)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both act only with ``test_mode`` and ``scan_en`` high, where the Interface (section Scan) specifies a shift of the chains. The RTL has no chains (``scan_out`` is tied low in ``rtl/ppmrx.sv``), so an RTL run with ``scan_en`` high has no specified outcome to check. A check there would rest on what the unstitched flops do (they load in every cycle), and in gate-level simulation of the stitched netlist the same run shifts the chains, which is why the scan-mode decode of 2026-12-20 was withdrawn.
+
+What the specification does give is that every chain shifts exactly its length, and the shift simulation checks that on the netlist. We ran ``tests/shift/run.sh NETLIST build/flow/results/ihp-sg13g2/ppmrx/eco2/chains.tsv`` on the release run's netlist (``build/flow/results/ihp-sg13g2/ppmrx/eco2/6_final.v``) and on two copies of it with the change of each mutant. The script and the SRAM models were copied to a scratch folder under ``build/``, so that ``build/shift`` stayed untouched, and the folder was removed afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist copy
+     - Shift simulation
+   * - Unchanged
+     - ``SHIFT PASS``, every chain with its marker after its length and no bit wrong
+   * - SCE of row 31's gate in the outer forward store tied low (2)
+     - ``SHIFT FAIL``. Row 31's 24 flops sit 13 on chain 5 and 11 on chain 6. Chain 5 gave its marker after 3,595 shifts for 1,840 flops, with 896 of 3,780 bits wrong, and chain 6 gave none, with 911 wrong. The other six chains shifted clean.
+   * - SCE of all 102 clock gates tied low (104)
+     - ``SHIFT FAIL`` on all eight chains, none giving its marker, with 853 to 952 bits wrong each
+
+So both mutants are caught by the shift simulation on the netlist, which the mutants check does not run.
+
+TAP responder's deciding flag (27)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``deciding`` is loaded from ``bist_req`` in every ``clk`` cycle, and ``bist_req`` is held at 0 in reset. The mutant therefore differs only when the responder's reset is asserted and released with no ``clk`` edge between, in the cycle after a request edge. The mutant then answers that request and the RTL does not.
+
+Outside test mode the responder's reset is released by flops on ``clk`` (the core reset synchronizer and the link's settle flops), so there is always an edge. A release between edges needs test mode, where the resets follow the pins (Interface, section Scan), and comes about in three ways:
+
+- a pulse on ``rst_n`` in test mode, which resets the TAP's requester at the same time,
+- before commit bcda8ad, a fall of ``trst_n`` in test mode, which resets the requester too (since that commit ``trst_n`` no longer reaches the core end in test mode),
+- a pulse on ``rst_n`` shorter than a ``clk`` period just before the Update-IR that loads ``SCAN_MODE``, which switches the core reset to the pin before the next ``clk`` edge. The requester is not reset here, because the TAP side catches the core reset through two ``tck`` flops and test mode starts at the first ``tck`` edge.
+
+The requester only acts on an answer while it waits for one, so in the first two cases the false answer changes nothing. In the third the false answer ends a wait that the RTL keeps up. That difference sits in the requester and the status crossing, which the ports show only through the MBIST data register. Reading it needs another instruction, which ends test mode, and the Interface allows that only with ``rst_n`` low across the update (section Scan) or through ``trst_n`` (section Resets of one domain). Either resets the requester and the responder alike. So no sequence that keeps to the Interface shows the mutant at a port. The record of 2026-12-20 did not consider the third case. We did not simulate it, and there is no proof.
+
+``u_llr_a2`` read-pending (102)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interleaver's port register gives bank A2 either an inner read or an outer write in a cycle, never both, because the inner request overrides the outer one (``rtl/interleaver.sv:113-115``) and the outer side never reads memory A (``rtl/outer_decoder.sv:432``). ``read_request && !write_request`` is therefore ``read_request`` in the RTL, and the mutant adds only the loads after idle cycles. After a read both load the same word and lane.
+
+Only the inner decoder uses A2's data. It takes the a priori LLRs into its arrival register exactly ``LLR_RD_LATENCY`` (8) cycles after each request, under the condition that issued it (``rtl/inner_decoder.sv:168`` and ``200``), and ``first_pass`` is held for the whole pass. Each sample is thus the load of its own read, and the extra loads are never sampled. The drain reads A0 only, and the outer decoder reads memory B (``llr_rdata[4 + k]``). The original and mutated ``llr_bank`` are not equivalent as modules (``rdata`` differs after an idle cycle), so a module-level equivalence check cannot show this, and the prover of the mutants check timed out on the whole block. It stands as an argument from the RTL.
+
+Figures
+~~~~~~~
+
+``signoff run signoff/ppmrx.toml --only design,bench,coverage,mutants -j 2``, with an ``--out`` folder of its own under ``build/``, ran on commit 8125c40, whose RTL is that of bcda8ad (the TAP link's core end leaves ``trst_n`` out in test mode) and whose bench is unchanged since the release run. It ended ``SIGNOFF PARTIAL`` with its four checks passed, and the draw and every verdict came out as in the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - This run
+   * - Mutants, all modules
+     - 28 of 30
+     - 28 of 30 (2 proved equivalent, 2 set aside, survivors 2 and 27)
+   * - Mutants, control logic
+     - 18 of 20
+     - 18 of 20 (1 proved equivalent, survivors 102 and 104)
+   * - Ten bench runs, summed wall time from their logs
+     - 28.5 s
+     - 17.9 s (bench unchanged)
+
+The 46 s given for the ten runs elsewhere was not measured here. The mutants check took 1,305 s with ``-j 2``. Nothing in this section was run at gate level apart from the three shift simulations.
