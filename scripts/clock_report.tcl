@@ -22,7 +22,8 @@ set block [ord::get_db_block]
 set branches [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} {
+  # spare flops have their clock tied low
+  if {$iterm eq "NULL" || [string match spare_* [[$iterm getInst] getName]]} {
     continue
   }
   if {![[[$iterm getInst] getMaster] isBlock]} {
