@@ -59,6 +59,24 @@ The block has one supply, VDD at 1.2 V against VSS, and it is signed off from 1.
 
 The block's grid ends in two TopMetal1 buses along the north edge and two along the south edge, with VDD outermost on the north and VSS outermost on the south. The chip's TopMetal2 must land on each rail at six taps, three on the north edge and three on the south, at the supply pins of the LEF. Those taps are the power sources at the block's sign-off, and a rail fed at fewer taps is not covered by it.
 
+.. list-table:: Supply taps on TopMetal1 (um from the block's lower left corner)
+   :header-rows: 1
+
+   * - Rail
+     - North edge (y)
+     - South edge (y)
+     - Taps (x)
+   * - VDD
+     - 2,579.30
+     - 42.56
+     - 462.32, 1,373.52, 2,284.72
+   * - VSS
+     - 2,554.30
+     - 17.56
+     - 462.32, 1,373.52, 2,284.72
+
+The same points stand in ``signoff/ppmrx.power.toml``, which ``make check-floorplan`` holds to the floorplan.
+
 The block is held to a static drop of 2% per rail at 1.25 times its heavier workload, counted from the taps. The drop in the chip's own grid and pads up to the taps comes on top of that, so the chip must budget it at its own level. The block's power in decoding and in BIST comes from the sign-off power run on the routed netlist and is recorded in ``runs/``.
 
 Clocks
