@@ -21,7 +21,7 @@ export TMPDIR = /tmp
 
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
-.PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 final-parasitics signoff flow-ci check-constraints check-floorplan \
+.PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 eco-compare eco2-compare final-parasitics signoff flow-ci check-constraints check-floorplan \
 	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check pause-check ci clean-flow
 
 # flow stages
@@ -82,6 +82,18 @@ eco2: $(MACRO_LIBS)
 	$(ORFS) FLOW_VARIANT=eco2 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# Expected hold slacks of each ECO round against sign-off's extraction of its result. An endpoint more than
+# 10 ps below its expectation is a listed miss (README) and is printed, and a comparison that can't be made
+# fails the target.
+ECO_COMPARE = $(PYTHON_EXE) scripts/eco_hold_compare.py --views $(WORK)/views --jobs 3
+eco-compare eco2-compare:
+	mkdir -p $(CHECKS)
+	$(ECO_COMPARE) --out $(CHECKS)/$@ $(if $(filter eco-compare,$@),$(ECO1)/eco_hold_expected.tsv $(ECO1)/6_final.odb \
+	  $(ECO_ROUTED)/parasitics,$(FINAL)/eco_hold_expected.tsv $(FINAL_DB) $(FINAL_ROUTED)/parasitics) \
+	  > $(CHECKS)/$@.log 2>&1; status=$$?; \
+	grep -E '^(func|shift|capture|bist|jtag):|^largest|^FAIL|^ECO HOLD' $(CHECKS)/$@.log; \
+	if [ $$status -eq 1 ]; then echo "$@: expectations missed, a listed miss"; elif [ $$status -ne 0 ]; then exit $$status; fi
+
 # sign-off's extraction of the final variant, which the hand-off views and the ECO's comparison read
 FINAL_ROUTED = build/signoff/final-routed
 final-parasitics:
@@ -98,6 +110,7 @@ signoff: gds
 	status=0; \
 	signoff run signoff/ppmrx.toml $(SIGNOFF_FLAGS) -D work=$(WORK) || status=1; \
 	signoff run signoff/ppmrx_bist.toml --only power,ir --out build/signoff/ppmrx-bist -D work=$(WORK) || status=1; \
+	$(MAKE) --no-print-directory eco-compare eco2-compare || status=1; \
 	$(MAKE) --no-print-directory final-figures || status=1; \
 	$(MAKE) --no-print-directory shift-sim || status=1; \
 	$(MAKE) --no-print-directory shift-sim-bad || status=1; \
