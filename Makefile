@@ -162,14 +162,14 @@ check-floorplan-bad:
 	@grep -q '^floorplan check: [0-9]* failures' $(CHECKS)/floorplan_bad.log
 	@echo "floorplan check on the broken placement: $$(grep -c '^FAIL' $(CHECKS)/floorplan_bad.log) findings, as expected"
 
-# clock arrivals by clock and branch, at each corner
+# clock arrivals by clock and branch, at each corner; CLOCK_SPEF_DIR gives a routed database sign-off's extraction
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_SDC ?= $(RESULTS)/4_cts.sdc
 clock-report:
 	mkdir -p $(CHECKS)
 	@for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner CHECK_DB=$(CLOCK_DB) CHECK_SDC=$(CLOCK_SDC) CHECK_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
+	    $(if $(CLOCK_SPEF_DIR),CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)) $(OPENROAD) -exit scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
 	  echo "$$corner corner:"; sed -n '/^branch/,$$p' $(CHECKS)/clock_$$corner.log; \
 	done
 

@@ -13,9 +13,14 @@ foreach lib [glob $::env(CHECK_VIEWS)/*_$macro_corner.lib] {
 }
 read_db $::env(CHECK_DB)
 read_sdc $::env(CHECK_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# a routed database is read with sign-off's extraction at the corner, any other with placement parasitics
+if {[info exists ::env(CLOCK_SPEF_DIR)]} {
+  read_spef [glob $::env(CLOCK_SPEF_DIR)/${corner}_*.spef]
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # sinks by clock and branch
 set block [ord::get_db_block]
