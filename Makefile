@@ -251,7 +251,7 @@ test-procedures-bad:
 HANDOFF = build/handoff
 HANDOFF_CHECK = build/handoff-check
 FINAL_GDS ?= $(basename $(FINAL_DB)).gds
-HANDOFF_SPEF ?= build/signoff/ppmrx/parasitics
+HANDOFF_SPEF ?= $(FINAL_ROUTED)/parasitics
 HANDOFF_OPENROAD = openroad -no_splash -threads 2
 HANDOFF_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 HANDOFF_KIT_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(foreach macro,$(HANDOFF_MACROS),$(KIT_LEF)/$(macro).lef)

@@ -6,7 +6,7 @@ The ``ppmrx`` block goes into the receiver chip as a hard macro. It has one supp
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database (``FINAL_DB``, the ``eco2`` variant of the flow by default) and from sign-off's extraction of it, into ``build/handoff``. Its ``MANIFEST.tsv`` gives the size of each file, what it holds, the command that made it and the commit it was built from, with ``-dirty`` when the tree had changes. A test procedure that does not exist yet is listed there as missing. The LEF, the three Liberty models and the chain order are small text files, so the target also copies them to ``handoff/``, where they are committed, and sign-off's rebuilt check holds each committed copy to a fresh build. GDS, netlists and SPEF are never committed.
+``make handoff-views`` builds the views from the final database (``FINAL_DB``, the ``eco2`` variant of the flow by default) and from sign-off's extraction of it (``make final-parasitics``), into ``build/handoff``, and ``make handoff`` copies the small text views to ``handoff/`` as well. Its ``MANIFEST.tsv`` gives the size of each file, what it holds, the command that made it and the commit it was built from, with ``-dirty`` when the tree had changes. A test procedure that does not exist yet is listed there as missing. The LEF, the three Liberty models, the chain order, the spare cell list and the STIL file are small text files, committed in ``handoff/``, and sign-off's rebuilt check holds each committed copy to a fresh build. GDS, netlists and SPEF are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +360,17 @@ Every procedure after ``test_setup`` holds ``rst_n``, ``ahb_hresetn`` and ``trst
 It expands ``test_setup`` and two calls of ``load_unload`` into vectors with the waveform tables' timing, and builds a Verilator bench in ``build/stil/bench/`` with the cell models of the shift simulation. The first call loads a random pattern, and the second unloads it while the strobes of ``_so`` expect it. Inputs that the protocol leaves undriven (N) get a random value in every vector. After the load, 50 cells of each chain (both ends and an even spread, 400 in all) are read in the netlist and must hold the bit that their ScanCells position was given. No capture procedure is run, since that needs the ATPG tool's expected values. On the netlist of the release build (``eco2`` variant) the run passed with 3,697 vectors, 14,735 strobes and 400 cells, none of them wrong. On the copy of ``make check-stil-bad`` with the ``scan_out`` ports of chains 5 and 6 swapped it failed with 1,816 wrong strobes, and the 20 that it lists are all on those two ports. A run takes about 2.5 minutes, nearly all of it the Verilator build.
 
 No ATPG tool is part of this flow, so the file has been read only by the check and the bench above, and not by a tool that it is written for.
+
+Known weaknesses
+----------------
+
+These bear on the chip's integration. The README keeps the full list with the runs that found them.
+
+- The Liberty models cover ``func`` only and are nominal. Their arcs carry no OCV derate, so the chip applies its own to the block's arcs, and the test modes are timed flat with the SDC and SPEF of each mode.
+- Some input pins load the chip's driver with the wire to their port buffer, which the placer put near the logic rather than near the pin. In the models of the release run ``ahb_hwdata[11]`` had 203 fF and ``rst_n`` 141 fF. The models give each pin's capacitance, so the chip's timing sees it, but a weak driver there will have a slow edge.
+- The SDCs under ``constraints/`` source the sign-off command's helper for the port budgets. A tool without it reads the copies in ``sdc/``, whose reference registers were resolved at the slow corner only.
+- The SVF and the STIL file have been read only by the project's own player, check and bench. No tester or ATPG tool has read them.
+- Leaving test mode needs ``rst_n`` and ``ahb_hresetn`` held low, as the SVF's third part does (Interface, section Scan). The block does not protect itself against another exit.
 
 Power model
 -----------
