@@ -21,7 +21,7 @@ First review
      - A_DIN and A_BM need 1.05 to 1.11 ns of hold at slow and 0.41 to 0.43 ns at fast. With a 0.4 ns offset and 0.38 ns clock-to-Q they miss by about 0.34 ns at slow and 0.13 ns at fast, on about 3,300 inputs. The delay cells would take 54,000 um2, 6% of the cell area, out of the 8% allowed for all hold buffers.
      - serious
      - The macro clock branch is at least 1.0 ns early at slow and 0.45 ns at fast after derates. It is set with ideal latencies from the floorplan and built after the tree. Delay cells that remain count against the 8%.
-     - Sign-off hold at the macro inputs in every mode at slow and fast, met in the release run (``runs/2026-12-21-clean-rebuild.rst``, worst hold +0.009 ns at fast over all endpoints). The hold buffer area script on every routed run, 0.91% there.
+     - Sign-off hold at the macro inputs in every mode at slow and fast, met in the release run (``runs/2026-12-21-clean-rebuild.rst``, worst hold +0.009 ns at fast over all endpoints). The hold buffer area script on every routed run, 0.91% there. ``make clock-report`` with sign-off's extraction of the routed block: 2.213 and 0.796 ns in the release run, 1.837 and 0.588 ns in the rebuild of ``runs/2026-12-21-spare-cells-rebuild.rst``, where the loop's placement estimate had given 2.348/0.695 and 2.147/0.612 ns.
    * - R2
      - First AHB-Lite transfer after a fabric reset is lost
      - ``ahb_hresetn`` rises after ``hclk`` edge 0 and the master drives NONSEQ. A two-flop release still holds the slave at edge 2 while HREADYOUT is 1, so the write ends OKAY and is dropped.
