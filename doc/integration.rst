@@ -103,6 +103,28 @@ Clocks
      - up to 20 MHz
      - Asynchronous to both. It may stop when the TAP is not in use.
 
+.. list-table:: Clock insertion delay in the Liberty models of the rebuild of ``runs/2026-12-21-spare-cells-rebuild.rst`` (ns, earliest and latest sink)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 1.303 to 4.187
+     - 0.904 to 2.687
+     - 0.660 to 1.887
+   * - ``hclk``
+     - 0.817 to 1.211
+     - 0.556 to 0.847
+     - 0.406 to 0.635
+   * - ``tck``
+     - 0.504 to 0.829
+     - 0.335 to 0.563
+     - 0.242 to 0.403
+
+The earliest ``clk`` sinks are the SRAMs, whose branch runs ahead of the register tree by design (Plan, section Clock tree), so the chip balances its ``clk`` against the latest figure, which is the register tree's.
+
 The port budgets below count from the mean clock arrival at the block's port registers. The block's Liberty gives its timing from the clock pins with the insertion delay included, so the chip's clock tree can balance the converters' clock and the sink's clock against it.
 
 Port timing
@@ -367,7 +389,7 @@ Known weaknesses
 These bear on the chip's integration. The README keeps the full list with the runs that found them.
 
 - The Liberty models cover ``func`` only and are nominal. Their arcs carry no OCV derate, so the chip applies its own to the block's arcs, and the test modes are timed flat with the SDC and SPEF of each mode.
-- Some input pins load the chip's driver with the wire to their port buffer, which the placer put near the logic rather than near the pin. In the models of the release run ``ahb_hwdata[11]`` had 203 fF and ``rst_n`` 141 fF. The models give each pin's capacitance, so the chip's timing sees it, but a weak driver there will have a slow edge.
+- Some input pins load the chip's driver with the wire to their port buffer, which the placer put near the logic rather than near the pin. In the models of the rebuild of ``runs/2026-12-21-spare-cells-rebuild.rst`` the largest are ``ahb_hwdata[26]`` at 216 fF and ``hclk`` at 195 fF. The models give each pin's capacitance, so the chip's timing sees it, but a weak driver there will have a slow edge.
 - The SDCs under ``constraints/`` source the sign-off command's helper for the port budgets. A tool without it reads the copies in ``sdc/``, whose reference registers were resolved at the slow corner only.
 - The SVF and the STIL file have been read only by the project's own player, check and bench. No tester or ATPG tool has read them.
 - Leaving test mode needs ``rst_n`` and ``ahb_hresetn`` held low, as the SVF's third part does (Interface, section Scan). The block does not protect itself against another exit.

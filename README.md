@@ -8,15 +8,26 @@ The picture is the routed block after the two rounds of the timing ECO (`make la
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/ppmrx.toml --record` on the `eco2` variant ended `SIGNOFF PASS ppmrx: 30 passed; not applicable: frozen, levels, faults, record`, with every group passed in all five modes at slow, fast and typical, and the lock compared. The run was the release run of `runs/2026-12-21-clean-rebuild.rst`: `make signoff` in a clean clone of commit f1b3d46 under an empty environment, built from the RTL of commit 3a75508 at the frozen outline. Its figures are in `runs/signoff.csv`, and `signoff/pending` holds no row.
+The last layout that passed sign-off is the release run of `runs/2026-12-21-clean-rebuild.rst`: `make signoff` in a clean clone of commit f1b3d46 ended `SIGNOFF PASS ppmrx: 30 passed`. Main has moved on from it in four ways, so that layout is no longer what main builds:
 
-That `make signoff` ended with exit 2 all the same, because the shift simulation did not find `FLOW_HOME` in an empty environment. The Makefile exports it since commit 7e029b1, and `make shift-sim` and `make shift-sim-bad` then passed in the same clone. The whole `make signoff` has not been run again after that change.
+- In test mode the core end of the TAP's link leaves `trst_n` out (commit bcda8ad), which removes the reset pulse of no defined width that a fall of `trst_n` put on its 148 flops. The TAP unit bench fails on such a pulse, and did on the old RTL.
+- The floorplan places 765 spare cells in 51 groups over both logic channels (commit 8125c40).
+- The macro offset loop starts each delay cell at the shortest delay gate (commit 8125c40).
+- The ECO judges port paths from the register that sign-off takes as their reference, which hid a 50 ps error at fast, and each round's expected hold slacks are compared with the next extraction (commit 2754d96).
 
-Hold at fast is met with little to spare. The worst endpoint is +0.009 ns (`scan_in[5]` into `u_regs.u_config_receive.data_out[122]`), and the worst flop-to-flop path +0.035 ns. The ECO's second round had expected these above its 0.05 ns margin, and why one of them moved by about 0.04 ns between the two extractions has not been analysed.
+A rebuild of these changes from a clean clone (`runs/2026-12-21-spare-cells-rebuild.rst`) is the source of the figures below. SIGNOFF_VERDICT_PLACEHOLDER
 
-`make pause-check` failed on the RTL of the previous layout (`build/flow7`): a restart written while the time tags paused, and a pause of 30,000 cycles without one, each lost a codeword (`tests/pause/README.rst`). Commit 3a75508 changes the front end for it, and all three cases pass since then.
+The hand-off views for chip integration (LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, STIL, SVF and AHB-Lite procedures, UPF) are built by `make handoff-views` and described in the integration notes, and the small ones are committed in `handoff/`. The release run that makes a release of them, `make signoff SIGNOFF_FLAGS="--release --record"` from a fresh clone followed by `make handoff`, has not been made.
 
-Other known weaknesses are not covered by any check. In test mode a fall of `trst_n` puts a reset pulse of zero width on the 148 core-side flops of the TAP's link to the core. The link's synchronized reset then asserts within two `clk` edges, and an RTL simulation of 20 such falls found no output or register wrong afterwards, but the pulse has not been simulated at gate level. The macro clock branch's offset loop judges by placement parasitics and added one delay cell that a routed trial did not need. The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`, and the bench's ten runs take 46 s, over the 40 s that keeps gate-level simulation and mutants quick. The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles. The ECO chooses each hold cell by the extracted slack plus the cell's own delay, without the changed wire and slew at the pin, and in the release run two endpoints came out 0.03 to 0.04 ns below what it expected (`runs/2026-12-21-clean-rebuild.rst`).
+Weaknesses that no check covers:
+
+- The ECO's hold estimate still misses on rerouted nets whose coupling capacitance changes. In the rebuild, 26 of the 81 endpoints of the first round came out more than 10 ps below their expectation, and in the trial rounds on the release build 4 of 64 (17 to 31 ps) did. The worst hold stayed above +0.02 ns in each (ECO_HOLD_PLACEHOLDER). Two changes to the estimate were made and tried; a third, bounding the cut net by its extraction without coupling, was not tried.
+- The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`. The bench cannot see 2 and 104 from the specification, since they act only in scan shift, and the shift simulation catches both on the netlist. 27 and 102 stand with written arguments, not proofs.
+- Some inputs load the chip's driver with the wire to their port buffer, which the placer put near the logic: up to 216 fF at `ahb_hwdata[26]`, and 195 fF at `hclk`, in the rebuild's models.
+- The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles.
+- The kit's extra DRC decks and the density rules are not run (see below).
+
+The bench's ten runs took 25.7 s of simulation in the release run's sign-off (figure `rtl_simulation_s`), under the 40 s that keeps gate-level simulation and mutants quick. The 46 s given here before could not be found in any run's log.
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
