@@ -258,3 +258,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 0 router markers; antenna 161, 4, 1, then 0; DRC 0 markers, LVS pass; no slew, capacitance or fanout miss; shift simulation stopped on an unset ``FLOW_HOME``, passes after commit 7e029b1
      - 1.74 mm2, 56.6%, hold buffers 0.91%; IR 0.86% decoding, 0.80% BIST
      - ``2026-12-21-clean-rebuild.rst``
+   * - ECO hold estimate: two trial rounds of the changed hold step on the release build (``ecotrial`` variant, from its ``eco`` variant)
+     - ECO and sign-off's extraction, no sign-off run
+     - +0.4105 (slow, own sessions)
+     - 0
+     - +0.0345 (fast, own sessions, every mode), +0.0514 from ports; 4 of 64 endpoints 17 to 31 ps below the ECO's expectation
+     - 
+     - 
+     - 52 delay cells
+     - ``2026-12-21-eco-hold-estimate.rst``

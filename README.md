@@ -4,7 +4,7 @@
 
 ![routed ppmrx](runs/ppmrx_layout.png)
 
-The picture is the routed block after the two rounds of the timing ECO (`make layout-image` on the `eco2` variant of the release run's build, fill cells left out): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them.
+The picture is the routed block of this session's rebuild after the two rounds of the timing ECO (`make layout-image` on its `eco2` variant, fill cells left out, `runs/2026-12-21-spare-cells-rebuild.rst`): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them. The spare cell groups are the short marks in three rows across each channel, most visible where the channel has no other cells.
 
 ## Status
 
