@@ -92,4 +92,73 @@ The first round judged the port paths from the registers that sign-off takes as 
 
 One net, ``u_inner.arrival_apriori[14]``, kept an antenna violation through both rounds: Metal2 at the pin ``_137735_/B`` reads a cumulative ratio of 247.86 against 200. Its driver sits 600 um north of its loads, across the middle macro rows. ``repair_antennas`` put three ``sg13g2_antennanp`` beside the loads, and ``check_antennas`` still counts the Metal2 ratio as if they were not there. The base route had no violation on that net; the first round's route of it has one. It stands in ``signoff/pending``.
 
+The second round listed 13 endpoints. ``make eco2-compare`` timed them on the extraction of ``eco2`` (``make final-parasitics``): the worst hold at fast was +0.0489 ns in every mode (``u_inner.apriori_delay[76]``), +0.0558 ns from a port, and one endpoint, ``u_intlv.outer_addr_delay[142]``, came out 14.3 ps below its expectation.
+
+.. list-table:: The ECO's expectations against the next extraction, at fast over the five modes
+   :header-rows: 1
+
+   * - Round
+     - Endpoints listed
+     - More than 10 ps below
+     - Worst shortfall
+     - Worst hold on the extraction
+   * - 1
+     - 81
+     - 26
+     - 29.7 ps
+     - +0.0409 ns
+   * - 2
+     - 13
+     - 1
+     - 14.3 ps
+     - +0.0489 ns
+
 The final variant (``eco2``) came out at 56.8% utilization, with 968 hold buffers (0.87% of the cell area), 3,173 clock tree buffers and the 765 spare cells (0.49%), all within their targets (``make final-figures``).
+
+Sign-off
+--------
+
+``signoff run signoff/ppmrx.toml --record -j 11 -D work=build/flow`` on the ``eco2`` variant, with the project's checks run beside it::
+
+    PASS  slack        93 of 93 items passed, 1562 s
+    OPEN  antenna      0 of 1 items passed, 440 s
+            fail nets: 1 nets break an antenna rule: u_inner.arrival_apriori[14] on Metal2 at _137735_/B (ratio 239.37, at most 200.00)
+    FAIL  rebuilt      0 of 7 items passed, 0 s
+    SIGNOFF FAIL ppmrx (not signed off): 28 passed; failed: rebuilt; open: antenna; not applicable: frozen, levels, faults, record
+
+The rebuilt check runs first, and it compared the views of the release run, still committed then, with this build's. The views of this build were copied to ``handoff/`` a minute later and committed, and ``signoff run signoff/ppmrx.toml --only rebuilt`` then passed 7 of 7. The antenna row had been written to ``signoff/pending`` before the run, from the ECO's own report.
+
+.. list-table:: Figures, release run against this build
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - This build
+   * - Setup at slow, worst over the modes (ns)
+     - +0.411
+     - +0.633
+   * - Hold at fast, worst over the modes (ns)
+     - +0.009
+     - +0.049
+   * - Cell area (um2), utilization
+     - 1,739,933, 56.6%
+     - 1,749,178, 56.8%
+   * - Hold buffers
+     - 1,045 (0.91%)
+     - 968 (0.87%)
+   * - Spare cells
+     - none
+     - 765 (0.49%)
+   * - Decoding power, IR drop
+     - 154.4 mW, 0.86% (10.4 mV)
+     - 154.7 mW, 0.95% (11.3 mV)
+   * - All-macro BIST power, IR drop
+     - 140.7 mW, 0.80% (9.6 mV)
+     - 140.1 mW, 0.88% (10.6 mV)
+   * - Logic cells
+     - 68,321
+     - 68,203
+
+Beside the sign-off run every project check of ``make signoff`` exited 0: ``eco-compare``, ``eco2-compare`` (both with their misses listed above), ``final-figures``, ``shift-sim`` (``SHIFT PASS``) and ``shift-sim-bad`` (``BREAK CHECK PASS``), ``check-stil`` and ``check-stil-bad``, ``check-handoff`` (models within 2.2, 1.9 and 1.0 ps of flat timing) and ``check-handoff-bad``, ``test-procedures`` and ``test-procedures-bad`` (macro 5, A1, first failing address 300 through the SVF; macro 1, CB1, address 901 over AHB-Lite), ``reset-check`` and ``pause-check`` (3 of 3).
+
+Not done: the build did not come from one ``make signoff``, and its sign-off was not a ``--release`` run. A trial of ``repair_antennas -jumper_only -allow_congestion`` on the ``eco`` database left the antenna violation as it was, so its cause is still open.

@@ -267,3 +267,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - 52 delay cells
      - ``2026-12-21-eco-hold-estimate.rst``
+   * - Rebuild with the TAP link fix, spare cells, the graded offset cell and the new ECO hold estimate (clean clone of 8125c40, ECO of 2754d96)
+     - sign-off, ``SIGNOFF FAIL``: rebuilt (views committed after the run read them; passes on its own afterwards), antenna open
+     - +0.633 (slow)
+     - 0
+     - +0.049 (fast), every mode
+     - 0
+     - 0 router markers; one antenna net over its Metal2 ratio; DRC 0 markers, LVS pass
+     - 1.75 mm2, 56.8%, hold buffers 0.87%, spare cells 0.49%; IR 0.95% decoding, 0.88% BIST
+     - ``2026-12-21-spare-cells-rebuild.rst``

@@ -8,47 +8,52 @@ The picture is the routed block of this session's rebuild after the two rounds o
 
 ## Status
 
-The last layout that passed sign-off is the release run of `runs/2026-12-21-clean-rebuild.rst`: `make signoff` in a clean clone of commit f1b3d46 ended `SIGNOFF PASS ppmrx: 30 passed`. Main has moved on from it in four ways, so that layout is no longer what main builds:
+The last layout that passed sign-off is the release run of `runs/2026-12-21-clean-rebuild.rst`, a clean clone of commit f1b3d46, whose sign-off run ended `SIGNOFF PASS ppmrx: 30 passed` (its `make signoff` then stopped with exit 2 on an unset `FLOW_HOME` in the shift simulation, which commit 7e029b1 fixed). Main has moved on from it in four ways, so that layout is no longer what main builds:
 
 - In test mode the core end of the TAP's link leaves `trst_n` out (commit bcda8ad), which removes the reset pulse of no defined width that a fall of `trst_n` put on its 148 flops. The TAP unit bench fails on such a pulse, and did on the old RTL.
 - The floorplan places 765 spare cells in 51 groups over both logic channels (commit 8125c40).
 - The macro offset loop starts each delay cell at the shortest delay gate (commit 8125c40).
 - The ECO judges port paths from the register that sign-off takes as their reference, which hid a 50 ps error at fast, and each round's expected hold slacks are compared with the next extraction (commit 2754d96).
 
-A rebuild of these changes from a clean clone (`runs/2026-12-21-spare-cells-rebuild.rst`) is the source of the figures below. SIGNOFF_VERDICT_PLACEHOLDER
+A rebuild of these changes from a clean clone (`runs/2026-12-21-spare-cells-rebuild.rst`) is the source of the figures below. Its `signoff run signoff/ppmrx.toml --record` ended `SIGNOFF FAIL ppmrx: 28 passed; failed: rebuilt; open: antenna`. Rebuilt failed because the hand-off views of that build were committed only after the run had read them, and `signoff run --only rebuilt` passed 7 of 7 once they were. The antenna check found one net over its Metal2 ratio (`u_inner.arrival_apriori[14]`, 239 against 200), which both ECO rounds left and which stands in `signoff/pending`. Every other group passed in all five modes: setup +0.633 ns at slow and hold +0.049 ns at fast.
 
 The hand-off views for chip integration (LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, STIL, SVF and AHB-Lite procedures, UPF) are built by `make handoff-views` and described in the integration notes, and the small ones are committed in `handoff/`. The release run that makes a release of them, `make signoff SIGNOFF_FLAGS="--release --record"` from a fresh clone followed by `make handoff`, has not been made.
 
-Weaknesses that no check covers:
+Open items and weaknesses:
 
-- The ECO's hold estimate still misses on rerouted nets whose coupling capacitance changes. In the rebuild, 26 of the 81 endpoints of the first round came out more than 10 ps below their expectation, and in the trial rounds on the release build 4 of 64 (17 to 31 ps) did. The worst hold stayed above +0.02 ns in each (ECO_HOLD_PLACEHOLDER). Two changes to the estimate were made and tried; a third, bounding the cut net by its extraction without coupling, was not tried.
+- The ECO's hold estimate still misses on rerouted nets whose coupling capacitance changes. In the rebuild, 26 of the 81 endpoints of the first round came out more than 10 ps below their expectation, and in the trial rounds on the release build 4 of 64 (17 to 31 ps) did. The worst hold stayed above +0.02 ns in each, and sign-off gave +0.049 ns at fast on the rebuild. Two changes to the estimate were made and tried; a third, bounding the cut net by its extraction without coupling, was not tried.
 - The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`. The bench cannot see 2 and 104 from the specification, since they act only in scan shift, and the shift simulation catches both on the netlist. 27 and 102 stand with written arguments, not proofs.
 - Some inputs load the chip's driver with the wire to their port buffer, which the placer put near the logic: up to 216 fF at `ahb_hwdata[26]`, and 195 fF at `hclk`, in the rebuild's models.
 - The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles.
+- One antenna violation of the rebuild is open (above). Its cause is not known, and a release allows nothing open.
 - The kit's extra DRC decks and the density rules are not run (see below).
 
 The bench's ten runs took 25.7 s of simulation in the release run's sign-off (figure `rtl_simulation_s`), under the 40 s that keeps gate-level simulation and mutants quick. The 46 s given here before could not be found in any run's log.
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
-| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of the release run (`eco2` variant, clean clone of commit f1b3d46, `runs/2026-12-21-clean-rebuild.rst`) |
+| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of the rebuild (`eco2` variant; clean clone of commit 8125c40, ECO of commit 2754d96; `runs/2026-12-21-spare-cells-rebuild.rst`) |
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same |
 | Coverage, 90% of lines and branches | 99.47% of lines, 98.47% of branches | same |
 | Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 18 of 20 (survivors and reasons in `runs/2026-12-20-bench-mutants.rst`) | same |
-| Size: at most 1.5 times 62,000 planned cells | 68,321 cells, buffers and ties aside | same |
-| Setup and hold in all five modes at slow and fast | setup +0.411 ns at slow; hold +0.009 ns at fast (+0.035 ns flop to flop) | same |
-| Slew, capacitance and fanout | no pin over its limit; every `scan_out` port buffered | same |
-| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 2.35 ns at slow, 0.70 ns at fast after the tree (placement parasitics) | `make clock-report` on the release run's build |
-| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.86% (10.4 mV) at 154.4 mW; all-macro BIST 0.80% (9.6 mV) at 140.7 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` after it |
-| Hold buffers under 8% of cell area | 0.91% (1,045 buffers) | `make final-figures` on the `eco2` variant, release run |
-| 56% utilization, rectangle up to 1.5:1 | 56.6%, core 2,733.6 x 2,581.74 um (1.06:1) | same |
-| DRC and LVS with no waiver | DRC 0 markers over the main rules, LVS passes | sign-off run; the kit's extra rules are left out (see below) |
-| Scan chains within 1% of each other | 8 chains of 1,840 and 1,841 flops | `handoff/ppmrx_scan_chains.tsv`, which sign-off's rebuilt check matched to the release run's database |
-| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim` and `make shift-sim-bad` in the release run's clone, after commit 7e029b1 |
-| Four-state reset check | passes, and fails with the core reset undriven | `make reset-check`, release run |
-| Time tag pauses | passes (3 of 3 cases) | `make pause-check`, release run |
+| Size: at most 1.5 times 62,000 planned cells | 68,203 cells, buffers and ties aside | same |
+| Setup and hold in all five modes at slow and fast | setup +0.633 ns at slow; hold +0.049 ns at fast | same |
+| Slew, capacitance and fanout | no pin over its limit | same |
+| Antennas | one net over the Metal2 ratio, open (`signoff/pending`) | same |
+| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 1.84 ns at slow, 0.59 ns at fast on the routed `base` variant with sign-off's extraction (2.15 and 0.61 ns after the tree, placement parasitics) | `make clock-report` with `CLOCK_SPEF_DIR`, rebuild |
+| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.95% (11.3 mV) at 154.7 mW; all-macro BIST 0.88% (10.6 mV) at 140.1 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it, rebuild |
+| Hold buffers under 8% of cell area | 0.87% (968 buffers) | `make final-figures` on the `eco2` variant, rebuild |
+| 56% utilization, rectangle up to 1.5:1 | 56.8%, core 2,733.6 x 2,581.74 um (1.06:1) | same |
+| Spare cells, about 0.5% of cell area in both channels | 765 cells in 51 groups, 0.49% | same |
+| DRC and LVS with no waiver | DRC 0 markers over the main rules, LVS passes | sign-off run, rebuild; the kit's extra rules are left out (see below) |
+| Scan chains within 1% of each other | 8 chains of 1,840 and 1,841 flops | `handoff/ppmrx_scan_chains.tsv` from the rebuild |
+| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim` and `make shift-sim-bad`, rebuild |
+| Hand-off views | the LEF check passes; the models agree with flat timing within 2.2, 1.9 and 1.0 ps at slow, typical and fast; both checks fail their broken views | `make check-handoff` and `make check-handoff-bad`, rebuild |
+| Test procedures | SVF and AHB-Lite files pass on the routed netlist, and fail with a stuck bit planted in one macro and name its first failing address; the STIL check passes and fails two broken copies | `make test-procedures`, `make test-procedures-bad`, `make check-stil`, `make check-stil-bad`, rebuild |
+| Four-state reset check | passes, and fails with the core reset undriven | `make reset-check`, rebuild |
+| Time tag pauses | passes (3 of 3 cases) | `make pause-check`, rebuild |
 
-The release run built every stage from a clean clone with the scripts of commit f1b3d46, and its sign-off read the `eco2` variant. The records of the earlier builds (`build/flow6` to `build/flow8`) keep their own figures.
+The rebuild ran `make gds` in a clean clone of commit 8125c40 under an empty environment, then took the later commits, which change no RTL, constraint or flow script ahead of the ECO, and ran the steps of `make signoff` one by one. The release run of commit f1b3d46 and the earlier builds (`build/flow6` to `build/flow8`) keep their own figures in their records.
 
 DRC runs the kit's main rules only (`extra_rules = false` in the sign-off configuration), as a release of a block of over 10,000 cells does. In the first sign-off run two of the six extra decks, which run flat on one thread, had not ended after two and a half hours, and the other four found nothing. The density rules are not checked, because the block has no metal fill of its own.
 
