@@ -51,17 +51,8 @@ if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count m
 }
 
 # cells and nets before the change
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [$inst getLocation]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  }
-}
+source flow/eco_nets.tcl
+set before [eco_net_snapshot]
 
 # Guides for every net, which the incremental route and the resizer's own estimates build on.
 # The wires already laid stay in the database and the detailed router keeps them.
@@ -89,30 +80,7 @@ global_route -end_incremental -allow_congestion
 
 # Nets whose pins changed or moved lose what is left of their wires and are routed again, as are
 # the new nets. Repair has already taken the wires off the nets that it cut.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
+set rerouted [eco_unroute_changed $before]
 utl::report "ECO: $rerouted nets to route again"
 
 # detailed routing of the changed nets, antenna repair and fill
@@ -123,6 +91,12 @@ if {$rerouted > 0} {
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
     detailed_route {*}$drt_args
+    incr rounds
+  }
+  source flow/eco_antenna_buffers.tcl
+  set rounds 0
+  while {[check_antennas] && $rounds < 2} {
+    eco_antenna_buffers $drt_args
     incr rounds
   }
 }
