@@ -52,7 +52,7 @@ if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count m
 
 # cells and nets before the change
 source flow/eco_nets.tcl
-set before [eco_net_snapshot]
+set eco_snapshot_before [eco_net_snapshot]
 
 # Guides for every net, which the incremental route and the resizer's own estimates build on.
 # The wires already laid stay in the database and the detailed router keeps them.
@@ -80,7 +80,7 @@ global_route -end_incremental -allow_congestion
 
 # Nets whose pins changed or moved lose what is left of their wires and are routed again, as are
 # the new nets. Repair has already taken the wires off the nets that it cut.
-set rerouted [eco_unroute_changed $before]
+set rerouted [eco_unroute_changed $eco_snapshot_before]
 utl::report "ECO: $rerouted nets to route again"
 
 # detailed routing of the changed nets, antenna repair and fill
