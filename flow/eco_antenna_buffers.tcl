@@ -39,8 +39,8 @@ proc eco_antenna_buffers {drt_args} {
   }
   set block [ord::get_db_block]
   set before [eco_net_snapshot]
-  set next [eco_first_free eco_antenna_]
   global_route -start_incremental
+  set added {}
   foreach pin $pins {
     lassign $pin inst_name term_name
     set inst [$block findInst $inst_name]
@@ -54,15 +54,36 @@ proc eco_antenna_buffers {drt_args} {
     set net [$iterm getNet]
     lassign [$inst getLocation] x y
     set um [$block getDbUnitsPerMicron]
-    set name eco_antenna_$next
+    # insert_buffer makes both names unique by appending a number
     insert_buffer -buffer_cell sg13g2_buf_8 \
       -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $term_name"] \
       -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
-      -buffer_name $name -net_name ${name}_net
-    utl::report "ECO antenna: $name on [$net getName] drives [$inst getName]/$term_name"
-    incr next
+      -buffer_name eco_antenna_ -net_name eco_antenna_net_
+    set buffer NULL
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set buffer [$driver getInst]
+      }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "sg13g2_buf_8"} {
+      utl::error FLW 903 "ECO antenna: no buffer drives [$inst getName]/$term_name after insert_buffer"
+    }
+    lappend added $buffer
+    utl::report "ECO antenna: [$buffer getName] on [$net getName] drives [$inst getName]/$term_name"
+  }
+  # Only the new buffers move: every other cell is locked while the legaliser runs, so that the step
+  # routes again only the nets that it cut.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   global_route -end_incremental -allow_congestion
   set rerouted [eco_unroute_changed $before]

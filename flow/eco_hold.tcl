@@ -95,7 +95,7 @@ if {$rerouted > 0} {
   }
   source flow/eco_antenna_buffers.tcl
   set rounds 0
-  while {[check_antennas] && $rounds < 2} {
+  while {[check_antennas] && $rounds < 3} {
     eco_antenna_buffers $drt_args
     incr rounds
   }
