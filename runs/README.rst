@@ -276,3 +276,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 0 router markers; one antenna net over its Metal2 ratio; DRC 0 markers, LVS pass
      - 1.75 mm2, 56.8%, hold buffers 0.87%, spare cells 0.49%; IR 0.95% decoding, 0.88% BIST
      - ``2026-12-21-spare-cells-rebuild.rst``
+   * - Release run, third start (clean clone of 64beb0f, ECO antenna buffer step)
+     - first ECO round; stopped in the second
+     - +0.678 (slow, ECO's own view after repair)
+     - 
+     - +0.003 (fast, ECO's own view)
+     - 0
+     - 0 router markers; ``base`` byte for byte the rebuild's; antenna 11, 1, 1, 1, then 0 after one buffer; ``signoff run --only antenna`` on ``eco`` passed
+     - 73 delay cells, one antenna buffer
+     - ``2026-12-22-release-1.0.rst``

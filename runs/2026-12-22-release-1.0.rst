@@ -1,0 +1,59 @@
+Release 1.0: starts of the release run
+======================================
+
+The release run is one ``make signoff SIGNOFF_FLAGS="--release --record"`` in a clean clone of commit 64beb0f, under ``env -i`` with an empty HOME and no standard input, followed by ``make handoff`` in the same clone (``/var/cache/ppmrx-rel2``, outside the repository). Release 1.0 has not been made: this record covers three starts of that run, none of which reached sign-off. The third start, at commit 64beb0f, began at 04:22 UTC and was stopped by hand at 07:17 UTC, about five minutes into its second ECO round, so that the session could land within its time.
+
+Changes since the rebuild
+-------------------------
+
+The rebuild of ``2026-12-21-spare-cells-rebuild.rst`` left one antenna violation open. The only changes since then are in the ECO, and they make no change to the RTL, the constraints or any flow script that runs before it.
+
+**Cause.** The ``eco2`` variant's DEF shows how the net ``u_inner.arrival_apriori[14]`` was routed. It runs from its driver at y = 1,573 um to its loads at y = 937 to 977 um in three Metal2 runs on the track x = 953 um: 283 um, 136 um and 170 um long. Short Metal3 jogs join them. The run at the bottom carries 57.9 um2 of Metal2 (ratio 239.37 times the 0.2418 um2 of the ``sg13g2_nor2_1`` input), and it ends at ``_137735_/B``. The kit's rule allows a cumulative ratio of 200 on a piece that reaches no diffusion, and 3,200 or more on one that reaches at least 0.16 um2 of it. ``sg13g2_antennanp`` has 2.0154 um2. The three antenna rounds of each ECO round placed six diodes beside the loads (``ANTENNA_237`` to ``ANTENNA_242``). The router joined each of them to the net through Metal3 or above, for example ``ANTENNA_240`` by a Metal3 wire from x = 945.1 to 953.8 um at y = 971.5 um. The Metal2 piece at the gate therefore reached no diode, and its bound stayed 200 in every round.
+
+**Fix.** ``flow/eco_antenna_buffers.tcl`` runs after the ECO's diode rounds. It reads the pins that ``check_antennas`` still names under a violated ratio, and gives each such pin a ``sg13g2_buf_8`` of its own, placed beside it. That cell's input gate is 0.7254 um2, three times the gate that it relieves. Every other cell is locked while the legaliser places the new buffers. The nets that changed are then routed again, and the step repeats up to three times. The bookkeeping of changed nets moved to ``flow/eco_nets.tcl``, which the ECO's main step uses as well.
+
+Trials and failed starts on the way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Script
+     - Result
+   * - Buffer step alone on the rebuild's ``eco2`` database (8 threads, cells not locked)
+     - 08c8cca
+     - One buffer. The legaliser moved neighbours, so 42 nets were routed again. Then 0 antenna violations and 0 router markers.
+   * - First release start
+     - 08c8cca
+     - Stopped by hand after 31 minutes, in detailed routing of ``base``. A trial ECO round showed that a global named ``before`` in ``flow/eco_hold_cells.tcl`` overwrote the step's snapshot, which then marked 86,985 nets as changed instead of 2,004 (fixed in 0814f5c).
+   * - Full ECO round on the rebuild's ``base`` (4 threads), and the second release start (8 threads)
+     - 0814f5c
+     - Both behaved alike. The first buffer round routed 42 nets again, and one of them, ``net36600``, came out over the Metal4 ratio (242.16 against 200 at ``_186445_/A2`` and ``_193051_/A2``). The second buffer round then stopped on the buffer's name: ``insert_buffer`` appends a number to the name that it is given, so ``eco_antenna_0`` became ``eco_antenna_038087``, and the next round read that as a bad octal number. The second release start ended with exit 2 in the ``eco`` step.
+   * - Buffer step alone on the rebuild's ``eco`` database (4 threads, other cells locked)
+     - 64beb0f
+     - One buffer. Two nets were routed again, then 0 antenna violations.
+
+The ``base`` variant of the second release start was byte for byte that of the rebuild (``6_final.def``, MD5 daeba841). Both ran the same flow scripts at eight threads.
+
+The third start
+---------------
+
+Commit 64beb0f, eight threads, as ``make signoff`` runs it. Times are wall-clock on a machine shared with other runs until 04:40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make gds`` (``base``)
+     - 0 router markers. ``6_final.def`` byte for byte the rebuild's (MD5 daeba841), as in the second start. 74 minutes in the second start, about 85 here.
+   * - ``make routed-parasitics``
+     - ``PASS parasitics 3 of 3``
+   * - ``make eco`` (first round)
+     - Before: setup +0.299 ns at slow, hold -0.091 ns at fast, 15 hold endpoints failing, 387 slew and 1 capacitance misses. After repair: setup +0.678 ns, hold +0.003 ns in the ECO's own view, 11 slew misses, as in the rebuild. 73 delay cells for the 73 endpoints under the 0.05 ns margin, as in the rebuild. 2,004 nets routed again. Antenna nets after the route and after each diode round: 11, 1, 1, 1, on ``u_inner.arrival_apriori[14]`` as in the rebuild. Then one buffer round: ``eco_antenna_38064`` (``sg13g2_buf_8``) drives ``_137735_/B``, two nets routed again, 0 router markers and 0 antenna nets. Fill and the ``eco`` variant's GDS followed.
+   * - ``signoff run signoff/ppmrx.toml --only antenna --out build/signoff/antenna-eco -D work=build/flow -D variant=eco``, by hand beside the run
+     - ``PASS antenna 1 of 1 items passed, 80 s`` on the ``eco`` variant's ``6_final.odb``. The same check on the rebuild's ``eco2`` variant had found the one net.
+   * - ``make eco-parasitics`` and ``make eco2``
+     - ``PASS parasitics 3 of 3`` on ``eco``. The second round's timing before repair read setup +0.679 ns at slow, hold +0.035 ns at fast, no failing endpoint and 17 slew misses, the same four lines as the rebuild's second round. Stopped at 07:17 UTC, before any repair.
+
+Not done in this session: the second ECO round, the final extraction, the hand-off views, the sign-off run with ``--release --record``, the BIST power and IR run, the project checks and ``make handoff``. The committed views in ``handoff/`` are still those of the rebuild, and the step's effect on them is unknown until the release run builds its own. The layout picture is still that of the rebuild.

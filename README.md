@@ -8,16 +8,17 @@ The picture is the routed block of this session's rebuild after the two rounds o
 
 ## Status
 
-The last layout that passed sign-off is the release run of `runs/2026-12-21-clean-rebuild.rst`, a clean clone of commit f1b3d46, whose sign-off run ended `SIGNOFF PASS ppmrx: 30 passed` (its `make signoff` then stopped with exit 2 on an unset `FLOW_HOME` in the shift simulation, which commit 7e029b1 fixed). Main has moved on from it in four ways, so that layout is no longer what main builds:
+The last layout that passed sign-off is the release run of `runs/2026-12-21-clean-rebuild.rst`, a clean clone of commit f1b3d46, whose sign-off run ended `SIGNOFF PASS ppmrx: 30 passed` (its `make signoff` then stopped with exit 2 on an unset `FLOW_HOME` in the shift simulation, which commit 7e029b1 fixed). Main has moved on from it in five ways, so that layout is no longer what main builds:
 
 - In test mode the core end of the TAP's link leaves `trst_n` out (commit bcda8ad), which removes the reset pulse of no defined width that a fall of `trst_n` put on its 148 flops. The TAP unit bench fails on such a pulse, and did on the old RTL.
 - The floorplan places 765 spare cells in 51 groups over both logic channels (commit 8125c40).
 - The macro offset loop starts each delay cell at the shortest delay gate (commit 8125c40).
 - The ECO judges port paths from the register that sign-off takes as their reference, which hid a 50 ps error at fast, and each round's expected hold slacks are compared with the next extraction (commit 2754d96).
+- The ECO gives a gate pin that its diode rounds leave over an antenna ratio a buffer of its own beside it (commits 08c8cca, 0814f5c and 64beb0f). This answers the one antenna violation of the rebuild below, whose diodes the router had joined to the net only through Metal3 or above (`runs/2026-12-22-release-1.0.rst`).
 
-A rebuild of these changes from a clean clone (`runs/2026-12-21-spare-cells-rebuild.rst`) is the source of the figures below. Its `signoff run signoff/ppmrx.toml --record` ended `SIGNOFF FAIL ppmrx: 28 passed; failed: rebuilt; open: antenna`. Rebuilt failed because the hand-off views of that build were committed only after the run had read them, and `signoff run --only rebuilt` passed 7 of 7 once they were. The antenna check found one net over its Metal2 ratio (`u_inner.arrival_apriori[14]`, 239 against 200), which both ECO rounds left and which stands in `signoff/pending`. Every other group passed in all five modes: setup +0.633 ns at slow and hold +0.049 ns at fast.
+A rebuild of these changes from a clean clone (`runs/2026-12-21-spare-cells-rebuild.rst`) is the source of the figures below. Its `signoff run signoff/ppmrx.toml --record` ended `SIGNOFF FAIL ppmrx: 28 passed; failed: rebuilt; open: antenna`. Rebuilt failed because the hand-off views of that build were committed only after the run had read them, and `signoff run --only rebuilt` passed 7 of 7 once they were. The antenna check found one net over its Metal2 ratio (`u_inner.arrival_apriori[14]`, 239 against 200), which both ECO rounds left. It was then in `signoff/pending`; the row was dropped with the buffer step above. Every other group passed in all five modes: setup +0.633 ns at slow and hold +0.049 ns at fast.
 
-The hand-off views for chip integration (LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, STIL, SVF and AHB-Lite procedures, UPF) are built by `make handoff-views` and described in the integration notes, and the small ones are committed in `handoff/`. The release run that makes a release of them, `make signoff SIGNOFF_FLAGS="--release --record"` from a fresh clone followed by `make handoff`, has not been made.
+The hand-off views for chip integration (LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, STIL, SVF and AHB-Lite procedures, UPF) are built by `make handoff-views` and described in the integration notes, and the small ones are committed in `handoff/`. Release 1.0 has not been made. Its run, `make signoff SIGNOFF_FLAGS="--release --record"` from a fresh clone under `env -i` with an empty HOME followed by `make handoff`, takes about five hours on eight threads. Two starts in this session stopped in the ECO on faults of the new antenna step, which were fixed. A third start, at commit 64beb0f, built `base` byte for byte as the rebuild had it and ran the first ECO round: the buffer step gave `_137735_/B` a buffer, routed two nets again and left no antenna violation and no router marker; sign-off's antenna check alone (`--only antenna`, `-D variant=eco`) passed on that variant. That start was stopped in its second ECO round, so that this session could land, and the whole sign-off run has not run on it. The release run is left for the next session, started at its beginning.
 
 Open items and weaknesses:
 
@@ -25,7 +26,7 @@ Open items and weaknesses:
 - The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`. The bench cannot see 2 and 104 from the specification, since they act only in scan shift, and the shift simulation catches both on the netlist. 27 and 102 stand with written arguments, not proofs.
 - Some inputs load the chip's driver with the wire to their port buffer, which the placer put near the logic: up to 216 fF at `ahb_hwdata[26]`, and 195 fF at `hclk`, in the rebuild's models.
 - The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles.
-- One antenna violation of the rebuild is open (above). Its cause is not known, and a release allows nothing open.
+- The antenna buffer step has run on the rebuild's databases and in the first ECO round of the release build, but not yet under a whole sign-off run. The committed hand-off views come from the rebuild, before the step. The release run will show whether the step changed any of them.
 - The kit's extra DRC decks and the density rules are not run (see below).
 
 The bench's ten runs took 25.7 s of simulation in the release run's sign-off (figure `rtl_simulation_s`), under the 40 s that keeps gate-level simulation and mutants quick. The 46 s given here before could not be found in any run's log.
@@ -39,7 +40,7 @@ The bench's ten runs took 25.7 s of simulation in the release run's sign-off (fi
 | Size: at most 1.5 times 62,000 planned cells | 68,203 cells, buffers and ties aside | same |
 | Setup and hold in all five modes at slow and fast | setup +0.633 ns at slow; hold +0.049 ns at fast | same |
 | Slew, capacitance and fanout | no pin over its limit | same |
-| Antennas | one net over the Metal2 ratio, open (`signoff/pending`) | same |
+| Antennas | one net over the Metal2 ratio in the rebuild (no longer in `signoff/pending`); no net in the ECO's own `check_antennas` after the release build's first round (one buffer), and `signoff run --only antenna` on that `eco` variant passed 1 of 1 | rebuild; first ECO round of the release build of commit 64beb0f |
 | Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 1.84 ns at slow, 0.59 ns at fast on the routed `base` variant with sign-off's extraction (2.15 and 0.61 ns after the tree, placement parasitics) | `make clock-report` with `CLOCK_SPEF_DIR`, rebuild |
 | Static IR drop at most 1.6% per rail at the workload's power | decoding 0.95% (11.3 mV) at 154.7 mW; all-macro BIST 0.88% (10.6 mV) at 140.1 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it, rebuild |
 | Hold buffers under 8% of cell area | 0.87% (968 buffers) | `make final-figures` on the `eco2` variant, rebuild |
@@ -84,7 +85,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | `make ci` | The test command that CI runs: `signoff run` of lock, design, bench, coverage and mutants; the flow through placement with its scan chains and its constraint and floorplan checks; `signoff run --early` on the placed database; the four-state reset check |
 | `make signoff` | Every stage to GDS, sign-off's extraction of the routed block, the timing ECO in two rounds, sign-off's extraction of the final variant, the hand-off views, then `signoff run` on `signoff/ppmrx.toml` (with `SIGNOFF_FLAGS`, `--record` by default and `--release --record` for a release), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), and every project check below with its broken-input twin |
 | `make cts`, `make grt`, `make route`, `make gds` | The later flow stages |
-| `make routed-parasitics`, `make eco`, `make eco-parasitics`, `make eco2` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: a port buffer for each output port driven by a cell other than a buffer (`flow/eco_ports.tcl`), slew and capacitance repair, buffers at macro inputs and drivers that long wires still leave over their limits (`flow/eco_long_wires.tcl`), setup repair, delay cells in front of the hold endpoints chosen on the extracted slack and the cell's own delay (`flow/eco_hold_cells.tcl`), then routing of the changed nets), which writes the `eco` variant; then sign-off's extraction of that variant and a second round on it, which writes the `eco2` variant that sign-off reads |
+| `make routed-parasitics`, `make eco`, `make eco-parasitics`, `make eco2` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: a port buffer for each output port driven by a cell other than a buffer (`flow/eco_ports.tcl`), slew and capacitance repair, buffers at macro inputs and drivers that long wires still leave over their limits (`flow/eco_long_wires.tcl`), setup repair, delay cells in front of the hold endpoints chosen on the extracted slack and the cell's own delay (`flow/eco_hold_cells.tcl`), then routing of the changed nets with up to three rounds of antenna diodes and, for a gate pin that they leave over its ratio, up to three rounds of a `sg13g2_buf_8` of its own beside it (`flow/eco_antenna_buffers.tcl`)), which writes the `eco` variant; then sign-off's extraction of that variant and a second round on it, which writes the `eco2` variant that sign-off reads |
 | `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim` | Clock arrivals by branch, timing at each corner, utilization, hold buffer and spare cell area of the routed database, and the scan shift simulation |
 | `make handoff-views`, `make handoff` | The hand-off views of the final database in `build/handoff` (GDS, netlists, LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, test procedures, power model and a manifest); `make handoff` also copies the small text views to `handoff/` for a commit |
 | `make check-handoff`, `make check-stil`, `make test-procedures` | The LEF abstract against the pin edges and supply taps, and the Liberty models against flat timing; the STIL protocol against the chain order, TAP, SDCs and shift simulation; the SVF and AHB-Lite test procedures replayed on the final netlist |
