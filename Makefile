@@ -100,7 +100,10 @@ final-parasitics:
 	signoff run signoff/ppmrx.toml --only parasitics --out $(FINAL_ROUTED) -D work=$(WORK)
 
 # Every check runs even when an earlier one fails, and the target fails if any did. The release run gives
-# SIGNOFF_FLAGS="--release --record".
+# SIGNOFF_FLAGS=--release. signoff 1.6d refuses --release together with --record ("CI and releases compare
+# figures with the record; write it in a run of your own"), so a release compares its figures with the
+# committed runs/signoff.csv, and the record of a new build is written by a run of its own:
+# signoff run signoff/ppmrx.toml --record -D work=build/flow.
 SIGNOFF_FLAGS ?= --record
 HANDOFF_BUILT = HANDOFF_SPEF=$(FINAL_ROUTED)/parasitics STIL_FILE=$(HANDOFF)/ppmrx_scan.stil STIL_CHAINS=$(HANDOFF)/ppmrx_scan_chains.tsv
 signoff: gds
