@@ -50,7 +50,7 @@ The models cover the functional mode (``func``) only. For the test modes the chi
 
 The models are written from ``func``'s constraints without ``set_driving_cell``, ``set_load`` and the 5% OCV derates. ``write_timing_model`` counts a driving cell or a port load into every arc, and it leaves derates out in any case, so the chip applies its own OCV to the block's arcs as it does to its own paths. The writer also leaves out the wire of an output's own net (up to 40 fF here), so the target gives each output that wire as its load before the model is written. The output tables are then indexed by the load outside the block.
 
-``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. On the release database the largest difference over the 670 arcs was 2.2 ps at slow, 1.6 ps at typical and 0.9 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later.
+``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. In the release run (``runs/2026-12-22-release-1.0.rst``, fourth start) the largest difference over the 670 arcs was 2.2 ps at slow, 1.9 ps at typical and 1.0 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later.
 
 Supplies
 --------

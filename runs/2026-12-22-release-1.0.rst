@@ -57,3 +57,40 @@ Commit 64beb0f, eight threads, as ``make signoff`` runs it. Times are wall-clock
      - ``PASS parasitics 3 of 3`` on ``eco``. The second round's timing before repair read setup +0.679 ns at slow, hold +0.035 ns at fast, no failing endpoint and 17 slew misses, the same four lines as the rebuild's second round. Stopped at 07:17 UTC, before any repair.
 
 Not done in this session: the second ECO round, the final extraction, the hand-off views, the sign-off run with ``--release --record``, the BIST power and IR run, the project checks and ``make handoff``. The committed views in ``handoff/`` are still those of the rebuild, and the step's effect on them is unknown until the release run builds its own. The layout picture is still that of the rebuild.
+
+The fourth start: the release run
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS="--release --record"`` in a fresh clone of commit ba3f58b under ``env -i`` with an empty HOME, started at 07:40 UTC on 2026-12-22 with eight threads, then ``make handoff``. Its log is ``signoff.log`` of the run folder, which is a build folder and not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make gds``, ``routed-parasitics``, ``eco``
+     - As in the third start: ``base`` routed with 0 router markers; the first ECO round's antenna rounds 11, 1, 1, 1, then ``eco_antenna_38064`` on ``_137735_/B``, two nets routed again.
+   * - ``eco-parasitics``, ``eco2``, ``final-parasitics``
+     - The second round's timing before repair read setup +0.679 ns at slow, hold +0.035 ns at fast, 17 slew misses, the rebuild's four lines again. Both extractions ``PASS parasitics 3 of 3``. The whole build through the final extraction and the hand-off views ended at about 09:55 UTC.
+   * - ``signoff run signoff/ppmrx.toml --release --record -D work=build/flow``
+     - ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`` (exit 2). signoff 1.6d refuses the two flags together, so the release's own sign-off step did not run. ``make signoff`` went on with the other checks and ended with exit 2.
+   * - ``signoff run signoff/ppmrx_bist.toml --only power,ir``
+     - ``PASS power 5 of 5``, ``PASS ir 2 of 2``: 140.15 mW, 0.88% (10.6 mV)
+   * - ``make eco-compare``, ``make eco2-compare``
+     - Listed misses, as in the rebuild. First round: 81 endpoints, largest disagreement +57.5 ps at ``u_chbuf.g_macro[1].u_sram.dout[1]``, 26 endpoints more than 10 ps below their expectation (the worst 29.7 ps, ``u_llr_b0.u_sram.dout[47]``); worst hold at fast +0.041 ns in every mode, from ports +0.057 ns. Second round: 13 endpoints, largest disagreement -14.3 ps at ``u_intlv.outer_addr_delay[142]``; worst hold at fast +0.049 ns in every mode, from ports +0.056 ns.
+   * - ``make final-figures``
+     - pass: 1,749,185 um2 of cells without fill, utilization 56.8%, 968 hold buffers (0.87%), 3,173 clock tree buffers, 765 spare cells (0.49%; 435 north and 330 south of the middle)
+   * - ``make shift-sim``, ``make shift-sim-bad``
+     - ``SHIFT PASS`` through 8 chains of 1,841 and 1,840 flops; the cut of chain 5 fails
+   * - ``make check-stil``, ``make check-stil-bad``
+     - ``STIL CHECK PASS``; both broken copies fail
+   * - ``make check-handoff``, ``make check-handoff-bad``
+     - LEF check pass (218 ports, 6 VDD and 6 VSS pins at the taps); Liberty models against flat timing: 670 arcs each, largest differences 2.2, 1.9 and 1.0 ps at slow, typical and fast; both broken views fail
+   * - ``make test-procedures``, ``make test-procedures-bad``
+     - ``PROCEDURES PASS`` (SVF 3,081 TCK cycles with 177 TDO bits compared, AHB-Lite file 22 accesses); ``FAULT CHECK PASS``: with bit 5 of address 901 stuck in macro CB1 both replays fail and name the macro and address 901
+   * - ``make reset-check``, ``make pause-check``
+     - 8 passed, 0 failed; ``PAUSE PASS``, 3 of 3 cases
+   * - ``make handoff``
+     - exit 0, manifest of 28 files. Of the committed views only the three Liberty models changed: the largest change of a table value is 0.7 ps at slow, 6.7 ps at typical and 0.3 ps at fast (the message of commit 2ac90b7 gave 0.7 ps for all three, which holds for slow only). LEF, chain order, STIL and spare cell list are byte for byte the rebuild's. Commit 2ac90b7 takes the release build's models.
+
+The release's sign-off step then ran on its own in the same clone, moved to commit 2ac90b7 (the release build's Liberty models and the Makefile note that a release gives ``--release`` alone), and on the same build: ``signoff run signoff/ppmrx.toml --release -D work=build/flow`` under ``env -i``, started at 14:17 UTC. Beside it, in a second clone of 2ac90b7 whose ``build`` is the same folder, ``signoff run signoff/ppmrx.toml --record --out build/signoff/record -D work=build/flow`` renews the record. The start of both runs came late because this session lost several hours to interruptions between its steps.

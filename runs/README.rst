@@ -285,3 +285,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 0 router markers; ``base`` byte for byte the rebuild's; antenna 11, 1, 1, 1, then 0 after one buffer; ``signoff run --only antenna`` on ``eco`` passed
      - 73 delay cells, one antenna buffer
      - ``2026-12-22-release-1.0.rst``
+   * - Release run, fourth start (``make signoff`` in a fresh clone of ba3f58b, then ``make handoff``)
+     - project checks pass; the sign-off step refused ``--release --record`` (``SIGNOFF ERROR``, exit 2); ``--release`` and ``--record`` runs on the same build at 2ac90b7 started after it
+     - ECO before second round +0.679 (slow)
+     - 
+     - +0.049 (fast), every mode, in ``make eco2-compare``
+     - 
+     - antenna 0 in the ECO's own check; shift, STIL, hand-off views, procedures, reset and pause checks pass
+     - 1.75 mm2, 56.8%, hold buffers 0.87%, spare cells 0.49%; IR 0.88% BIST
+     - ``2026-12-22-release-1.0.rst``
