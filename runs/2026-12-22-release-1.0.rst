@@ -94,3 +94,5 @@ The fourth start: the release run
      - exit 0, manifest of 28 files. Of the committed views only the three Liberty models changed: the largest change of a table value is 0.7 ps at slow, 6.7 ps at typical and 0.3 ps at fast (the message of commit 2ac90b7 gave 0.7 ps for all three, which holds for slow only). LEF, chain order, STIL and spare cell list are byte for byte the rebuild's. Commit 2ac90b7 takes the release build's models.
 
 The release's sign-off step then ran on its own in the same clone, moved to commit 2ac90b7 (the release build's Liberty models and the Makefile note that a release gives ``--release`` alone), and on the same build: ``signoff run signoff/ppmrx.toml --release -D work=build/flow`` under ``env -i``, started at 14:17 UTC. Beside it, in a second clone of 2ac90b7 whose ``build`` is the same folder, ``signoff run signoff/ppmrx.toml --record --out build/signoff/record -D work=build/flow`` renews the record. The start of both runs came late because this session lost several hours to interruptions between its steps.
+
+Both runs were killed by the kernel's out-of-memory killer, the ``--release`` run at 14:30 UTC and the ``--record`` run at 14:36 UTC (exit 137; the kernel log names a python3 process of 11.5 GB resident beside an openroad process of about 3 GB). Two whole sign-off runs on this block do not fit in the machine's 47 GB side by side. Before they stopped, the ``--release`` run had passed lock, rebuilt (7 of 7, with the views of commit 2ac90b7), design, size, bench, coverage, structure, equiv, antenna (1 of 1 on the final ``eco2`` variant, 449 s), gatesim and placement; the ``--record`` run had passed the same and grid, mutants, rtl, crossings and macros. Neither reached timing, power, IR, DRC or LVS, so neither gave a verdict. The session ended before a single run could be started again: the release's sign-off step is still to run, alone, as ``signoff run signoff/ppmrx.toml --release -D work=build/flow`` on this build or in a new release run, followed by the ``--record`` run after it.

@@ -286,7 +286,7 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 73 delay cells, one antenna buffer
      - ``2026-12-22-release-1.0.rst``
    * - Release run, fourth start (``make signoff`` in a fresh clone of ba3f58b, then ``make handoff``)
-     - project checks pass; the sign-off step refused ``--release --record`` (``SIGNOFF ERROR``, exit 2); ``--release`` and ``--record`` runs on the same build at 2ac90b7 started after it
+     - project checks pass; the sign-off step refused ``--release --record`` (``SIGNOFF ERROR``, exit 2); ``--release`` and ``--record`` runs on the same build at 2ac90b7, side by side, were killed for memory before timing
      - ECO before second round +0.679 (slow)
      - 
      - +0.049 (fast), every mode, in ``make eco2-compare``

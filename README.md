@@ -18,7 +18,7 @@ The last layout that passed sign-off is the release run of `runs/2026-12-21-clea
 
 A rebuild of these changes from a clean clone (`runs/2026-12-21-spare-cells-rebuild.rst`) is the source of the figures below. Its `signoff run signoff/ppmrx.toml --record` ended `SIGNOFF FAIL ppmrx: 28 passed; failed: rebuilt; open: antenna`. Rebuilt failed because the hand-off views of that build were committed only after the run had read them, and `signoff run --only rebuilt` passed 7 of 7 once they were. The antenna check found one net over its Metal2 ratio (`u_inner.arrival_apriori[14]`, 239 against 200), which both ECO rounds left. It was then in `signoff/pending`; the row was dropped with the buffer step above. Every other group passed in all five modes: setup +0.633 ns at slow and hold +0.049 ns at fast.
 
-The hand-off views for chip integration (LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, STIL, SVF and AHB-Lite procedures, UPF) are built by `make handoff-views` and described in the integration notes, and the small ones are committed in `handoff/`. Release 1.0 has not been declared. Its run (`runs/2026-12-22-release-1.0.rst`, fourth start) was `make signoff SIGNOFF_FLAGS="--release --record"` from a fresh clone of commit ba3f58b under `env -i` with an empty HOME, then `make handoff`. It built every variant (the first ECO round's antenna buffer as in the third start, after which the ECO's own `check_antennas` found no net), and every project check in it passed or failed its broken input as it should: BIST power 140.15 mW with IR 0.88%, shift simulation, STIL, hand-off views (models within 2.2, 1.9 and 1.0 ps of flat timing), test procedures with the planted fault, reset and pause checks; the ECO comparisons are listed misses as before. Its sign-off step did not run: signoff 1.6d refuses `--release` beside `--record` (`SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`), so `make signoff` ended with exit 2. The release gives `--release` alone from now on (Makefile). `make handoff` changed only the three Liberty models, by at most 6.7 ps in a table value, and commit 2ac90b7 holds them. The release's sign-off step, `signoff run signoff/ppmrx.toml --release` in the same clone moved to 2ac90b7 and on the same build, and a `--record` run beside it, were running when this was written; their verdicts are in the run record once they end.
+The hand-off views for chip integration (LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, STIL, SVF and AHB-Lite procedures, UPF) are built by `make handoff-views` and described in the integration notes, and the small ones are committed in `handoff/`. Release 1.0 has not been declared. Its run (`runs/2026-12-22-release-1.0.rst`, fourth start) was `make signoff SIGNOFF_FLAGS="--release --record"` from a fresh clone of commit ba3f58b under `env -i` with an empty HOME, then `make handoff`. It built every variant (the first ECO round's antenna buffer as in the third start, after which the ECO's own `check_antennas` found no net), and every project check in it passed or failed its broken input as it should: BIST power 140.15 mW with IR 0.88%, shift simulation, STIL, hand-off views (models within 2.2, 1.9 and 1.0 ps of flat timing), test procedures with the planted fault, reset and pause checks; the ECO comparisons are listed misses as before. Its sign-off step did not run: signoff 1.6d refuses `--release` beside `--record` (`SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`), so `make signoff` ended with exit 2. The release gives `--release` alone from now on (Makefile). `make handoff` changed only the three Liberty models, by at most 6.7 ps in a table value, and commit 2ac90b7 holds them. The release's sign-off step, `signoff run signoff/ppmrx.toml --release` in the same clone moved to 2ac90b7 and on the same build, and a `--record` run beside it, were started side by side and both were killed by the out-of-memory killer after about 15 minutes, with lock, rebuilt, antenna (on the final variant) and eleven other groups passed and no timing, power, IR, DRC or LVS verdict. The release's sign-off step is therefore still to run, alone; until it does, no release is declared and the figures below stay those of the rebuild.
 
 Open items and weaknesses:
 
@@ -26,7 +26,7 @@ Open items and weaknesses:
 - The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`. The bench cannot see 2 and 104 from the specification, since they act only in scan shift, and the shift simulation catches both on the netlist. 27 and 102 stand with written arguments, not proofs.
 - Some inputs load the chip's driver with the wire to their port buffer, which the placer put near the logic: up to 216 fF at `ahb_hwdata[26]`, and 195 fF at `hclk`, in the rebuild's models.
 - The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles.
-- The antenna buffer step has run in both ECO rounds of the release build, and sign-off's antenna check passed on its `eco` variant alone (third start). The committed hand-off views are the release build's (commit 2ac90b7); a whole sign-off run of that build had not ended when this was written.
+- The antenna buffer step has run in both ECO rounds of the release build, and sign-off's antenna check passed on its `eco` variant alone (third start). The committed hand-off views are the release build's (commit 2ac90b7); both sign-off runs of that build were killed for memory before timing (run record, fourth start).
 - The kit's extra DRC decks and the density rules are not run (see below).
 
 The bench's ten runs took 25.7 s of simulation in the release run's sign-off (figure `rtl_simulation_s`), under the 40 s that keeps gate-level simulation and mutants quick. The 46 s given here before could not be found in any run's log.
