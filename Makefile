@@ -21,7 +21,7 @@ export TMPDIR = /tmp
 
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
-.PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 eco-compare eco2-compare final-parasitics signoff flow-ci check-constraints check-floorplan \
+.PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 eco-compare eco2-compare eco-bound-trial final-parasitics signoff flow-ci check-constraints check-floorplan \
 	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check pause-check ci clean-flow
 
 # flow stages
@@ -93,6 +93,23 @@ eco-compare eco2-compare:
 	  > $(CHECKS)/$@.log 2>&1; status=$$?; \
 	grep -E '^(func|shift|capture|bist|jtag):|^largest|^FAIL|^ECO HOLD' $(CHECKS)/$@.log; \
 	if [ $$status -eq 1 ]; then echo "$@: expectations missed, a listed miss"; elif [ $$status -ne 0 ]; then exit $$status; fi
+
+# Trial of the ECO's hold bound (flow/eco_hold_bound.tcl): the first ECO round on the routed block with
+# ECO_HOLD_BOUND=1, as the variant ecobound, then sign-off's extraction of it and the comparison of its
+# expected hold slacks. The release flow leaves the bound off; runs/2026-12-22-eco-hold-bound.rst has the trial.
+BOUND = $(WORK)/results/ihp-sg13g2/ppmrx/ecobound
+BOUND_ROUTED = build/signoff/ecobound-routed
+eco-bound-trial: $(MACRO_LIBS)
+	ECO_HOLD_BOUND=1 $(ORFS) FLOW_VARIANT=ecobound RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(RESULTS) ECO_SPEF_DIR=$(ROUTED)/parasitics run
+	test -f $(BOUND)/5_route.odb
+	$(ORFS) FLOW_VARIANT=ecobound do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	signoff run signoff/ppmrx.toml --only parasitics --out $(BOUND_ROUTED) -D work=$(WORK) -D variant=ecobound
+	mkdir -p $(CHECKS)
+	$(ECO_COMPARE) --out $(CHECKS)/eco-bound-compare $(BOUND)/eco_hold_expected.tsv $(BOUND)/6_final.odb \
+	  $(BOUND_ROUTED)/parasitics > $(CHECKS)/eco-bound-compare.log 2>&1; status=$$?; \
+	grep -E '^(func|shift|capture|bist|jtag):|^largest|^FAIL|^ECO HOLD' $(CHECKS)/eco-bound-compare.log; \
+	if [ $$status -eq 1 ]; then echo "eco-bound-trial: expectations missed"; elif [ $$status -ne 0 ]; then exit $$status; fi
 
 # sign-off's extraction of the final variant, which the hand-off views and the ECO's comparison read
 FINAL_ROUTED = build/signoff/final-routed

@@ -50,6 +50,13 @@ if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count m
   exit
 }
 
+# With ECO_HOLD_BOUND=1, what each register pin near the hold margin would lose if its net's new route had
+# no coupling capacitance, measured before anything changes (flow/eco_hold_bound.tcl).
+if {[info exists ::env(ECO_HOLD_BOUND)] && $::env(ECO_HOLD_BOUND) eq "1"} {
+  source flow/eco_hold_bound.tcl
+  set eco_hold_losses [eco_hold_bound_losses [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}]]
+}
+
 # cells and nets before the change
 source flow/eco_nets.tcl
 set eco_snapshot_before [eco_net_snapshot]

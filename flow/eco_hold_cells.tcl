@@ -195,6 +195,55 @@ foreach entry [lsort -real -index 0 $ranked] {
 }
 utl::report "ECO hold: [llength $endpoints] endpoints under the $hold_margin ns margin on the extracted parasitics"
 
+# With ECO_HOLD_BOUND=1 every register pin on a net that gets a cell is judged by the extraction less what it
+# would lose if the net's new route had no coupling capacitance (flow/eco_hold_bound.tcl), and a pin that the
+# bound puts under the margin gets a cell of its own. Nets that an earlier step changed carry an estimate
+# rather than the extraction, and their pins keep it.
+set raw $extracted
+set losses [dict create]
+if {[info exists eco_hold_losses]} {
+  set changed 0
+  dict for {pin loss} $eco_hold_losses {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq "" || [eco_net_changed $eco_snapshot_before [[sta::sta_to_db_pin $sta_pin] getNet]]} {
+      incr changed
+    } else {
+      dict set losses $pin $loss
+    }
+  }
+  set unbounded 0
+  foreach pin $endpoints {
+    if {![dict exists $losses $pin]} {
+      incr unbounded
+    }
+  }
+  set cut_nets [dict create]
+  foreach pin $endpoints {
+    dict set cut_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+  }
+  set added 0
+  dict for {pin loss} $losses {
+    if {![dict exists $cut_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]]} {
+      continue
+    }
+    if {![dict exists $raw $pin]} {
+      set slack [judged_slack $pin min]
+      if {$slack - $loss >= $hold_margin} {
+        continue
+      }
+      dict set raw $pin $slack
+      incr added
+    }
+    dict set extracted $pin [expr {[dict get $raw $pin] - $loss}]
+  }
+  set endpoints [lmap entry [lsort -real -index 0 [lmap {pin slack} $extracted {list $slack $pin}]] {lindex $entry 1}]
+  utl::report "ECO hold bound: $changed pins on nets changed by an earlier step, $unbounded endpoints without a bound"
+  utl::report "ECO hold bound: $added more endpoints under the margin, [llength $endpoints] in all"
+}
+proc bound_loss {losses pin} {
+  return [expr {[dict exists $losses $pin] ? [dict get $losses $pin] : 0.0}]
+}
+
 set hold_count 0
 set short 0
 set expected [dict create]
@@ -210,7 +259,8 @@ foreach pin $endpoints {
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     set name [get_full_name $load]
     if {$name ne $pin && [dict exists $register_pins $name] && ![dict exists $neighbours $name]} {
-      dict set neighbours $name [judged_slack $name min]
+      set slack [judged_slack $name min]
+      dict set neighbours $name [list $slack [expr {$slack - [bound_loss $losses $name]}]]
     }
   }
 
@@ -249,7 +299,7 @@ foreach pin $endpoints {
   if {$hold_after < $hold_margin} {
     incr short
   }
-  dict set expected $pin [list $chosen $hold_before $hold_after]
+  dict set expected $pin [list $chosen [dict get $raw $pin] $hold_after]
   utl::report [format "ECO hold: %s %s of %.3f ns, stage %.3f ns, hold %.3f to %.3f ns, setup %.3f to %.3f ns" $pin \
     $chosen [cell_delay $made_name] $gain $hold_before $hold_after $setup_before [judged_slack $pin max]]
 }
@@ -266,9 +316,10 @@ dict for {pin entry} $expected {
   lassign $entry cell before after
   puts $table [format "%s\tcell\t%s\t%.4f\t%.4f" $pin $cell $before $after]
 }
-dict for {pin slack} $neighbours {
+dict for {pin slacks} $neighbours {
   if {![dict exists $expected $pin]} {
-    puts $table [format "%s\tnet\t-\t%.4f\t%.4f" $pin $slack $slack]
+    lassign $slacks slack bounded
+    puts $table [format "%s\tnet\t-\t%.4f\t%.4f" $pin $slack $bounded]
   }
 }
 close $table
