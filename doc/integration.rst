@@ -50,7 +50,7 @@ The models cover the functional mode (``func``) only. For the test modes the chi
 
 The models are written from ``func``'s constraints without ``set_driving_cell``, ``set_load`` and the 5% OCV derates. ``write_timing_model`` counts a driving cell or a port load into every arc, and it leaves derates out in any case, so the chip applies its own OCV to the block's arcs as it does to its own paths. The writer also leaves out the wire of an output's own net (up to 40 fF here), so the target gives each output that wire as its load before the model is written. The output tables are then indexed by the load outside the block.
 
-``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. In the release run (``runs/2026-12-22-release-1.0.rst``, fourth start) the largest difference over the 670 arcs was 2.2 ps at slow, 1.9 ps at typical and 1.0 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later.
+``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. In the release 1.0 run (``runs/2026-12-22-release-1.0.rst``, fifth start, as in the fourth) the largest difference over the 670 arcs was 2.2 ps at slow, 1.9 ps at typical and 1.0 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later.
 
 Supplies
 --------
@@ -122,6 +122,8 @@ Clocks
      - 0.504 to 0.829
      - 0.335 to 0.563
      - 0.242 to 0.403
+
+The committed models are those of release 1.0 (``runs/2026-12-22-release-1.0.rst``). They differ from the rebuild's in table values by at most 0.7 ps at slow, 6.7 ps at typical and 0.3 ps at fast, which was measured when they were committed in the fourth start. The table above was not rederived from them.
 
 The earliest ``clk`` sinks are the SRAMs, whose branch runs ahead of the register tree by design (Plan, section Clock tree), so the chip balances its ``clk`` against the latest figure, which is the register tree's.
 
@@ -389,7 +391,7 @@ Known weaknesses
 These bear on the chip's integration. The README keeps the full list with the runs that found them.
 
 - The Liberty models cover ``func`` only and are nominal. Their arcs carry no OCV derate, so the chip applies its own to the block's arcs, and the test modes are timed flat with the SDC and SPEF of each mode.
-- Some input pins load the chip's driver with the wire to their port buffer, which the placer put near the logic rather than near the pin. In the models of the rebuild of ``runs/2026-12-21-spare-cells-rebuild.rst`` the largest are ``ahb_hwdata[26]`` at 216 fF and ``hclk`` at 195 fF. The models give each pin's capacitance, so the chip's timing sees it, but a weak driver there will have a slow edge.
+- Some input pins load the chip's driver with the wire to their port buffer, which the placer put near the logic rather than near the pin. In the models of release 1.0 the largest are ``ahb_hwdata[26]`` at 216 fF and ``hclk`` at 195 fF. The models give each pin's capacitance, so the chip's timing sees it, but a weak driver there will have a slow edge.
 - The SDCs under ``constraints/`` source the sign-off command's helper for the port budgets. A tool without it reads the copies in ``sdc/``, whose reference registers were resolved at the slow corner only.
 - The SVF and the STIL file have been read only by the project's own player, check and bench. No tester or ATPG tool has read them.
 - Leaving test mode needs ``rst_n`` and ``ahb_hresetn`` held low, as the SVF's third part does (Interface, section Scan). The block does not protect itself against another exit.

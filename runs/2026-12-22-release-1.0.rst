@@ -1,7 +1,7 @@
 Release 1.0: starts of the release run
 ======================================
 
-The release run is one ``make signoff SIGNOFF_FLAGS="--release --record"`` in a clean clone of commit 64beb0f, under ``env -i`` with an empty HOME and no standard input, followed by ``make handoff`` in the same clone (``/var/cache/ppmrx-rel2``, outside the repository). Release 1.0 has not been made: this record covers three starts of that run, none of which reached sign-off. The third start, at commit 64beb0f, began at 04:22 UTC and was stopped by hand at 07:17 UTC, about five minutes into its second ECO round, so that the session could land within its time.
+The release run is one ``make signoff`` in a clean clone, under ``env -i`` with an empty HOME and no standard input, followed by ``make handoff`` in the same clone (a folder under ``/var/cache``, outside the repository). This record covers five starts of that run. The first four did not reach a verdict. The fifth, at commit bac0ac1 with ``SIGNOFF_FLAGS=--release``, gave ``SIGNOFF PASS`` and is release 1.0 (section The fifth start). The first three starts ran at commits 08c8cca, 0814f5c and 64beb0f. The third began at 04:22 UTC and was stopped by hand at 07:17 UTC, about five minutes into its second ECO round, so that the session could land within its time.
 
 Changes since the rebuild
 -------------------------
@@ -96,3 +96,42 @@ The fourth start: the release run
 The release's sign-off step then ran on its own in the same clone, moved to commit 2ac90b7 (the release build's Liberty models and the Makefile note that a release gives ``--release`` alone), and on the same build: ``signoff run signoff/ppmrx.toml --release -D work=build/flow`` under ``env -i``, started at 14:17 UTC. Beside it, in a second clone of 2ac90b7 whose ``build`` is the same folder, ``signoff run signoff/ppmrx.toml --record --out build/signoff/record -D work=build/flow`` renews the record. The start of both runs came late because this session lost several hours to interruptions between its steps.
 
 Both runs were killed by the kernel's out-of-memory killer, the ``--release`` run at 14:30 UTC and the ``--record`` run at 14:36 UTC (exit 137; the kernel log names a python3 process of 11.5 GB resident beside an openroad process of about 3 GB). Two whole sign-off runs on this block do not fit in the machine's 47 GB side by side. Before they stopped, the ``--release`` run had passed lock, rebuilt (7 of 7, with the views of commit 2ac90b7), design, size, bench, coverage, structure, equiv, antenna (1 of 1 on the final ``eco2`` variant, 449 s), gatesim and placement; the ``--record`` run had passed the same and grid, mutants, rtl, crossings and macros. Neither reached timing, power, IR, DRC or LVS, so neither gave a verdict. The session ended before a single run could be started again: the release's sign-off step is still to run, alone, as ``signoff run signoff/ppmrx.toml --release -D work=build/flow`` on this build or in a new release run, followed by the ``--record`` run after it.
+
+The fifth start: release 1.0
+----------------------------
+
+``make signoff SIGNOFF_FLAGS="--release"`` in a fresh clone of commit bac0ac1 under ``env -i`` with an empty HOME and no standard input, started at 16:01 UTC on 2026-12-22 with eight threads, then ``make handoff`` in the same clone (``/var/cache/ppmrx-rel4``, outside the repository). Commit bac0ac1 differs from ba3f58b of the fourth start only in docs, a Makefile comment and the three Liberty models of commit 2ac90b7. Its log is ``signoff.log`` of the run folder, which is a build folder and is not committed. A second clone on the same build ran a trial of the ECO's hold bound beside the build (``2026-12-22-eco-hold-bound.rst``). Its detailed routing and the release's sign-off step overlapped. The machine's free memory fell to 6.1 GB at 19:34 UTC, and nothing was killed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make gds`` (``base``)
+     - Finished at about 17:13 UTC with 0 router markers. ``6_final.def`` is byte for byte that of the rebuild and of the second start (MD5 daeba841).
+   * - ``routed-parasitics``, ``eco``, ``eco-parasitics``, ``eco2``, ``final-parasitics``
+     - As in the fourth start. The first round started at setup +0.299 ns at slow and hold -0.091 ns at fast, with 15 hold endpoints failing. It placed 73 delay cells and routed 2,004 nets again. Its antenna rounds found 11, then 1 and 1, and ``eco_antenna_38064`` was placed on ``_137735_/B``. The second round started at setup +0.679 ns and hold +0.035 ns and placed 13 delay cells. All three extractions gave ``PASS parasitics 3 of 3``.
+   * - ``signoff run signoff/ppmrx.toml --release -D work=build/flow``
+     - ``SIGNOFF PASS ppmrx: 31 passed; not applicable: frozen, levels, faults``, 1,794 s. The three N/A reasons, as the command gives them: "the configuration freezes nothing", "no macro is a hardened block with a gds and no netlist", "no [[fault]] is listed for this run". Setup +0.633 ns at slow in ``func``, ``capture``, ``bist`` and ``jtag``, and +2.800 ns in ``shift``. Hold +0.0489 ns at fast in every mode. Power 154.67 mW on the decoding workload, IR 0.95% (11.3 mV). DRC 0 over the main rules, LVS 11 of 11, antenna 1 of 1 on ``eco2``. Record 22 of 22: every recorded figure came out as in ``runs/signoff.csv`` of the rebuild.
+   * - ``signoff run signoff/ppmrx_bist.toml --only power,ir``
+     - ``PASS power 5 of 5``, ``PASS ir 2 of 2``: 140.15 mW, 0.88% (10.6 mV)
+   * - ``make eco-compare``, ``make eco2-compare``
+     - Listed misses, the same figures as in the fourth start. First round: 81 endpoints, largest disagreement +57.5 ps, 26 endpoints more than 10 ps below their expectation (the worst 29.7 ps, ``u_llr_b0.u_sram.dout[47]``). Worst hold at fast +0.041 ns in every mode, and +0.057 ns from ports. Second round: 13 endpoints, largest disagreement -14.3 ps, one finding. Worst hold at fast +0.049 ns, and +0.056 ns from ports.
+   * - ``make final-figures``
+     - pass: utilization 56.8%, 968 hold buffers (0.87%), 765 spare cells (0.49%; 435 north and 330 south of the middle)
+   * - ``make shift-sim``, ``make shift-sim-bad``
+     - ``SHIFT PASS`` through 8 chains of 1,841 and 1,840 flops. ``BREAK CHECK PASS``: the cut of chain 5 fails.
+   * - ``make check-stil``, ``make check-stil-bad``
+     - ``STIL CHECK PASS``; both broken copies fail
+   * - ``make check-handoff``, ``make check-handoff-bad``
+     - LEF check pass (218 ports, 6 VDD and 6 VSS pins at the taps). The Liberty models against flat timing: 670 arcs each, largest differences 2.2, 1.9 and 1.0 ps at slow, typical and fast. Both broken views fail.
+   * - ``make test-procedures``, ``make test-procedures-bad``
+     - ``PROCEDURES PASS`` (SVF 3,081 TCK cycles with 177 TDO bits compared). ``FAULT CHECK PASS``: both replays fail on the planted fault and name its macro and first failing address.
+   * - ``make reset-check``, ``make pause-check``
+     - 8 passed, 0 failed; ``PAUSE PASS``, 3 of 3 cases
+   * - ``make signoff``
+     - exit 0, at 20:05 UTC
+   * - ``make handoff``
+     - exit 0, manifest of 28 files for commit bac0ac1, ended 20:09 UTC. The committed views in ``handoff/`` came out byte for byte as committed (``git status`` clean afterwards).
+
+No separate ``--record`` run was made. The release's record check passed 22 of 22, and every figure that it printed is the one in ``runs/signoff.csv`` of the rebuild, so the record stays as it is. The layout picture of the README comes from ``make layout-image`` on this build's ``eco2`` variant.

@@ -294,3 +294,21 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - antenna 0 in the ECO's own check; shift, STIL, hand-off views, procedures, reset and pause checks pass
      - 1.75 mm2, 56.8%, hold buffers 0.87%, spare cells 0.49%; IR 0.88% BIST
      - ``2026-12-22-release-1.0.rst``
+   * - Release 1.0: release run, fifth start (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of bac0ac1, then ``make handoff``)
+     - ``SIGNOFF PASS ppmrx: 31 passed`` under ``--release``; ``make signoff`` and ``make handoff`` exit 0
+     - +0.633
+     - 0
+     - +0.049 (fast), every mode
+     - 
+     - 0 markers over the main rules, LVS pass, antenna 1 of 1; shift, STIL, hand-off views, procedures, reset and pause checks pass
+     - 1.75 mm2, 56.8%, hold buffers 0.87%, spare cells 0.49%; IR 0.95% decoding, 0.88% BIST
+     - ``2026-12-22-release-1.0.rst``
+   * - ECO hold bound trial (``make NUM_CORES=4 eco-bound-trial`` on the release 1.0 build)
+     - first ECO round with the bound, extraction and comparison; no sign-off run
+     - 
+     - 
+     - +0.041 (fast) after the first round, every mode
+     - 
+     - 
+     - 75 delay cells; 5 of 81 endpoints more than 10 ps below their expectation (26 without the bound)
+     - ``2026-12-22-eco-hold-bound.rst``

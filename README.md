@@ -4,57 +4,78 @@
 
 ![routed ppmrx](runs/ppmrx_layout.png)
 
-The picture is the routed block of this session's rebuild after the two rounds of the timing ECO (`make layout-image` on its `eco2` variant, fill cells left out, `runs/2026-12-21-spare-cells-rebuild.rst`): the twelve SRAM macros in four rows, the decoder logic between the LLR memory rows at the top, the front end and control between the channel buffer rows, and the two column gaps beside the middle rows kept free of cells for the wires that cross them. The spare cell groups are the short marks in three rows across each channel, most visible where the channel has no other cells.
+The picture shows the routed block of release 1.0 after both rounds of the timing ECO. It was made by `make layout-image` on the `eco2` variant of the release run, with the fill cells left out (`runs/2026-12-22-release-1.0.rst`, fifth start). The twelve SRAM macros stand in four rows. The decoder logic lies between the LLR memory rows at the top, and the front end and control lie between the channel buffer rows. The two column gaps beside the middle rows are kept free of cells for the wires that cross them. The spare cell groups are the short marks in three rows across each channel, and they show best where the channel has no other cells.
 
 ## Status
 
-The last layout that passed sign-off is the release run of `runs/2026-12-21-clean-rebuild.rst`, a clean clone of commit f1b3d46, whose sign-off run ended `SIGNOFF PASS ppmrx: 30 passed` (its `make signoff` then stopped with exit 2 on an unset `FLOW_HOME` in the shift simulation, which commit 7e029b1 fixed). Main has moved on from it in five ways, so that layout is no longer what main builds:
+**Release 1.0 is commit bac0ac1.** Its release run (`runs/2026-12-22-release-1.0.rst`, fifth start) began on 2026-12-22 at 16:01 UTC. It was `make signoff SIGNOFF_FLAGS="--release"` in a fresh clone under `env -i` with an empty HOME and no standard input, followed by `make handoff`. Both ended with exit 0. The sign-off step `signoff run signoff/ppmrx.toml --release -D work=build/flow` ended:
 
-- In test mode the core end of the TAP's link leaves `trst_n` out (commit bcda8ad), which removes the reset pulse of no defined width that a fall of `trst_n` put on its 148 flops. The TAP unit bench fails on such a pulse, and did on the old RTL.
-- The floorplan places 765 spare cells in 51 groups over both logic channels (commit 8125c40).
-- The macro offset loop starts each delay cell at the shortest delay gate (commit 8125c40).
-- The ECO judges port paths from the register that sign-off takes as their reference, which hid a 50 ps error at fast, and each round's expected hold slacks are compared with the next extraction (commit 2754d96).
-- The ECO gives a gate pin that its diode rounds leave over an antenna ratio a buffer of its own beside it (commits 08c8cca, 0814f5c and 64beb0f). This answers the one antenna violation of the rebuild below, whose diodes the router had joined to the net only through Metal3 or above (`runs/2026-12-22-release-1.0.rst`).
+    SIGNOFF PASS ppmrx: 31 passed; not applicable: frozen, levels, faults
 
-A rebuild of these changes from a clean clone (`runs/2026-12-21-spare-cells-rebuild.rst`) is the source of the figures below. Its `signoff run signoff/ppmrx.toml --record` ended `SIGNOFF FAIL ppmrx: 28 passed; failed: rebuilt; open: antenna`. Rebuilt failed because the hand-off views of that build were committed only after the run had read them, and `signoff run --only rebuilt` passed 7 of 7 once they were. The antenna check found one net over its Metal2 ratio (`u_inner.arrival_apriori[14]`, 239 against 200), which both ECO rounds left. It was then in `signoff/pending`; the row was dropped with the buffer step above. Every other group passed in all five modes: setup +0.633 ns at slow and hold +0.049 ns at fast.
+The command gave these reasons for the three that do not apply: "the configuration freezes nothing", "no macro is a hardened block with a gds and no netlist", and "no [[fault]] is listed for this run". Every project check in the same run passed, and each one failed its broken input as it should. The ECO's hold comparisons are listed misses, given below. The figures in the table below come from this run unless the table says otherwise.
 
-The hand-off views for chip integration (LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, STIL, SVF and AHB-Lite procedures, UPF) are built by `make handoff-views` and described in the integration notes, and the small ones are committed in `handoff/`. Release 1.0 has not been declared. Its run (`runs/2026-12-22-release-1.0.rst`, fourth start) was `make signoff SIGNOFF_FLAGS="--release --record"` from a fresh clone of commit ba3f58b under `env -i` with an empty HOME, then `make handoff`. It built every variant (the first ECO round's antenna buffer as in the third start, after which the ECO's own `check_antennas` found no net), and every project check in it passed or failed its broken input as it should: BIST power 140.15 mW with IR 0.88%, shift simulation, STIL, hand-off views (models within 2.2, 1.9 and 1.0 ps of flat timing), test procedures with the planted fault, reset and pause checks; the ECO comparisons are listed misses as before. Its sign-off step did not run: signoff 1.6d refuses `--release` beside `--record` (`SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`), so `make signoff` ended with exit 2. The release gives `--release` alone from now on (Makefile). `make handoff` changed only the three Liberty models, by at most 6.7 ps in a table value, and commit 2ac90b7 holds them. The release's sign-off step, `signoff run signoff/ppmrx.toml --release` in the same clone moved to 2ac90b7 and on the same build, and a `--record` run beside it, were started side by side and both were killed by the out-of-memory killer after about 15 minutes, with lock, rebuilt, antenna (on the final variant) and eleven other groups passed and no timing, power, IR, DRC or LVS verdict. The release's sign-off step is therefore still to run, alone; until it does, no release is declared and the figures below stay those of the rebuild.
+The release issue asks for `--release --record` in one run, and signoff 1.6d refuses that pair ("CI and releases compare figures with the record; write it in a run of your own"). The release therefore gives `--release` alone. Its record check passed 22 of 22, and every figure that it printed equals the one in `runs/signoff.csv`, which was written by the rebuild's `--record` run (`runs/2026-12-21-spare-cells-rebuild.rst`). The record was therefore not written again.
+
+## Release 1.0
+
+| Item | Where |
+|---|---|
+| Commit | bac0ac1 (RTL frozen at 3a75508 with the TAP link change of bcda8ad; flow and ECO as in 64beb0f) |
+| Run record | `runs/2026-12-22-release-1.0.rst`, section The fifth start |
+| Sign-off | `SIGNOFF PASS ppmrx: 31 passed` under `--release`; `make signoff` exit 0 |
+| Committed hand-off views | `handoff/`: LEF abstract, Liberty models at slow, typical and fast, chain order, STIL protocol, SVF and AHB-Lite test procedures, spare cell list. `make handoff` rebuilt them byte for byte as committed. |
+| Build-only hand-off views | `build/handoff/` of the release build: GDS with the macros merged, netlists with and without physical cells, SPEF at each corner, SDC of each mode, UPF power model, and `MANIFEST.tsv` (28 files, with commit bac0ac1). The build folder is not committed, and `make signoff` then `make handoff` at bac0ac1 rebuild it. The base layout came out byte for byte as in earlier builds. |
+| Integration notes | `doc/integration.rst` |
+
+Closed in release 1.0:
+- Every mode closes at sign-off: setup +0.633 ns at slow and hold +0.049 ns at fast.
+- The shift simulation passes through every chain of the routed netlist.
+- MBIST passes through the TAP in simulation of the routed netlist, from the SVF file.
+- The one antenna net of the rebuild is fixed: sign-off's antenna check passed 1 of 1 on the `eco2` variant.
+- The test-mode reset pulse is removed in the RTL.
+- The spare cells are in the layout.
+
+Open in release 1.0, with reasons:
+- The ECO's hold estimate misses on rerouted nets. Three different changes were tried, and none met the 10 ps aim (below).
+- Mutants 27 and 102 survive and stand with written arguments, not proofs.
+- The kit's extra DRC decks and density rules are not run.
+- Further weaknesses are listed below.
 
 Open items and weaknesses:
 
-- The ECO's hold estimate still misses on rerouted nets whose coupling capacitance changes. In the rebuild, 26 of the 81 endpoints of the first round came out more than 10 ps below their expectation, and in the trial rounds on the release build 4 of 64 (17 to 31 ps) did. The worst hold stayed above +0.02 ns in each, and sign-off gave +0.049 ns at fast on the rebuild. Two changes to the estimate were made and tried; a third, bounding the cut net by its extraction without coupling, was not tried.
+- The ECO's hold estimate still misses on rerouted nets whose coupling capacitance changes. In the release run, 26 of the 81 endpoints of the first round came out more than 10 ps below their expectation, the worst 29.7 ps, and 1 of the 13 endpoints of the second round did (14.3 ps). Hold at fast still stayed at +0.049 ns, above the +0.020 ns aim. Three different changes to the estimate have been tried. The first judged port paths from sign-off's launch register. The second took the stage gain with the extracted slew (`runs/2026-12-21-eco-hold-estimate.rst`). The third judged each cut net without its coupling capacitance (`ECO_HOLD_BOUND=1`, `make eco-bound-trial`, `runs/2026-12-22-eco-hold-bound.rst`). The third is the best figure: in a first round on the release build, 5 of 81 endpoints came out more than 10 ps below, the worst 12.0 ps, and 12 came out more than 10 ps above. The limit is the coupling of the new routes, which is known only once they are routed. Release 1.0 was built with the bound off, and the bound was not taken to sign-off.
 - The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`. The bench cannot see 2 and 104 from the specification, since they act only in scan shift, and the shift simulation catches both on the netlist. 27 and 102 stand with written arguments, not proofs.
-- Some inputs load the chip's driver with the wire to their port buffer, which the placer put near the logic: up to 216 fF at `ahb_hwdata[26]`, and 195 fF at `hclk`, in the rebuild's models.
+- Some inputs load the chip's driver with the wire to their port buffer, which the placer put near the logic. In the release's slow model the load is up to 216 fF at `ahb_hwdata[26]`, and 195 fF at `hclk`.
 - The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles.
-- The antenna buffer step has run in both ECO rounds of the release build, and sign-off's antenna check passed on its `eco` variant alone (third start). The committed hand-off views are the release build's (commit 2ac90b7); both sign-off runs of that build were killed for memory before timing (run record, fourth start).
+- The antenna buffer step's report-parse error path has never been seen to fail.
 - The kit's extra DRC decks and the density rules are not run (see below).
 
-The bench's ten runs took 25.7 s of simulation in the release run's sign-off (figure `rtl_simulation_s`), under the 40 s that keeps gate-level simulation and mutants quick. The 46 s given here before could not be found in any run's log.
+The bench's ten runs took 28.6 s of simulation in release 1.0's sign-off (figure `rtl_simulation_s`). That is under the 40 s that keeps gate-level simulation and mutants quick.
 
 | Target (the specification's limit) | Measured | Where from |
 |---|---|---|
-| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of the rebuild (`eco2` variant; clean clone of commit 8125c40, ECO of commit 2754d96; `runs/2026-12-21-spare-cells-rebuild.rst`) |
+| Throughput: one codeword per 75,600 cycles, eight iterations | 65,909 cycles (`FIGURE codeword_cycles`), 8 iterations | sign-off run of release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start) |
 | BIST complete within 12,000 core cycles | 10,249 cycles (`FIGURE bist_cycles`) | same |
 | Coverage, 90% of lines and branches | 99.47% of lines, 98.47% of branches | same |
 | Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 18 of 20 (survivors and reasons in `runs/2026-12-20-bench-mutants.rst`) | same |
 | Size: at most 1.5 times 62,000 planned cells | 68,203 cells, buffers and ties aside | same |
 | Setup and hold in all five modes at slow and fast | setup +0.633 ns at slow; hold +0.049 ns at fast | same |
 | Slew, capacitance and fanout | no pin over its limit | same |
-| Antennas | one net over the Metal2 ratio in the rebuild (no longer in `signoff/pending`); no net in the ECO's own `check_antennas` after the release build's first round (one buffer), and `signoff run --only antenna` on that `eco` variant passed 1 of 1 | rebuild; first ECO round of the release build of commit 64beb0f |
-| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 1.84 ns at slow, 0.59 ns at fast on the routed `base` variant with sign-off's extraction (2.15 and 0.61 ns after the tree, placement parasitics) | `make clock-report` with `CLOCK_SPEF_DIR`, rebuild |
-| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.95% (11.3 mV) at 154.7 mW; all-macro BIST 0.88% (10.6 mV) at 140.1 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir` beside it, rebuild |
-| Hold buffers under 8% of cell area | 0.87% (968 buffers) | `make final-figures` on the `eco2` variant, rebuild |
+| Antennas | no violation (1 of 1 on the `eco2` variant) | same |
+| Early macro clock: 1.0 ns at slow, 0.45 ns at fast (R1) | 1.84 ns at slow and 0.59 ns at fast on the routed `base` variant with sign-off's extraction, and 2.15 and 0.61 ns after the tree with placement parasitics | `make clock-report` with `CLOCK_SPEF_DIR`, rebuild (`runs/2026-12-21-spare-cells-rebuild.rst`). Release 1.0's `base` layout is byte for byte the rebuild's, and the report was not run again. |
+| Static IR drop at most 1.6% per rail at the workload's power | decoding 0.95% (11.3 mV) at 154.7 mW; all-macro BIST 0.88% (10.6 mV) at 140.2 mW | sign-off run, and `signoff run signoff/ppmrx_bist.toml --only power,ir`, release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start) |
+| Hold buffers under 8% of cell area | 0.87% (968 buffers) | `make final-figures` on the `eco2` variant, release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start) |
 | 56% utilization, rectangle up to 1.5:1 | 56.8%, core 2,733.6 x 2,581.74 um (1.06:1) | same |
-| Spare cells, about 0.5% of cell area in both channels | 765 cells in 51 groups, 0.49% | same |
-| DRC and LVS with no waiver | DRC 0 markers over the main rules, LVS passes | sign-off run, rebuild; the kit's extra rules are left out (see below) |
-| Scan chains within 1% of each other | 8 chains of 1,840 and 1,841 flops | `handoff/ppmrx_scan_chains.tsv` from the rebuild |
-| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim` and `make shift-sim-bad`, rebuild |
-| Hand-off views | the LEF check passes; the models agree with flat timing within 2.2, 1.9 and 1.0 ps at slow, typical and fast; both checks fail their broken views | `make check-handoff` and `make check-handoff-bad`, rebuild |
-| Test procedures | SVF and AHB-Lite files pass on the routed netlist, and fail with a stuck bit planted in one macro and name its first failing address; the STIL check passes and fails two broken copies | `make test-procedures`, `make test-procedures-bad`, `make check-stil`, `make check-stil-bad`, rebuild |
-| Four-state reset check | passes, and fails with the core reset undriven | `make reset-check`, rebuild |
-| Time tag pauses | passes (3 of 3 cases) | `make pause-check`, rebuild |
+| Spare cells, about 0.5% of cell area in both channels | 765 cells in 51 groups, 0.49% (435 north and 330 south of the middle) | same |
+| DRC and LVS with no waiver | DRC 0 markers over the main rules, LVS passes | sign-off run, release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start); the kit's extra rules are left out (see below) |
+| Scan chains within 1% of each other | 8 chains of 1,840 and 1,841 flops | `handoff/ppmrx_scan_chains.tsv`, release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start) |
+| Shift simulation through every chain | passes on the routed netlist (`SHIFT PASS`), fails with a chain cut | `make shift-sim` and `make shift-sim-bad`, release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start) |
+| Hand-off views | the LEF check passes; the models agree with flat timing within 2.2, 1.9 and 1.0 ps at slow, typical and fast; both checks fail their broken views | `make check-handoff` and `make check-handoff-bad`, release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start) |
+| Test procedures | SVF and AHB-Lite files pass on the routed netlist. With a stuck bit planted in one macro they fail and name its first failing address. The STIL check passes and fails two broken copies. | `make test-procedures`, `make test-procedures-bad`, `make check-stil`, `make check-stil-bad`, release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start) |
+| Four-state reset check | passes (8 of 8), and fails with the core reset undriven | `make reset-check`, release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start) |
+| Time tag pauses | passes (3 of 3 cases) | `make pause-check`, release 1.0 (`runs/2026-12-22-release-1.0.rst`, fifth start) |
 
-The rebuild ran `make gds` in a clean clone of commit 8125c40 under an empty environment, then took the later commits, which change no RTL, constraint or flow script ahead of the ECO, and ran the steps of `make signoff` one by one. The release run of commit f1b3d46 and the earlier builds (`build/flow6` to `build/flow8`) keep their own figures in their records.
+Earlier builds keep their own figures in their records: the rebuild of commit 8125c40 (`runs/2026-12-21-spare-cells-rebuild.rst`), the release run of commit f1b3d46 (`runs/2026-12-21-clean-rebuild.rst`), and `build/flow6` to `build/flow8`.
 
 DRC runs the kit's main rules only (`extra_rules = false` in the sign-off configuration), as a release of a block of over 10,000 cells does. In the first sign-off run two of the six extra decks, which run flat on one thread, had not ended after two and a half hours, and the other four found nothing. The density rules are not checked, because the block has no metal fill of its own.
 
@@ -72,7 +93,7 @@ The outline comes from the routed block of `build/flow6` (first sign-off run), w
 | Core outline, 683 rows of 3.78 um | 2,733.6 x 2,581.74 um (7.0575 mm2, 55.97%) |
 | Die outline, with the present margins of 6.72 and 7.56 um | 2,747.04 x 2,596.86 um (7.1337 mm2, 1.06:1) |
 
-The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um of height over `build/flow6` goes to the two logic channels. The floorplan takes these 683 rows (`flow/geometry.tcl`), and sign-off holds the die to the outline as a goal (`die_area_um2`). The rebuild at the first frozen RTL (`build/flow7`) came out at 1,693,073 um2 of cells and 56.0% once routed, the rebuild at commit 3a75508 (`build/flow8`) at 1,738,446 um2 and 56.6% after its ECO, and the release run at 1,739,933 um2 and 56.6% after its two ECO rounds, so the outline stays.
+The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um of height over `build/flow6` goes to the two logic channels. The floorplan takes these 683 rows (`flow/geometry.tcl`), and sign-off holds the die to the outline as a goal (`die_area_um2`). The rebuild at the first frozen RTL (`build/flow7`) came out at 1,693,073 um2 of cells and 56.0% once routed, the rebuild at commit 3a75508 (`build/flow8`) at 1,738,446 um2 and 56.6% after its ECO, the release run of commit f1b3d46 at 1,739,933 um2 and 56.6% after its two ECO rounds, and release 1.0 at 1,749,185 um2 and 56.8%, so the outline stays.
 
 ## Tools
 
@@ -86,6 +107,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | `make signoff` | Every stage to GDS, sign-off's extraction of the routed block, the timing ECO in two rounds, sign-off's extraction of the final variant, the hand-off views, then `signoff run` on `signoff/ppmrx.toml` (with `SIGNOFF_FLAGS`, `--record` by default and `--release` for a release, since signoff 1.6d refuses the two together; the record of a release build is written by a `--record` run of its own), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), and every project check below with its broken-input twin |
 | `make cts`, `make grt`, `make route`, `make gds` | The later flow stages |
 | `make routed-parasitics`, `make eco`, `make eco-parasitics`, `make eco2` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: a port buffer for each output port driven by a cell other than a buffer (`flow/eco_ports.tcl`), slew and capacitance repair, buffers at macro inputs and drivers that long wires still leave over their limits (`flow/eco_long_wires.tcl`), setup repair, delay cells in front of the hold endpoints chosen on the extracted slack and the cell's own delay (`flow/eco_hold_cells.tcl`), then routing of the changed nets with up to three rounds of antenna diodes and, for a gate pin that they leave over its ratio, up to three rounds of a `sg13g2_buf_8` of its own beside it (`flow/eco_antenna_buffers.tcl`)), which writes the `eco` variant; then sign-off's extraction of that variant and a second round on it, which writes the `eco2` variant that sign-off reads |
+| `make eco-bound-trial` | A trial of the ECO's hold bound: the first ECO round with `ECO_HOLD_BOUND=1` (`flow/eco_hold_bound.tcl`, `flow/eco_spef_nets.py`) as the variant `ecobound`, then sign-off's extraction of it and the comparison of its expected hold slacks. It needs the routed block and its extraction. The release flow leaves the bound off. |
 | `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim` | Clock arrivals by branch, timing at each corner, utilization, hold buffer and spare cell area of the routed database, and the scan shift simulation |
 | `make handoff-views`, `make handoff` | The hand-off views of the final database in `build/handoff` (GDS, netlists, LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, test procedures, power model and a manifest); `make handoff` also copies the small text views to `handoff/` for a commit |
 | `make check-handoff`, `make check-stil`, `make test-procedures` | The LEF abstract against the pin edges and supply taps, and the Liberty models against flat timing; the STIL protocol against the chain order, TAP, SDCs and shift simulation; the SVF and AHB-Lite test procedures replayed on the final netlist |
