@@ -135,3 +135,41 @@ The fifth start: release 1.0
      - exit 0, manifest of 28 files for commit bac0ac1, ended 20:09 UTC. The committed views in ``handoff/`` came out byte for byte as committed (``git status`` clean afterwards).
 
 No separate ``--record`` run was made. The release's record check passed 22 of 22, and every figure that it printed is the one in ``runs/signoff.csv`` of the rebuild, so the record stays as it is. The layout picture of the README comes from ``make layout-image`` on this build's ``eco2`` variant.
+
+Excerpt of ``signoff.log`` of the fifth start, the sign-off step (each group's line and the verdict)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 41 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  coverage     10 of 10 items passed, 275 s
+    PASS  placement    3 of 3 items passed, 775 s
+    PASS  gatesim      20 of 20 items passed, 968 s
+    PASS  antenna      1 of 1 items passed, 978 s
+    PASS  mutants      2 of 2 items passed, 1060 s
+    PASS  crossings    14 of 14 items passed, 1177 s
+    PASS  parasitics   3 of 3 items passed, 1184 s
+    PASS  electrical   46 of 46 items passed, 1185 s
+    PASS  grid         7 of 7 items passed, 1192 s
+    PASS  slack        93 of 93 items passed, 1196 s
+    PASS  corners      21 of 21 items passed, 1203 s
+    PASS  rtl          6 of 6 items passed, 1207 s
+    PASS  power        5 of 5 items passed, 1226 s
+    PASS  macros       11 of 11 items passed, 1392 s
+    PASS  lvs          11 of 11 items passed, 1437 s
+    PASS  clocks       55 of 55 items passed, 1490 s
+    PASS  exceptions   3 of 3 items passed, 1490 s
+    PASS  constrained  40 of 40 items passed, 1491 s
+    PASS  sdc          54 of 54 items passed, 1492 s
+    PASS  drc          3 of 3 items passed, 1526 s
+    PASS  ir           2 of 2 items passed, 1565 s
+    PASS  routing      6 of 6 items passed, 1794 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ppmrx: 31 passed; not applicable: frozen, levels, faults
