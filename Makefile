@@ -2,6 +2,18 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# A Python 3 with the klayout module, for the scripts that read or write GDS and the layout picture. Found by
+# itself: python3 on the PATH, then the kit tools' Python; PYTHON_EXE in the environment or on the command
+# line overrides it. If none is found, only the targets that need it stop, with this message.
+ifeq ($(origin PYTHON_EXE),undefined)
+PYTHON_EXE := $(shell for p in python3 /opt/eda/bin/python3; do \
+	"$$p" -c 'import klayout.db' >/dev/null 2>&1 && command -v "$$p" && break; done)
+endif
+ifeq ($(strip $(PYTHON_EXE)),)
+override PYTHON_EXE = $(error no Python 3 with the klayout module found: set PYTHON_EXE to one)
+else
+export PYTHON_EXE
+endif
 # the project's own scripts read these from the environment
 export FLOW_HOME PDK_ROOT
 
@@ -21,7 +33,7 @@ export TMPDIR = /tmp
 
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
-.PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 eco-compare eco2-compare eco-bound-trial final-parasitics signoff flow-ci check-constraints check-floorplan \
+.PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 eco-compare eco2-compare eco-bound-trial final-parasitics signoff stage-hashes flow-ci check-constraints check-floorplan \
 	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check pause-check ci clean-flow
 
 # flow stages
@@ -127,6 +139,7 @@ signoff: gds
 	$(MAKE) --no-print-directory routed-parasitics eco eco-parasitics eco2 final-parasitics
 	$(MAKE) --no-print-directory chain-order CHAIN_DB=$(FINAL_DB)
 	$(MAKE) --no-print-directory handoff-views $(HANDOFF_BUILT)
+	$(MAKE) --no-print-directory stage-hashes
 	status=0; \
 	signoff run signoff/ppmrx.toml $(SIGNOFF_FLAGS) -D work=$(WORK) || status=1; \
 	signoff run signoff/ppmrx_bist.toml --only power,ir --out build/signoff/ppmrx-bist -D work=$(WORK) || status=1; \
@@ -140,6 +153,19 @@ signoff: gds
 	$(MAKE) --no-print-directory reset-check || status=1; \
 	$(MAKE) --no-print-directory pause-check || status=1; \
 	exit $$status
+
+# MD5 of each stage's output, in every variant that has it, written to the build so that two builds can be
+# compared stage by stage and the first stage that differs found. make signoff writes it once the final
+# variant is built; the release run record gives the release build's table.
+STAGE_FILES = 1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_3_place_gp.odb 3_place.odb 4_cts.odb 5_1_grt.odb \
+	5_2_route.odb 5_route.odb 6_final.odb 6_final.v 6_final.def
+stage-hashes:
+	@for variant in base eco eco2; do for file in $(STAGE_FILES); do \
+	  path=$(WORK)/results/ihp-sg13g2/ppmrx/$$variant/$$file; \
+	  if [ -f $$path ]; then printf '%s\t%s\t%s\n' $$variant $$file $$(md5sum < $$path | cut -d' ' -f1); fi; \
+	done; done > $(WORK)/stage-hashes.tsv
+	@grep -q '^base	6_final.def	' $(WORK)/stage-hashes.tsv || { echo "stage-hashes: no final base layout in $(WORK)"; exit 1; }
+	cat $(WORK)/stage-hashes.tsv
 
 # The taps move with the floorplan, so the committed copy is refreshed from the flow and checked against it.
 power-sources:

@@ -8,6 +8,8 @@ Hand-off views
 
 ``make handoff-views`` builds the views from the final database (``FINAL_DB``, the ``eco2`` variant of the flow by default) and from sign-off's extraction of it (``make final-parasitics``), into ``build/handoff``, and ``make handoff`` copies the small text views to ``handoff/`` as well. Its ``MANIFEST.tsv`` gives the size of each file, what it holds, the command that made it and the commit it was built from, with ``-dirty`` when the tree had changes. A test procedure that does not exist yet is listed there as missing. The LEF, the three Liberty models, the chain order, the spare cell list and the STIL file are small text files, committed in ``handoff/``, and sign-off's rebuilt check holds each committed copy to a fresh build. GDS, netlists and SPEF are never committed.
 
+The committed views are those of the release build. The flow reproduces them on the host that built the release, but the tools do not give the same routed block on every host from the same inputs. A rebuild on another host closes with its own figures but gives other views, and sign-off's rebuilt check fails there. The release run record gives the MD5 of every stage's output, which ``make stage-hashes`` writes for any build, so that a rebuild can be compared stage by stage.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 26 58

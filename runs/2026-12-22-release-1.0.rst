@@ -173,3 +173,35 @@ Excerpt of ``signoff.log`` of the fifth start, the sign-off step (each group's l
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS ppmrx: 31 passed; not applicable: frozen, levels, faults
+
+Environment and stage hashes of the fifth start
+-----------------------------------------------
+
+The record above says "under ``env -i`` with an empty HOME", which is not the whole environment. The run script gave ``make`` three variables and no others: ``HOME`` (an empty folder), ``PYTHON_EXE=/opt/eda/bin/python3``, and a ``PATH`` of ``/root/.cargo/bin`` (twice), the three pyenv folders under ``/root/.pyenv``, then ``/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin``. The Makefile of commit bac0ac1 gives ``PYTHON_EXE`` no default, so in a plain environment ``make signoff`` stops at ``handoff-views``. Release 1.0.1 (``2026-12-23-release-1.0.1.rst``) fixes that.
+
+MD5 of the release build's stage outputs, the first eight hex digits, measured after the run with ``make stage-hashes`` on its build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - File
+     - MD5
+   * - ``base``
+     - ``1_2_yosys.v``, ``1_synth.odb``
+     - b52a3cbc, 6b67d570
+   * - ``base``
+     - ``2_floorplan.odb``, ``3_3_place_gp.odb``, ``3_place.odb``, ``4_cts.odb``
+     - ad7611f0, 480d356f, efa55a99, 5803132d
+   * - ``base``
+     - ``5_1_grt.odb``, ``5_2_route.odb``, ``5_route.odb``
+     - 5e080b34, b561b882, fe8c5571
+   * - ``base``
+     - ``6_final.odb``, ``6_final.v``, ``6_final.def``
+     - ab711ecf, 0b45124e, daeba841
+   * - ``eco``
+     - ``5_route.odb``, ``6_final.def``
+     - 06a3869c, 86d1205c
+   * - ``eco2``
+     - ``5_route.odb``, ``6_final.odb``, ``6_final.v``, ``6_final.def``
+     - 450500ac, a539e34b, ec67ee87, 69307a07

@@ -1,0 +1,68 @@
+Release 1.0.1: a plain environment and a rebuild that differs
+=============================================================
+
+Release 1.0 was tried again as a new user would, from a fresh clone of ee102a3 under ``env -i`` with the system's standard PATH, an empty HOME and no standard input, on another machine of the same kind. The block closed there with figures close to the release's, but ``make signoff`` stopped in ``handoff-views`` with exit 2, and with that step run by hand, sign-off's ``rebuilt`` check failed on the LEF and the three Liberty models. This record gives the cause of each and what changed.
+
+The plain environment
+---------------------
+
+The Makefile ran ``$(PYTHON_EXE) scripts/handoff_gds.py``, and the same for the ECO comparison and the layout picture. ``PYTHON_EXE`` had no default, so in a plain environment make tried to run the script itself, and it had no run bit::
+
+    make[1]: scripts/handoff_gds.py: Permission denied
+    make[1]: *** [Makefile:308: handoff-views] Error 127
+
+Release 1.0's run script had given ``PYTHON_EXE`` and a longer PATH, which its record did not say (``2026-12-22-release-1.0.rst``, section Environment and stage hashes of the fifth start).
+
+The Makefile now finds a Python 3 with the ``klayout`` module by itself: the first of ``python3`` on the PATH and ``/opt/eda/bin/python3`` that imports ``klayout.db``. ``PYTHON_EXE`` in the environment or on the command line overrides it, and it is exported to the scripts and to the flow. Where none is found, a target that needs it stops with ``no Python 3 with the klayout module found: set PYTHON_EXE to one``, which ``make PYTHON_EXE= handoff-views`` shows. Every committed script with a ``#!`` line now has its run bit, the shell scripts are run by it, and the Python scripts are run through the interpreter that the Makefile names. The README's Tools section gives the environment that the build needs.
+
+The rebuild that differs
+------------------------
+
+The other machine's stage outputs matched release 1.0's up to ``4_cts.odb`` (5803132d) and differed from ``5_1_grt.odb`` on. To find which difference matters, we ran the global route stage (``do-5_1_grt``) again on this machine from the release's own ``4_cts.odb``, in fresh clones under ``env -i`` with the standard PATH, three times side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - CPUs visible, threads
+     - ``5_1_grt.odb``
+     - Placement and netlist (DEF)
+     - Global route guides
+   * - Release 1.0
+     - 15, 8
+     - 5e080b34
+     - cf9d9c7b
+     - 0b6a8905
+   * - a
+     - 15, 8
+     - c6ad4410
+     - cf9d9c7b
+     - 4e54caea, 3 nets differ
+   * - b
+     - 4 (``taskset``), 8
+     - 084d5bd1
+     - cf9d9c7b
+     - 8ccb5149, 1 net differs
+   * - c
+     - 3 (``taskset``), 3
+     - 3d257c65
+     - cf9d9c7b
+     - 8ccb5149, 1 net differs
+   * - Other machine
+     - not known, 8
+     - 7b8a9f02
+     - not known
+     - not known
+
+The four logs are the same line for line, apart from run times and the thread count, so the repair in the stage made the same changes each time, and the DEF written from each database is the same. What differs is the stored global route of one to three of the 86,630 nets (for example ``net26555``, whose Metal2 to Metal4 guides move by one GCell row). So this stage gives a different database from the same input on the same machine, run to run, but only in guides.
+
+Those guides do not reach the routed block. The route stage routes every net again with CUGR before detailed routing (``flow/route_prepare.tcl``). CUGR run on its own three times on the release's ``5_1_grt.odb``, three times more under ``setarch -R``, and once on run c's database gave the same guides every time (f3030f3e). Detailed routing (``do-5_2_route``) of the release's ``5_1_grt.odb`` then gave the release's ``5_2_route.odb`` exactly (b561b882), both with all 15 CPUs visible and with 7 (``taskset -c 8-14``), at eight threads. Its log matched the release's line for line, with 37, 1 and 0 violations in the three optimization iterations.
+
+So on this machine the flow reproduces release 1.0's routed block from identical inputs, and the visible CPU count does not change it. The other machine started from the same ``4_cts.odb`` (identical input) and came out with another ``5_route.odb`` (4de8ac7b against fe8c5571), which gives another final layout (7df0a144 against daeba841) and other views. Neither the environment nor the thread count explains that. The project pins the thread count (eight), its run had neither a thread setting nor a Python of its own in the flow stages, and its placement through ``4_cts`` came out the same. We conclude that the tools give different results on different hosts from identical inputs, and we could not reproduce the other machine's result here.
+
+What the project does about it:
+
+- ``make stage-hashes`` writes the MD5 of every stage's output in every variant to ``build/flow/stage-hashes.tsv``, and ``make signoff`` runs it once the final variant is built. A release record gives its table, so a rebuild can be compared stage by stage.
+- The README and the integration notes say that the committed views are those of the release build, and that a rebuild on another host closes with its own figures but gives other views, so that sign-off's ``rebuilt`` check fails there. This stays a listed weakness.
+
+Not done: we had no other host, so the other machine's result was not reproduced, and the mechanism inside the tools (for example a code path that depends on the CPU's instruction set) was not found.

@@ -49,6 +49,7 @@ Open items and weaknesses:
 - The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles.
 - The antenna buffer step's report-parse error path has never been seen to fail.
 - The kit's extra DRC decks and the density rules are not run (see below).
+- The tools do not give the same routed block on every host. A rebuild of release 1.0 on another machine of the same kind matched the release up to the clock tree and then routed differently, and its views differed, so sign-off's `rebuilt` check failed there. On this machine the flow reproduces the release's routed block from the same inputs (`runs/2026-12-23-release-1.0.1.rst`). The committed views are those of the release build, and a rebuild on another host closes with its own figures but gives other views.
 
 The bench's ten runs took 28.6 s of simulation in release 1.0's sign-off (figure `rtl_simulation_s`). That is under the 40 s that keeps gate-level simulation and mutants quick.
 
@@ -99,15 +100,18 @@ The width stays at the three macro columns' 2,733.6 um, and the extra 124.7 um o
 
 The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off; only SIGNOFF PASS is signed off; the project's own scripts measure only what it does not), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
+The build reads three variables from the environment, and each has a default. `FLOW_HOME` defaults to `/opt/orfs/flow` and `PDK_ROOT` to `/opt/pdk`. `PYTHON_EXE` names a Python 3 with the `klayout` module, which the GDS and picture scripts import. When it is not set, the Makefile takes the first of `python3` on the PATH and `/opt/eda/bin/python3` that imports `klayout.db`, and a target that needs it stops with a message if neither does. Nothing else is read from the environment. A release runs under `env -i` with only `PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin` and `HOME` set to an empty folder, with no standard input, and every tool above is on that PATH on this machine. Shell scripts run by their committed run bit, and Python scripts through the interpreter that the Makefile names.
+
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: `signoff run` of lock, design, bench, coverage and mutants; the flow through placement with its scan chains and its constraint and floorplan checks; `signoff run --early` on the placed database; the four-state reset check |
-| `make signoff` | Every stage to GDS, sign-off's extraction of the routed block, the timing ECO in two rounds, sign-off's extraction of the final variant, the hand-off views, then `signoff run` on `signoff/ppmrx.toml` (with `SIGNOFF_FLAGS`, `--record` by default and `--release` for a release, since signoff 1.6d refuses the two together; the record of a release build is written by a `--record` run of its own), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), and every project check below with its broken-input twin |
+| `make signoff` | Every stage to GDS, sign-off's extraction of the routed block, the timing ECO in two rounds, sign-off's extraction of the final variant, the hand-off views, then `signoff run` on `signoff/ppmrx.toml` (with `SIGNOFF_FLAGS`, `--record` by default and `--release` for a release, since signoff 1.6d refuses the two together; the record of a release build is written by a `--record` run of its own), power and IR on the BIST workload (`signoff/ppmrx_bist.toml`), the stage hashes, and every project check below with its broken-input twin |
 | `make cts`, `make grt`, `make route`, `make gds` | The later flow stages |
 | `make routed-parasitics`, `make eco`, `make eco-parasitics`, `make eco2` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: a port buffer for each output port driven by a cell other than a buffer (`flow/eco_ports.tcl`), slew and capacitance repair, buffers at macro inputs and drivers that long wires still leave over their limits (`flow/eco_long_wires.tcl`), setup repair, delay cells in front of the hold endpoints chosen on the extracted slack and the cell's own delay (`flow/eco_hold_cells.tcl`), then routing of the changed nets with up to three rounds of antenna diodes and, for a gate pin that they leave over its ratio, up to three rounds of a `sg13g2_buf_8` of its own beside it (`flow/eco_antenna_buffers.tcl`)), which writes the `eco` variant; then sign-off's extraction of that variant and a second round on it, which writes the `eco2` variant that sign-off reads |
 | `make eco-bound-trial` | A trial of the ECO's hold bound: the first ECO round with `ECO_HOLD_BOUND=1` (`flow/eco_hold_bound.tcl`, `flow/eco_spef_nets.py`) as the variant `ecobound`, then sign-off's extraction of it and the comparison of its expected hold slacks. It needs the routed block and its extraction. The release flow leaves the bound off. |
+| `make stage-hashes` | The MD5 of each stage's output in every variant, written to `build/flow/stage-hashes.tsv`; `make signoff` runs it once the final variant is built |
 | `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim` | Clock arrivals by branch, timing at each corner, utilization, hold buffer and spare cell area of the routed database, and the scan shift simulation |
 | `make handoff-views`, `make handoff` | The hand-off views of the final database in `build/handoff` (GDS, netlists, LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, test procedures, power model and a manifest); `make handoff` also copies the small text views to `handoff/` for a commit |
 | `make check-handoff`, `make check-stil`, `make test-procedures` | The LEF abstract against the pin edges and supply taps, and the Liberty models against flat timing; the STIL protocol against the chain order, TAP, SDCs and shift simulation; the SVF and AHB-Lite test procedures replayed on the final netlist |
