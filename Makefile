@@ -34,7 +34,7 @@ export TMPDIR = /tmp
 RTL = rtl/ppmrx_pkg.sv $(filter-out rtl/ppmrx_pkg.sv rtl/ppmrx.sv,$(sort $(wildcard rtl/*.sv))) rtl/ppmrx.sv
 
 .PHONY: synth floorplan place cts grt route gds routed-parasitics eco eco-parasitics eco2 eco-compare eco2-compare eco-bound-trial final-parasitics signoff stage-hashes flow-ci check-constraints check-floorplan \
-	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check pause-check ci clean-flow
+	check-floorplan-bad final-figures final-figures-bad placed-timing clock-report clock-power clock-branches timing-report layout-image chain-order handoff shift-sim shift-sim-bad power-sources reset-check pause-check ci clean-flow
 
 # flow stages
 
@@ -166,6 +166,22 @@ stage-hashes:
 	done; done > $(WORK)/stage-hashes.tsv
 	@grep -q '^base	6_final.def	' $(WORK)/stage-hashes.tsv || { echo "stage-hashes: no final base layout in $(WORK)"; exit 1; }
 	cat $(WORK)/stage-hashes.tsv
+
+# Clock power by part, with the inputs of sign-off's power run (typical corner, the decoding workload's
+# activity), and the clk tree by branch at slow with sign-off's extraction. Both read a finished sign-off run.
+CLOCK_SIGNOFF = build/signoff/ppmrx
+clock-power:
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(CLOCK_SIGNOFF)/layout/final.odb POWER_SPEF=$(CLOCK_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  POWER_PORTS=$(CLOCK_SIGNOFF)/power/ports.sdc POWER_ACTIVITY=$(CLOCK_SIGNOFF)/activity/activity.tcl \
+	  $(OPENROAD) -exit scripts/clock_power.tcl > $(CHECKS)/clock_power.log 2>&1 || { tail -5 $(CHECKS)/clock_power.log; exit 1; }
+	cat $(CHECKS)/clock_power.log
+clock-branches:
+	mkdir -p $(CHECKS)
+	CLOCK_CORNER=slow CHECK_DB=$(CLOCK_SIGNOFF)/layout/final.odb CHECK_SDC=$(FINAL)/6_final.sdc CHECK_VIEWS=$(WORK)/views \
+	  CLOCK_SPEF_DIR=$(CLOCK_SIGNOFF)/parasitics $(OPENROAD) -exit scripts/clock_branches.tcl > $(CHECKS)/clock_branches.log 2>&1 \
+	  || { tail -5 $(CHECKS)/clock_branches.log; exit 1; }
+	cat $(CHECKS)/clock_branches.log
 
 # The taps move with the floorplan, so the committed copy is refreshed from the flow and checked against it.
 power-sources:

@@ -43,11 +43,11 @@ while {[llength $queue] > 0} {
     set name [get_full_name $inst]
     set cell [get_property $inst ref_name]
     if {[string match RM_IHPSG13_* $cell]} {
-      dict set sinks $name [list macro $clock]
+      dict set sinks $name [list macro $clock $inst]
       continue
     }
     if {[dict exists $registers $name] && ![string match *lgcp* $cell]} {
-      dict set sinks $name [list register $clock]
+      dict set sinks $name [list register $clock $inst]
       continue
     }
     if {[string match *lgcp* $cell]} {
@@ -172,13 +172,14 @@ dict for {net_name entry} $clock_nets {
 # then its clock pin's alone, and a macro's is what its clock edges cost at the annotated port states.
 proc sink_power {label} {
   dict for {name entry} $::sinks {
-    lassign $entry kind clock
-    lassign [sta::instance_power [get_cells $name] $::scene] internal switching leakage
+    lassign $entry kind clock inst
+    lassign [sta::instance_power $inst $::scene] internal switching leakage
     add "$kind, internal, $label" $clock $internal
   }
 }
 sink_power "workload"
-set stopped 0
+# Every activity is read before the first is set, since a read after a change propagates them all again.
+set toggling {}
 foreach pin [get_pins -hierarchical *] {
   set net [$pin net]
   if {$net ne "NULL" && [dict exists $clock_nets [get_full_name $net]]} {
@@ -186,10 +187,13 @@ foreach pin [get_pins -hierarchical *] {
   }
   set activity [get_property $pin activity]
   if {[lindex $activity 0] > 0} {
-    sta::set_power_pin_activity $pin 0 [lindex $activity 1]
-    incr stopped
+    lappend toggling $pin [lindex $activity 1]
   }
 }
+foreach {pin duty} $toggling {
+  sta::set_power_pin_activity $pin 0 $duty
+}
+set stopped [expr {[llength $toggling] / 2}]
 sink_power "clocks alone"
 
 # report

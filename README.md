@@ -112,6 +112,7 @@ The build reads three variables from the environment, and each has a default. `F
 | `make routed-parasitics`, `make eco`, `make eco-parasitics`, `make eco2` | Sign-off's extraction of the routed block, and the timing ECO on it (`flow/eco_hold.tcl`: a port buffer for each output port driven by a cell other than a buffer (`flow/eco_ports.tcl`), slew and capacitance repair, buffers at macro inputs and drivers that long wires still leave over their limits (`flow/eco_long_wires.tcl`), setup repair, delay cells in front of the hold endpoints chosen on the extracted slack and the cell's own delay (`flow/eco_hold_cells.tcl`), then routing of the changed nets with up to three rounds of antenna diodes and, for a gate pin that they leave over its ratio, up to three rounds of a `sg13g2_buf_8` of its own beside it (`flow/eco_antenna_buffers.tcl`)), which writes the `eco` variant; then sign-off's extraction of that variant and a second round on it, which writes the `eco2` variant that sign-off reads |
 | `make eco-bound-trial` | A trial of the ECO's hold bound: the first ECO round with `ECO_HOLD_BOUND=1` (`flow/eco_hold_bound.tcl`, `flow/eco_spef_nets.py`) as the variant `ecobound`, then sign-off's extraction of it and the comparison of its expected hold slacks. It needs the routed block and its extraction. The release flow leaves the bound off. |
 | `make stage-hashes` | The MD5 of each stage's output in every variant, written to `build/flow/stage-hashes.tsv`; `make signoff` runs it once the final variant is built |
+| `make clock-power`, `make clock-branches` | Clock power by part (tree cells, gates, wire, register and macro clock pins) with the inputs of sign-off's power run, and the `clk` tree by branch (levels, cells, fanout, wire, arrivals at slow) with sign-off's extraction; both read a finished sign-off run (`runs/2026-12-23-clock-breakdown.rst`) |
 | `make clock-report`, `make timing-report`, `make final-figures`, `make shift-sim` | Clock arrivals by branch, timing at each corner, utilization, hold buffer and spare cell area of the routed database, and the scan shift simulation |
 | `make handoff-views`, `make handoff` | The hand-off views of the final database in `build/handoff` (GDS, netlists, LEF abstract, Liberty models, SPEF, SDC, chain order, spare cell list, test procedures, power model and a manifest); `make handoff` also copies the small text views to `handoff/` for a commit |
 | `make check-handoff`, `make check-stil`, `make test-procedures` | The LEF abstract against the pin edges and supply taps, and the Liberty models against flat timing; the STIL protocol against the chain order, TAP, SDCs and shift simulation; the SVF and AHB-Lite test procedures replayed on the final netlist |
