@@ -155,8 +155,9 @@ signoff: gds
 	exit $$status
 
 # MD5 of each stage's output, in every variant that has it, written to the build so that two builds can be
-# compared stage by stage and the first stage that differs found. make signoff writes it once the final
-# variant is built; the release run record gives the release build's table.
+# compared stage by stage. make signoff writes it once the final variant is built, and the release run record
+# gives the release build's table. From global route on, a database also holds the stored global routes,
+# which differ from run to run without any change to the layout, so there the DEF compares layouts.
 STAGE_FILES = 1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_3_place_gp.odb 3_place.odb 4_cts.odb 5_1_grt.odb \
 	5_2_route.odb 5_route.odb 6_final.odb 6_final.v 6_final.def
 stage-hashes:
@@ -323,6 +324,8 @@ HANDOFF_LIBS = $(KIT_LIB)/sg13g2_stdcell_$$cell.lib $(foreach macro,$(HANDOFF_MA
 HANDOFF_PROCEDURES = ppmrx_tap.svf ppmrx_bist_ahb.txt
 # the output load at which the Liberty check reads the models, that of constraints/common.sdc
 HANDOFF_LOAD = 0.020
+# Every input, the clocks included, drives one cell at its pin, so the chip's driver sees at most this load.
+HANDOFF_INPUT_FF = 30
 
 handoff-views:
 	mkdir -p $(HANDOFF)/views $(HANDOFF)/log $(HANDOFF)/model $(HANDOFF)/lef $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/constraints handoff
@@ -413,10 +416,12 @@ check-handoff:
 	for corner in $(HANDOFF_CORNERS); do cell=$${corner%%:*}; echo "$$cell:"; \
 	  python3 scripts/handoff_liberty.py compare $(HANDOFF_CHECK)/arcs_$$cell.tsv $(HANDOFF_CHECK)/flat_$$cell.tsv \
 	    $(HANDOFF_CHECK)/liberty_$$cell.tsv || status=1; \
+	  python3 scripts/handoff_liberty.py inputs $(HANDOFF)/ppmrx_$$cell.lib $(HANDOFF_INPUT_FF) || status=1; \
 	done; exit $$status
 
-# Both checks must fail: the LEF with tag_time[17] moved to the east edge, and with one VDD tap pin left out;
-# the slow model with the setup of tag_time[0] 50 ps later, against the flat timing of the last check-handoff.
+# Every check must fail its broken view: the LEF with tag_time[17] moved to the east edge, and with one VDD tap
+# pin left out; the slow model with the setup of tag_time[0] 50 ps later, against the flat timing of the last
+# check-handoff; and the slow model with 216 fF on ahb_hwdata[26].
 check-handoff-bad:
 	mkdir -p $(HANDOFF_CHECK)
 	python3 scripts/handoff_lef.py move $(HANDOFF)/ppmrx.lef $(HANDOFF_CHECK)/bad_edge.lef 'tag_time[17]' east
@@ -436,7 +441,11 @@ check-handoff-bad:
 	    $(HANDOFF_CHECK)/bad_liberty.tsv; then \
 	  echo "Liberty check passed a model with one arc 50 ps off"; exit 1; \
 	fi
-	@echo "both checks failed the broken views, as expected"
+	python3 scripts/handoff_liberty.py load $(HANDOFF)/ppmrx_slow_1p08V_125C.lib $(HANDOFF_CHECK)/bad_input.lib 'ahb_hwdata[26]' 216
+	@if python3 scripts/handoff_liberty.py inputs $(HANDOFF_CHECK)/bad_input.lib $(HANDOFF_INPUT_FF); then \
+	  echo "input check passed a model with a 216 fF input"; exit 1; \
+	fi
+	@echo "every check failed its broken view, as expected"
 
 # scan protocol in STIL for the ATPG tool, from the chain order of the final database
 .PHONY: scan-stil check-stil check-stil-bad

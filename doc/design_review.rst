@@ -138,3 +138,67 @@ A second review of the design as it now stands found five more cases. The status
      - The NCO step may exceed one slot. Completed slots queue in the tracker and leave one per cycle, and the queue is sized from the peak phase excursion.
      - ``test=drift``, jittered tags at the full slot rate with a step from +100 to -100 ppm. ``tests/unit/slot_tracker_tb.sv``.
      - fixed, passes
+
+Clock tree review
+-----------------
+
+The plan's clock tree section was reviewed again once the register tree of ``clk`` was redesigned for power. The reviewer saw only the requirements and the plan, and worked the cases below with the kit's Liberty tables and a simple wire model. Trial figures come from the tree stage and a global route of the same placement (``runs/2026-12-23-clock-tree-trials.rst``), not from a routed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 32 7 25 18
+
+   * - 
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The fast corner sets the offset, so the delay cells add about twice the slow offset
+     - A wire-heavy macro branch scales by 0.63 from slow to fast, the buffers and delay cells of the register tree by 0.42. With two delay cells the slow offset is 1.4 ns and the fast one 0.36 to 0.40 ns, short of 0.45 ns. Three cells give 2.0 and 0.65 ns and put the registers at 3.6 ns at slow.
+     - serious
+     - The delay cells are counted at both corners together, on global-route parasitics, in steps of one delay gate size. The macro branch runs on the wide rule. A faster and buffer-heavy macro branch is still open.
+     - Tree stage log (``Clock: macro offset``) and the trial's global route: 3 delay cells, offsets 1.91 and 0.60 ns at the tree stage, registers at 3.93 ns mean at slow. Open against the 3.0 ns target.
+   * - C2
+     - Hold in shift on functional ``hclk`` to ``clk`` paths
+     - In shift both clocks are timed in phase. A configuration flop on ``hclk`` feeding a ``clk`` flop's D pin has -0.35 ns of hold slack at fast with no delay cells and -1.23 ns with three, since the scan flop's hold check on D has no condition on scan enable.
+     - moderate
+     - None yet. Sign-off's hold in ``shift`` passed in release 1.0, whose ``clk`` tree came out 0.9 ns later than the trial's at global route, and the next full build's sign-off decides.
+     - Sign-off hold in ``shift`` at fast on the next full build, and the hold buffer area.
+   * - C3
+     - A gate left away from its branch drives a long wire
+     - A ``sg13g2_slgcp_1`` 450 um from its branch adds 0.62 ns at slow and 0.24 ns at fast, with 0.64 ns of slew, and its registers come out late against an ungated neighbour.
+     - moderate
+     - Every gate and twin moves to the centre of its registers before its branch is built, and drives one buffer beside it or the leaves of a 24-register branch.
+     - Tree stage log (``Clock: 102 clock gates moved``) and the trial's arrivals by gate group.
+   * - C4
+     - Halving gives 2 to the power of n leaves, not N / 8
+     - A half of 9,000 registers cut in equal halves ends with 2,048 leaves of 4.4 registers, and the tree would have more buffers than the stock one.
+     - moderate
+     - The cuts follow the ratio of the clusters on each side, so N loads make N / 8 clusters rounded up.
+     - Trial leaf histogram: 1,837 of 1,939 leaves hold eight registers, and both halves are six levels deep.
+   * - C5
+     - Clock power margin depends on the cluster count
+     - With eight registers to a cluster the reviewer's model gives 26.8 mW, and 36.2 mW with poor clusters, against 37 mW.
+     - minor
+     - As C4.
+     - Clock power of the trial's tree stage (timer's clock group, same method as for the stock tree on the same placement): 22.5 mW against 62.3 mW.
+   * - C6
+     - The plan's register count disagrees with its scan section
+     - The scan section gave about 8,000 flops in chains of about 1,000, and the clock section 14,152 registers of ``clk``.
+     - serious
+     - The scan section was stale. It now gives about 14,700 flops in chains of 1,840, as built.
+     - Floorplan and scan check in CI (chain lengths), and the final figures (utilization 56.8% in release 1.0).
+   * - C7
+     - No clock slew limit at the macro pins
+     - The address hold time grows with the macro clock's slew, from 0.40 ns at 0.1 ns to 0.56 ns at 0.3 ns at fast, so a 0.45 ns offset loses its margin at about 0.3 ns of slew.
+     - moderate
+     - None beyond sign-off, which checks hold at every macro input with the real slews.
+     - Sign-off hold at fast on the next full build.
+   * - C8
+     - No skew target and no balancing step
+     - The west roots reach their near and far upper buffers over 608 and 1,975 um of wire, and a gate that joins a full level could give a fanout of nine.
+     - minor
+     - The target is sign-off's ``clock_skew_ns`` of at most 0.70 ns at slow. Gates are clustered with the other loads of their level, so no net takes more than eight.
+     - Trial arrivals at global route: 0.70 ns between the least and the most midpoint arrival, against 0.74 ns for the stock tree measured the same way, which sign-off later gave as 0.684 ns once routed. Open until a routed build.

@@ -262,7 +262,7 @@ Test
 Scan
 ~~~~
 
-Every flop except the TAP's is a scan flop, about 8,000 in eight chains. The chains are ordered by placement and balanced to within 1% of each other, which at about 1,000 flops a chain is 10 flops. Each chain crosses between ``clk`` and ``hclk`` at most once, through a lockup latch (``sg13g2_dllrq_1``). No chain ends on the first stage of a synchronizer. The scan ports exist in the RTL with ``scan_out`` tied low, and a stage of the flow swaps the flops and stitches the chains after global placement.
+Every flop except the TAP's is a scan flop, about 14,700 in eight chains. The chains are ordered by placement and balanced to within 1% of each other, which at 1,840 flops a chain is 18 flops. Each chain crosses between ``clk`` and ``hclk`` at most once, through a lockup latch (``sg13g2_dllrq_1``). No chain ends on the first stage of a synchronizer. The scan ports exist in the RTL with ``scan_out`` tied low, and a stage of the flow swaps the flops and stitches the chains after global placement.
 
 The ``SCAN_MODE`` instruction sets ``test_mode``, which is held in a TAP register that is not scanned. In test mode the effective scan enable is ``scan_en``, and every clock gate's test enable follows it, so the gates are open in shift. All reset synchronizers of the core and fabric sides are bypassed, so each flop's reset follows a reset pin alone. This includes the derived synchronizers of the cross-domain resets, because a shifted value on such a synchronizer's output would otherwise clear the flops it resets in the middle of a load. ``trst_n`` stays high throughout.
 
@@ -351,7 +351,42 @@ The TopMetal1 part of the drop is easy to bound. TopMetal1 has 0.021 ohm per squ
 Clock tree
 ----------
 
-The 24 macro clock pins (A_CLK and A_BIST_CLK of each macro) are on a branch of their own that reaches them earlier than the registers. The offset must be at least 1.0 ns at the slow corner and 0.45 ns at the fast corner, after derates. It is set with ideal latencies from the floorplan on and is built after the tree by moving the macro pins to an early tap. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``cg_test_en``. IHP's fanout limit of 8 binds the tree's leaves. ``hclk`` and ``tck`` have small trees of their own.
+The 24 macro clock pins (A_CLK and A_BIST_CLK of each macro) are on a branch of their own that reaches them earlier than the registers. The offset must be at least 1.0 ns at the slow corner and 0.45 ns at the fast corner, after derates. It is set with ideal latencies from the floorplan on and is built after the tree by moving the macro pins to an early tap. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``cg_test_en``. IHP's fanout limit of 8 holds on clock nets as on any other, so every cell of a tree drives at most eight loads. ``hclk`` and ``tck`` have small trees of their own.
+
+Register tree of ``clk``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree of release 1.0 drew 50 mW of the block's 155 mW, and the registers drew another 38 mW inside their clock pins. Every one of its 3,118 buffers was a ``sg13g2_buf_16``, built as a binary H-tree above clusters of 6.4 registers on average, with 109 delay buffers to balance the gated branches and 706 dummy loads. The tree below replaces it and keeps its shape at the top: two halves, one on each side of the middle macro rows, each with its root in the west strip.
+
+We build the register tree ourselves, from the registers up. Each level groups the loads of the level below into clusters of at most eight. The loads are cut along their longer spread into two parts whose sizes are in the ratio of the clusters each will hold, so that N loads make N / 8 clusters rounded up, and one buffer goes at each cluster's centre. A half of N registers thus needs N / 8 leaves, N / 64 buffers above them and so on, about 2,000 buffers for the 14,152 registers and 102 gates of ``clk``, against 3,061 for the stock tree on the same placement. Every register of a half sits at the same depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Level
+     - Cell
+     - Load
+   * - Leaf
+     - ``sg13g2_buf_4``
+     - Eight clock pins of about 3 fF on a short wire. A cluster spread over more than 150 um of half perimeter takes a ``sg13g2_buf_8``.
+   * - Second
+     - ``sg13g2_buf_8``
+     - Eight leaf inputs of 3.5 fF across a cluster. Over 400 um it takes a ``sg13g2_buf_16``.
+   * - Upper and roots
+     - ``sg13g2_buf_16``
+     - The long wires, on a rule of twice the width and spacing
+   * - Trunk
+     - ``sg13g2_buf_16``
+     - One buffer beside the south half root drives both half roots. The offset's delay cells sit in front of it.
+
+A gated branch is built first, under its gate, and its top is one buffer beside the gate, or up to three leaves for a branch of 24 registers. The weak ``sg13g2_slgcp_1`` then drives one short wire. Each gate and each twin of the split moves to the centre of its registers before its branch is built, so the enable takes the long wire instead of the gated clock. The gate then joins its half's tree, clustered with the other loads of that level, at the level where its registers come out at the same depth as the ungated ones. A gate counts as one buffer level, or two where it drives the leaves of a small branch across its 24 registers.
+
+The offset's delay cells go between the clock input and the trunk, and their number is judged on global-route parasitics, which see the layers and the wide rule. The trunk, the macro branch and the upper levels of the register tree (third level up) use a routing rule of twice the width and spacing, which lowers their resistance and their coupling.
+
+``hclk`` and ``tck`` keep the stock builder, with the same cells as above in place of ``sg13g2_buf_16`` throughout.
+
+Every clock port drives one buffer beside its pin (``sg13g2_buf_16`` on ``clk``, ``sg13g2_buf_8`` on ``hclk`` and ``tck``), ahead of everything the port drove, so the macro offset stays as built. Every data input likewise drives one ``sg13g2_buf_4`` beside its pin. These cells are fixed and kept out of repair, so that the chip's driver sees at most 30 fF on any input.
 
 Hold at the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~

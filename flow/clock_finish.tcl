@@ -7,6 +7,46 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_net [$block findNet clk]
 
+# trunk to the half roots
+# One buffer beside the south half root, on the side of the clk pin, drives both half roots, so that the
+# offset's delay cells, which go in front of it, drive a short wire and one input. A delay cell left to drive
+# the wire across the middle rows took 1.3 ns at slow. Any tree that the stock builder made on clk above the
+# half roots goes.
+set roots [lmap side {south north} {$block findInst clock_root_$side}]
+set trunk [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_trunk]
+$trunk setLocation {*}[[lindex $roots 0] getLocation]
+$trunk setPlacementStatus PLACED
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+[$trunk findITerm X] connect $trunk_net
+[$trunk findITerm A] connect $clock_net
+foreach root $roots {
+  set root_input [$root findITerm A]
+  $root_input disconnect
+  $root_input connect $trunk_net
+}
+set removed 0
+set idle 1
+while {$idle} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {![string match clkbuf_* [$inst getName]] || $output eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set idle 1
+    }
+  }
+}
+utl::report "Clock: trunk to the half roots, $removed buffers above them removed"
+
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -164,6 +204,20 @@ foreach net [$block getNets] {
 }
 utl::report "Clock: $strays registers moved from trunk nets to a nearby leaf or a buffer of their own"
 
+# wide rule on the long clock wires
+# The trunks, the macro branch and the register tree's upper levels take twice the width and spacing. On the
+# macro branch that cut the mean arrival at global route from 1.98 to 1.70 ns at slow.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set wide 0
+foreach net [$block getNets] {
+  if {[regexp {^(macro_clock.*|clock_input_clk|clock_trunk|clk_delayed_\d+|clock_(south|north)|clock_(south|north|gate_\d+)_([3-9]|\d\d)_\d+)$} \
+      [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr wide
+  }
+}
+utl::report "Clock: $wide nets on the wide rule"
+
 # register sinks of clk, the clock gates' registers included
 set register_pins {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -181,11 +235,26 @@ foreach pin [sta::all_registers -clock_pins] {
 # a few tens of picoseconds were missing at the fast one, and every picosecond over the target comes off
 # the setup of the paths into the macros.
 set offset_target [dict create slow 1.05 fast 0.48]
+
+# The offset is judged on global-route parasitics, which see the layers and the wide rule. Placement
+# parasitics put the macro branch's latest pin 0.5 ns later than global route did and called for 2.6 ns of
+# delay cells. Each change to the chain is routed again incrementally.
 set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set delays 0
 set delay NULL
+# The tree stage's environment leaves out the routing layers, which flow/config.mk sets for the later stages.
+foreach {name layer} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $layer
+  }
+}
+source $::env(FASTROUTE_TCL)
+global_route -use_cugr
+global_route -start_incremental
 while 1 {
-  estimate_parasitics -placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
   set registers [clock_arrivals $register_pins]
   set macros [clock_arrivals $macro_sta_pins]
   set offsets {}
@@ -235,6 +304,33 @@ while 1 {
   set clock_net $delayed
   incr delays
 }
+global_route -end_incremental -allow_congestion
+
+# clock inputs
+# Each clock port drives one buffer beside its pin, so that the chip's driver sees a short wire and one
+# input. It goes ahead of everything that the port drove, the macro branch and the delay cells included,
+# so the macro offset stays as built.
+set clock_inputs {}
+foreach {port_name master} {clk sg13g2_buf_16 hclk sg13g2_buf_8 tck sg13g2_buf_8} {
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set master_cell [$db findMaster $master]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master_cell getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master_cell getHeight])}]
+  set input [add_cell $master "clock_input_$port_name" $x $y]
+  set input_net [branch_net "clock_input_$port_name"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  [$input findITerm A] connect $port_net
+  [$input findITerm X] connect $input_net
+  $input setDoNotTouch 1
+  $port_net setDoNotTouch 1
+  lappend clock_inputs $input
+}
 
 # constraints again, now for the built tree and its delay
 set ::clock_tree_built 1
@@ -245,3 +341,11 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+foreach input $clock_inputs {
+  $input setPlacementStatus FIRM
+  $input setDoNotTouch 0
+}
+global_connect
+foreach input $clock_inputs {
+  $input setDoNotTouch 1
+}

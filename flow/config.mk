@@ -57,8 +57,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # Chains are stitched by placement once global placement has settled, ahead of repair and legalization.
-export POST_GLOBAL_PLACE_TCL = flow/scan_chains.tcl
-export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_finish.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_finish.tcl
+# Only the outputs are buffered here. Each input gets a cell at its pin after global placement
+# (flow/port_inputs.tcl), where the placer can't pull it towards the logic.
+export BUFFER_PORTS_ARGS = -outputs
 
 # routing layers for signals
 # Metal1 holds the rails and the cell pins, which the detailed router still reaches from Metal2.
@@ -66,8 +69,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The register tree of clk is built by flow/clock_tree.tcl, and the stock builder makes the small trees of
+# hclk and tck. Clusters of eight meet the kit's fanout limit. Leaves drive eight clock pins on a short
+# wire, so a sg13g2_buf_4 does, where the stock choice of sg13g2_buf_16 throughout spent a third of the
+# block's power. The root drives the long wires.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 \
+	-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL = flow/clock_prepare.tcl
 export POST_CTS_TCL = flow/clock_finish.tcl
 # Repair waits for the macro branch and for port budgets taken from the built tree.

@@ -58,6 +58,10 @@ The four logs are the same line for line, apart from run times and the thread co
 
 Those guides do not reach the routed block. The route stage routes every net again with CUGR before detailed routing (``flow/route_prepare.tcl``). CUGR run on its own three times on the release's ``5_1_grt.odb``, three times more under ``setarch -R``, and once on run c's database gave the same guides every time (f3030f3e). Detailed routing (``do-5_2_route``) of the release's ``5_1_grt.odb`` then gave the release's ``5_2_route.odb`` exactly (b561b882), both with all 15 CPUs visible and with 7 (``taskset -c 8-14``), at eight threads. Its log matched the release's line for line, with 37, 1 and 0 violations in the three optimization iterations.
 
+A fourth global route run (d), with glibc's AVX, AVX2 and FMA code paths turned off through ``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-AVX``, gave run a's database exactly (c6ad4410), with the same log. We did not check whether the tools' own code honours that setting, so this says only that glibc's dispatch did not change the stage here.
+
+The database files carry more than the layout. From the global route stage on, an ``.odb`` also holds the stored global routes, which differ from run to run here as shown above. The release 1.0.1 run itself shows it: its ``5_1_grt.odb``, ``5_2_route.odb`` and ``5_route.odb`` differ from release 1.0's (c6ad4410, 3293b4f0 and 03cb1d53 against 5e080b34, b561b882 and fe8c5571), and its ``6_final.def`` is release 1.0's exactly (daeba841). So a differing ``.odb`` hash from global route on says nothing by itself, and the DEF is what compares layouts. The other machine's ``6_final.def`` (7df0a144) is the one real difference in its table, and the stage where its layout first moved is not known.
+
 So on this machine the flow reproduces release 1.0's routed block from identical inputs, and the visible CPU count does not change it. The other machine started from the same ``4_cts.odb`` (identical input) and came out with another ``5_route.odb`` (4de8ac7b against fe8c5571), which gives another final layout (7df0a144 against daeba841) and other views. Neither the environment nor the thread count explains that. The project pins the thread count (eight), its run had neither a thread setting nor a Python of its own in the flow stages, and its placement through ``4_cts`` came out the same. We conclude that the tools give different results on different hosts from identical inputs, and we could not reproduce the other machine's result here.
 
 What the project does about it:

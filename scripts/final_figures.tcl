@@ -26,7 +26,9 @@ set macro_area 0.0
 set hold_area 0.0
 set hold_count 0
 set clock_count 0
+set clock_counts [dict create]
 set fill_count 0
+source flow/clock_source.tcl
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
@@ -44,8 +46,15 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
-  if {[regexp {^clkbuf_} [$inst getName]]} {
+  # clock tree: every buffer, inverter and delay cell that drives a clock net
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" &&
+      [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
     incr clock_count
+    dict incr clock_counts [clock_source [$inst findITerm A]]
   }
 }
 
@@ -63,7 +72,7 @@ puts [format "cell area %.0f um2 without %d fill cells, macros %.0f um2, core %.
   $cell_area $fill_count $macro_area $core_area]
 puts [format "utilization %.1f%% (target 56%%)" [expr {100 * $utilization}]]
 puts [format "hold buffers %d, %.0f um2, %.2f%% of cell area (limit 8%%)" $hold_count $hold_area [expr {100 * $hold_share}]]
-puts "clock tree buffers $clock_count"
+puts "clock tree buffers $clock_count ([join [lmap {clock count} $clock_counts {expr {"$clock $count"}}] {, }])"
 
 # spare cells: inputs on their own tie cells, outputs open, in both channels
 set spare_area 0.0

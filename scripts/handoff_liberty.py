@@ -4,6 +4,8 @@
   handoff_liberty.py arcs MODEL LOAD_PF > ARCS.tsv
   handoff_liberty.py compare ARCS.tsv FLAT.tsv REPORT
   handoff_liberty.py shift MODEL BAD_MODEL PIN TIMING_TYPE PS
+  handoff_liberty.py inputs MODEL LIMIT_FF
+  handoff_liberty.py load MODEL BAD_MODEL PIN FF
 """
 
 import re
@@ -124,14 +126,8 @@ def model_arcs(path, load):
         if template.attributes.get('variable_1') != 'total_output_net_capacitance' or 'variable_2' in template.attributes:
             raise SystemExit(f"template {template.names[0]} is not indexed by output load alone")
         templates[template.names[0]] = numbers(template.attributes['index_1'][0])
-    cells = library.find('cell')
-    if len(cells) != 1:
-        raise SystemExit(f"{path}: expected one cell, found {len(cells)}")
     rows = []
-    pins = list(cells[0].find('pin'))
-    for bus in cells[0].find('bus'):
-        pins.extend(bus.find('pin'))
-    for pin in pins:
+    for pin in model_pins(library):
         for timing in pin.find('timing'):
             kind = timing.attributes['timing_type']
             related = timing.attributes.get('related_pin', '')
@@ -215,6 +211,58 @@ def shift(model_path, bad_path, pin_name, kind, picoseconds):
     print(f'{pin_name} {kind}: {match.group(1)} ns moved to {value:.5f} ns')
 
 
+def model_pins(library):
+    cells = library.find('cell')
+    if len(cells) != 1:
+        raise SystemExit(f"expected one cell, found {len(cells)}")
+    pins = list(cells[0].find('pin'))
+    for bus in cells[0].find('bus'):
+        pins.extend(bus.find('pin'))
+    return pins
+
+
+def inputs(model_path, limit_ff):
+    library = parse(open(model_path).read())
+    unit = library.attributes.get('capacitive_load_unit')
+    scale = {'pf': 1000.0, 'ff': 1.0}.get(unit[0][1].lower()) * float(unit[0][0]) if unit else None
+    if scale is None:
+        raise SystemExit(f"{model_path}: no capacitive_load_unit of pF or fF")
+    checked = failures = 0
+    worst = (0.0, '')
+    for pin in model_pins(library):
+        if pin.attributes.get('direction') != 'input':
+            continue
+        if 'capacitance' not in pin.attributes:
+            print(f"FAIL {pin.names[0]}: no capacitance")
+            failures += 1
+            continue
+        load = float(pin.attributes['capacitance']) * scale
+        checked += 1
+        worst = max(worst, (load, pin.names[0]))
+        if load > limit_ff:
+            print(f"FAIL {pin.names[0]}: {load:.1f} fF over {limit_ff:g} fF")
+            failures += 1
+    if checked == 0:
+        print('input check: no input pins read')
+        return 1
+    if failures:
+        print(f'input check: {failures} of {checked} inputs over {limit_ff:g} fF')
+        return 1
+    print(f'input check: pass, {checked} inputs, largest {worst[0]:.1f} fF at {worst[1]}')
+    return 0
+
+
+def load(model_path, bad_path, pin_name, femtofarads):
+    text = open(model_path).read()
+    start = text.find(f'pin("{pin_name}")')
+    match = re.compile(r'capacitance : ([0-9.]+);').search(text, start)
+    if start < 0 or not match:
+        raise SystemExit(f'no capacitance on pin {pin_name} in {model_path}')
+    value = femtofarads / 1000.0
+    open(bad_path, 'w').write(text[:match.start(1)] + f'{value:.4f}' + text[match.end(1):])
+    print(f'{pin_name}: {match.group(1)} pF set to {value:.4f} pF')
+
+
 if __name__ == '__main__':
     command = sys.argv[1] if len(sys.argv) > 1 else ''
     if command == 'arcs':
@@ -224,5 +272,9 @@ if __name__ == '__main__':
         sys.exit(compare(*sys.argv[2:5]))
     elif command == 'shift':
         shift(*sys.argv[2:6], float(sys.argv[6]))
+    elif command == 'inputs':
+        sys.exit(inputs(sys.argv[2], float(sys.argv[3])))
+    elif command == 'load':
+        load(*sys.argv[2:5], float(sys.argv[5]))
     else:
         raise SystemExit(__doc__)

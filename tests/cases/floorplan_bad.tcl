@@ -1,4 +1,4 @@
-# A placement that breaks the plan four ways, for the floorplan check's own test
+# A placement that breaks the plan five ways, for the floorplan check's own test
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -33,14 +33,29 @@ set buffer [$block findInst scan_out_gate_7]
 [$buffer findITerm A] disconnect
 set buffer [[$block findInst scan_out_gate_3] findITerm A]
 set net [$buffer getNet]
-for {set step 0} {$step < 40} {incr step} {
+# a repair buffer on the chain is passed through its input
+set step 0
+while {$step < 40} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [[[$iterm getInst] findITerm SCD] getNet]
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set scan_input [[$iterm getInst] findITerm SCD]
+    if {$scan_input eq "NULL"} {
+      set net [[[$iterm getInst] findITerm A] getNet]
+    } else {
+      set net [$scan_input getNet]
+      incr step
     }
   }
 }
 $buffer disconnect
 $buffer connect $net
+
+# the cell of ahb_hwdata[26] moved 200 um into the core and left unfixed
+set cell [[lindex [[[$block findBTerm {ahb_hwdata[26]}] getNet] getITerms] 0] getInst]
+lassign [$cell getLocation] x y
+$cell setPlacementStatus PLACED
+$cell setLocation $x [expr {$y + 200 * $dbu}]
 
 write_db $::env(BAD_DB)

@@ -1,0 +1,133 @@
+Clock tree trials for release 1.1
+=================================
+
+The breakdown of release 1.0's clock (``2026-12-23-clock-breakdown.rst``) showed a tree of ``sg13g2_buf_16`` throughout, a binary H-tree above clusters of 6.4 registers, 109 delay buffers and 706 dummy loads. These trials changed the tree step by step and judged each step at the tree stage and at a global route of the same placement. No trial was routed in detail or taken to sign-off, so every figure here is an estimate for comparing trials, not a result.
+
+All trials start from release 1.0's floorplan (``2_floorplan.odb``, MD5 ad7611f0). T1 placed it again with the input cells at the pins (``flow/port_inputs.tcl``), and T2 to T6 rebuilt the tree on T1's placement. T7 placed it again with the flow as committed and ran through global route.
+
+How the figures were taken:
+
+- Clock cells: buffers and delay gates that drive a clock net, counted by clock.
+- Clock power: the timer's clock group (``report_power``) at the typical corner with placement parasitics and no activity file, which for the clock network depends only on the clock. It reads 62.3 mW for release 1.0's own tree stage, against sign-off's 50.01 mW for its routed block, so it is a yardstick and not sign-off's figure.
+- Arrivals: the rising ``clk`` arrival at every register clock pin at slow with the flow's 5% derates, after a CUGR global route and ``estimate_parasitics -global_routing`` in the flow's wire model. Mean is over each pin's midpoint between early and late, and spread is the most less the least midpoint. Measured this way, release 1.0's tree stage gives a mean of 4.80 ns and a spread of 0.74 ns, which sign-off gave as 4.34 and 0.684 ns once routed.
+
+.. list-table:: Trials at the tree stage and at global route
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - ``clk`` cells
+     - Clock power (mW)
+     - Register arrival at slow, mean (early to late) (ns)
+     - Spread (ns)
+     - Macro pins, mean and late (ns)
+   * - Release 1.0
+     - Stock tree, ``sg13g2_buf_16`` only
+     - 3,118
+     - 62.3
+     - 4.80 (4.14 to 5.36)
+     - 0.74
+     - 2.14, 2.74
+   * - T1
+     - Input cells at the pins, stock tree
+     - 3,061
+     - 61.3
+     - not routed
+     - 
+     - 
+   * - T2
+     - T1 with ``sg13g2_buf_4`` leaves in the stock tree
+     - 3,068
+     - 38.4
+     - not routed
+     - 
+     - 
+   * - T3
+     - T2 with two levels of sink clustering and balanced levels
+     - 3,200
+     - 37.5
+     - not routed, later than T2 at the tree stage
+     - 
+     - 
+   * - T4
+     - Our own tree in clusters of eight, gates driving their upper buffers
+     - 2,023
+     - 21.8
+     - 4.74 at the tree stage (4.12 to 5.52)
+     - 
+     - 
+   * - T5
+     - T4 with gates at the centre of their registers driving one buffer, a trunk buffer, the wide rule
+     - 2,012
+     - 
+     - 4.55 (4.14 to 5.38)
+     - 0.76
+     - 1.65, 2.10
+   * - T5b
+     - T5 with the offset judged on global-route parasitics and wide clusters one size up
+     - 2,031
+     - 22.5
+     - 3.93 (3.55 to 4.66)
+     - 0.70
+     - 1.65, 2.18
+   * - T6
+     - T5b with ``repair_clock_nets`` on the macro branch
+     - 
+     - 
+     - did not run (``EST-0104 inconsistent parasitics state``)
+     - 
+     - 
+
+What each step showed:
+
+- T2 against T1: the leaf size alone took the clock group from 61.3 to 38.4 mW and left the count and the latency as they were.
+- T3: the stock builder's multi-level clustering gave more buffers and later registers, so it was dropped.
+- T4: clusters of eight cut the ``clk`` cells to 2,023, 1,837 of 1,939 leaves full, and the clock group to 21.8 mW. The gated branches came 0.4 to 0.6 ns after the ungated ones, because each gate drove up to eight upper buffers across its branch. On T1's stock tree the decoder's data gate had taken 0.72 ns, with 0.87 ns of slew, to drive the wire to its branch's root. Its global route stage ran to the end and left setup at -1.29 ns at slow on 101 endpoints, against -0.31 ns for release 1.0 at the same stage.
+- T5: with each gate driving one buffer the gated branches fell in line, but the offset's delay cells drove the wire across the middle rows, 1.3 ns for one cell. A trunk buffer beside the south root now drives both halves, and the delay cells drive only its input.
+- T5b: the offset loop had judged the macro branch on placement parasitics, which put its latest pin 0.5 ns later than global route did, and it placed four delay cells. Judged on global route it placed three, and the register mean came down to 3.93 ns.
+- The fast corner sets the number of delay cells. At the tree stage of T5b the offsets came out 1.91 ns at slow and 0.60 ns at fast with three cells, and 1.61 and 0.47 ns with the last cell one size smaller. The review of the plan found the same (C1 in the design review).
+
+T7 ran the flow as committed, from release 1.0's floorplan through placement, the tree and the global route stage, with four threads in a fresh copy of the working tree. The committed `flow/clock_tree.tcl` differs from the copy that T7 ran only in comments and in one expression that gives the same cell sizes. It differs from T5b in one setting. A gate that drives the leaves of a 24-register branch now counts as two levels, since in T5b those registers came out 0.43 ns after the ungated ones. The offset loop then stopped at two delay cells, with offsets of 1.49 ns at slow and 0.49 ns at fast.
+
+.. list-table:: T7 against release 1.0, measured the same way
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - T7
+   * - ``clk`` cells (buffers and delay cells driving clock nets), tree stage
+     - 3,118
+     - 2,030
+   * - ``hclk`` and ``tck`` cells
+     - 185
+     - 193
+   * - Clock power, timer's clock group at the tree stage (mW)
+     - 62.3
+     - 22.5
+   * - Register arrival at slow, mean (early to late), global route (ns)
+     - 4.80 (4.14 to 5.36)
+     - 3.34 (3.00 to 3.98)
+   * - Spread of the midpoints at slow, global route (ns)
+     - 0.74
+     - 0.64
+   * - Macro pins at slow, mean and late, global route (ns)
+     - 2.14, 2.74
+     - 1.65, 2.17
+   * - Global route stage's own report after repair: setup at slow, hold at fast (ns)
+     - -0.307 (TNS -2.59), -0.034
+     - -0.404 (TNS -8.08, 68 endpoints), +0.047, no hold endpoint failing
+   * - Floorplan and scan check on the placed block
+     - pass
+     - pass, with every data input's cell fixed within 50 um of its pin
+
+From the global route stage's log of T7::
+
+    Repaired at slow: setup -0.404 ns (TNS -8.08), hold 0.149 ns (TNS 0.00)
+    Repaired at fast: setup 3.009 ns (TNS 0.00), hold 0.047 ns (TNS 0.00)
+    Repaired: endpoints failing setup 68, hold 0
+
+The worst setup endpoints at that stage are the slot tracker's integrator (``u_tracker.int_step[30]``), as in release 1.0, where the ECO's setup repair and sign-off's extraction later closed them.
+
+If the ratio of sign-off's routed figures to these estimates holds as it did for release 1.0 (4.34 against 4.80 ns, 0.684 against 0.74 ns), T7 would give about 3.0 ns of latency and 0.6 ns of skew. That is a projection and not a measurement.
+
+Not done: no trial was routed in detail or extracted, the fast corner's arrivals were read only from the offset loop, and the macro branch was not made faster than the wide rule makes it, since T6 stopped on the tool's error.
