@@ -312,3 +312,30 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - 75 delay cells; 5 of 81 endpoints more than 10 ps below their expectation (26 without the bound)
      - ``2026-12-22-eco-hold-bound.rst``
+   * - Rebuild difference: the global route stage three times from release 1.0's ``4_cts.odb`` (15, 4 and 3 CPUs visible), once with glibc's AVX and FMA paths off, and detailed routing twice from release 1.0's ``5_1_grt.odb`` (15 and 7 CPUs)
+     - global route and detailed routing only
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - global route guides of 1 to 3 nets differ run to run, placement and netlist the same; detailed routing gives release 1.0's ``5_2_route.odb`` exactly
+     - ``2026-12-23-release-1.0.1.rst``
+   * - Clock breakdown of release 1.0 (``make clock-power``, ``make clock-branches`` on the release build)
+     - measurement only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock power 50.01 mW by part, leaves 20.3 mW; 3,118 ``clk`` buffers, all ``sg13g2_buf_16``
+     - ``2026-12-23-clock-breakdown.rst``
+   * - Clock tree trials T1 to T7 on release 1.0's floorplan, T7 through the global route stage
+     - global route (T4, T7), the tree stage for the rest
+     - -0.404 (T7, global route stage)
+     - -8.08 (T7)
+     - +0.047 (fast, T7)
+     - 0 (T7)
+     - 
+     - ``clk`` tree 2,030 cells against 3,118; clock power yardstick 22.5 against 62.3 mW; register arrival 3.34 against 4.80 ns at global route
+     - ``2026-12-23-clock-tree-trials.rst``
