@@ -52,7 +52,7 @@ The models cover the functional mode (``func``) only. For the test modes the chi
 
 The models are written from ``func``'s constraints without ``set_driving_cell``, ``set_load`` and the 5% OCV derates. ``write_timing_model`` counts a driving cell or a port load into every arc, and it leaves derates out in any case, so the chip applies its own OCV to the block's arcs as it does to its own paths. The writer also leaves out the wire of an output's own net (up to 40 fF here), so the target gives each output that wire as its load before the model is written. The output tables are then indexed by the load outside the block.
 
-``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. In the release 1.0 run (``runs/2026-12-22-release-1.0.rst``, fifth start, as in the fourth) the largest difference over the 670 arcs was 2.2 ps at slow, 1.9 ps at typical and 1.0 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later.
+``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. In the release 1.0 run (``runs/2026-12-22-release-1.0.rst``, fifth start, as in the fourth) the largest difference over the 670 arcs was 2.2 ps at slow, 1.9 ps at typical and 1.0 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later. On main after release 1.0.1 the same target also fails any input pin over 30 fF in any model, and its broken view is the slow model with 216 fF on ``ahb_hwdata[26]``. The models of release 1.0.1 fail that check on 22 inputs, which release 1.1 is to fix.
 
 Supplies
 --------
@@ -125,7 +125,7 @@ Clocks
      - 0.335 to 0.563
      - 0.242 to 0.403
 
-The committed models are those of release 1.0 (``runs/2026-12-22-release-1.0.rst``). They differ from the rebuild's in table values by at most 0.7 ps at slow, 6.7 ps at typical and 0.3 ps at fast, which was measured when they were committed in the fourth start. The table above was not rederived from them.
+The committed models are those of release 1.0 (``runs/2026-12-22-release-1.0.rst``), which the release 1.0.1 run rebuilt byte for byte (``runs/2026-12-23-release-1.0.1.rst``). They differ from the rebuild's in table values by at most 0.7 ps at slow, 6.7 ps at typical and 0.3 ps at fast, which was measured when they were committed in the fourth start. The table above was not rederived from them.
 
 The earliest ``clk`` sinks are the SRAMs, whose branch runs ahead of the register tree by design (Plan, section Clock tree), so the chip balances its ``clk`` against the latest figure, which is the register tree's.
 

@@ -70,3 +70,97 @@ What the project does about it:
 - The README and the integration notes say that the committed views are those of the release build, and that a rebuild on another host closes with its own figures but gives other views, so that sign-off's ``rebuilt`` check fails there. This stays a listed weakness.
 
 Not done: we had no other host, so the other machine's result was not reproduced, and the mechanism inside the tools (for example a code path that depends on the CPU's instruction set) was not found.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--release"`` in a fresh clone of commit 91fdc02, then ``make handoff`` in the same clone, both under ``env -i`` with exactly this environment and no standard input::
+
+    PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
+    HOME=/var/cache/ppmrx-rel5/home     (an empty folder)
+
+The Makefile found ``/usr/bin/python3`` for ``PYTHON_EXE`` by itself. The run started at 02:07 UTC on 2026-12-23 with eight threads, in ``/var/cache/ppmrx-rel5`` beside a link to the shared folder, so that sign-off's lock check had something to compare. Its log is ``signoff.log`` of the run folder, which is a build folder and is not committed. Trials for release 1.1 ran beside it with four threads or fewer, and at the sign-off step the machine's available memory fell to 12 GB.
+
+Stage hashes that ``make stage-hashes`` wrote in the run (first eight hex digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - File
+     - Release 1.0.1
+     - Release 1.0
+   * - ``base``
+     - ``1_2_yosys.v``, ``1_synth.odb``, ``2_floorplan.odb``
+     - b52a3cbc, 6b67d570, ad7611f0
+     - the same
+   * - ``base``
+     - ``3_3_place_gp.odb``, ``3_place.odb``, ``4_cts.odb``
+     - 480d356f, efa55a99, 5803132d
+     - the same
+   * - ``base``
+     - ``5_1_grt.odb``, ``5_2_route.odb``, ``5_route.odb``, ``6_final.odb``
+     - c6ad4410, 3293b4f0, 03cb1d53, 38ee51db
+     - 5e080b34, b561b882, fe8c5571, ab711ecf
+   * - ``base``
+     - ``6_final.v``, ``6_final.def``
+     - 0b45124e, daeba841
+     - the same
+   * - ``eco``
+     - ``5_route.odb``, ``6_final.odb``
+     - 17f8c676, cbad0bc0
+     - 06a3869c, dd57bdc6
+   * - ``eco``
+     - ``6_final.v``, ``6_final.def``
+     - d3e724d9, 86d1205c
+     - the same
+   * - ``eco2``
+     - ``5_route.odb``, ``6_final.odb``
+     - 37a48e7d, 2094f248
+     - 450500ac, a539e34b
+   * - ``eco2``
+     - ``6_final.v``, ``6_final.def``
+     - ec67ee87, 69307a07
+     - the same
+
+Every netlist and every DEF of the three variants is release 1.0's. The databases from global route on differ only in what they store besides the layout, as found above.
+
+The sign-off step, ``signoff run signoff/ppmrx.toml --release -D work=build/flow``, ended::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    ...
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ppmrx: 31 passed; not applicable: frozen, levels, faults
+
+Its figures are release 1.0's: setup +0.633 ns at slow in ``func``, ``capture``, ``bist`` and ``jtag`` and +2.800 ns in ``shift``, hold +0.0489 ns at fast in every mode, 154.67 mW with IR 0.95% (11.3 mV) on the decoding workload, DRC 0, LVS 11 of 11, antenna 1 of 1 on ``eco2``. The record check compared every figure with ``runs/signoff.csv`` and passed 22 of 22. The bench took 19.9 s of simulation (``rtl_simulation_s``) against 28.6 s in release 1.0. Sign-off also gave ``clock_latency_ns`` 4.342 ns and ``clock_skew_ns`` 0.679 ns for this layout.
+
+The project checks in the same run gave release 1.0's results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/ppmrx_bist.toml --only power,ir``
+     - ``PASS power 5 of 5``, ``PASS ir 2 of 2``: 140.15 mW, 0.88% (10.6 mV)
+   * - ``make eco-compare``, ``make eco2-compare``
+     - The same listed misses: 81 endpoints, largest disagreement +57.5 ps, worst hold at fast +0.041 ns; then 13 endpoints, -14.3 ps, +0.049 ns
+   * - ``make final-figures``
+     - utilization 56.8%, 968 hold buffers (0.87%), 765 spare cells (0.49%, 435 north and 330 south)
+   * - ``make shift-sim``, ``make shift-sim-bad``
+     - ``SHIFT PASS`` through 8 chains; ``BREAK CHECK PASS``
+   * - ``make check-stil``, ``make check-stil-bad``
+     - ``STIL CHECK PASS``; both broken copies fail
+   * - ``make check-handoff``, ``make check-handoff-bad``
+     - LEF check pass; the models agree with flat timing within 2.2, 1.9 and 1.0 ps over 670 arcs; both broken views fail
+   * - ``make test-procedures``, ``make test-procedures-bad``
+     - ``PROCEDURES PASS`` (3,081 TCK cycles, 177 TDO bits compared); the planted fault fails both replays
+   * - ``make reset-check``, ``make pause-check``
+     - 8 passed, 0 failed; ``PAUSE PASS``, 3 of 3
+   * - ``make signoff``
+     - exit 0 at 06:20 UTC
+   * - ``make handoff``
+     - exit 0 at 06:23 UTC, manifest of 28 files for commit 91fdc02; ``git status`` clean afterwards, so the committed views came out byte for byte
+
+Release 1.0.1 therefore closes the release bar in the plain environment that the README names. The other machine's differing layout stays a listed weakness: its cause is the tools' result on another host, which we could not reproduce here.

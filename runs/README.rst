@@ -339,3 +339,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 
      - ``clk`` tree 2,030 cells against 3,118; clock power yardstick 22.5 against 62.3 mW; register arrival 3.34 against 4.80 ns at global route
      - ``2026-12-23-clock-tree-trials.rst``
+   * - Release 1.0.1: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 91fdc02 under ``env -i`` with the standard PATH and an empty HOME, then ``make handoff``
+     - ``SIGNOFF PASS ppmrx: 31 passed`` under ``--release``, ``rebuilt`` 7 of 7; ``make signoff`` and ``make handoff`` exit 0, ``git status`` clean
+     - +0.633
+     - 0
+     - +0.049 (fast), every mode
+     - 
+     - 0 markers over the main rules, LVS pass, antenna 1 of 1; every netlist and DEF byte for byte release 1.0's; shift, STIL, hand-off views, procedures, reset and pause checks pass
+     - 1.75 mm2, 56.8%, hold buffers 0.87%, spare cells 0.49%; IR 0.95% decoding, 0.88% BIST
+     - ``2026-12-23-release-1.0.1.rst``

@@ -4,17 +4,21 @@
 
 ![routed ppmrx](runs/ppmrx_layout.png)
 
-The picture shows the routed block of release 1.0 after both rounds of the timing ECO. It was made by `make layout-image` on the `eco2` variant of the release run, with the fill cells left out (`runs/2026-12-22-release-1.0.rst`, fifth start). The twelve SRAM macros stand in four rows. The decoder logic lies between the LLR memory rows at the top, and the front end and control lie between the channel buffer rows. The two column gaps beside the middle rows are kept free of cells for the wires that cross them. The spare cell groups are the short marks in three rows across each channel, and they show best where the channel has no other cells.
+The picture shows the routed block of release 1.0 after both rounds of the timing ECO. It was made by `make layout-image` on the `eco2` variant of the release run, with the fill cells left out (`runs/2026-12-22-release-1.0.rst`, fifth start), and release 1.0.1 reproduced that layout byte for byte. The twelve SRAM macros stand in four rows. The decoder logic lies between the LLR memory rows at the top, and the front end and control lie between the channel buffer rows. The two column gaps beside the middle rows are kept free of cells for the wires that cross them. The spare cell groups are the short marks in three rows across each channel, and they show best where the channel has no other cells.
 
 ## Status
 
-**Release 1.0 is commit bac0ac1.** Its release run (`runs/2026-12-22-release-1.0.rst`, fifth start) began on 2026-12-22 at 16:01 UTC. It was `make signoff SIGNOFF_FLAGS="--release"` in a fresh clone under `env -i` with an empty HOME and no standard input, followed by `make handoff`. Both ended with exit 0. The sign-off step `signoff run signoff/ppmrx.toml --release -D work=build/flow` ended:
+**Release 1.0.1 is commit 91fdc02.** Its release run (`runs/2026-12-23-release-1.0.1.rst`, section The release run) began on 2026-12-23 at 02:07 UTC. It was `make signoff SIGNOFF_FLAGS="--release"` in a fresh clone, in exactly the environment that the Tools section names (`env -i` with the standard PATH, an empty HOME and no standard input), followed by `make handoff`. The sign-off step `signoff run signoff/ppmrx.toml --release -D work=build/flow` ended:
 
     SIGNOFF PASS ppmrx: 31 passed; not applicable: frozen, levels, faults
 
-The command gave these reasons for the three that do not apply: "the configuration freezes nothing", "no macro is a hardened block with a gds and no netlist", and "no [[fault]] is listed for this run". Every project check in the same run passed, and each one failed its broken input as it should. The ECO's hold comparisons are listed misses, given below. The figures in the table below come from this run unless the table says otherwise.
+The command gave these reasons for the three that do not apply: "the configuration freezes nothing", "no macro is a hardened block with a gds and no netlist", and "no [[fault]] is listed for this run". `make signoff` ended with exit 0 at 06:20 UTC and `make handoff` with exit 0 at 06:23 UTC, and `git status` was clean afterwards. Every project check in the same run passed, and each one failed its broken input as it should. The ECO's hold comparisons are the same listed misses as in release 1.0, given below.
 
-The release issue asks for `--release --record` in one run, and signoff 1.6d refuses that pair ("CI and releases compare figures with the record; write it in a run of your own"). The release therefore gives `--release` alone. Its record check passed 22 of 22, and every figure that it printed equals the one in `runs/signoff.csv`, which was written by the rebuild's `--record` run (`runs/2026-12-21-spare-cells-rebuild.rst`). The record was therefore not written again.
+What changed since release 1.0 (bac0ac1): the Makefile finds a Python with the `klayout` module by itself, every committed script with a `#!` line has its run bit, `make stage-hashes` records the MD5 of each stage's output, and the README names the environment that the build reads. Nothing in the design, the flow's results or the views changed. Every netlist and DEF of the three variants came out byte for byte as in release 1.0, sign-off's `rebuilt` check passed 7 of 7, and every sign-off figure is release 1.0's, so the targets table below holds for both. Release 1.0's own record and section follow.
+
+Since release 1.0.1, main carries the clock tree and input cells of release 1.1 (section Towards release 1.1), which are not signed off.
+
+The release issue of 1.0 asked for `--release --record` in one run, and signoff 1.6d refuses that pair ("CI and releases compare figures with the record; write it in a run of your own"). Each release therefore gives `--release` alone. The record check of release 1.0.1 passed 22 of 22 against `runs/signoff.csv`, which was written by the rebuild's `--record` run (`runs/2026-12-21-spare-cells-rebuild.rst`), and was not written again.
 
 ## Release 1.0
 
