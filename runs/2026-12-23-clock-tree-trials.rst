@@ -130,6 +130,19 @@ The worst setup endpoints at that stage are the slot tracker's integrator (``u_t
 
 If the ratio of sign-off's routed figures to these estimates holds as it did for release 1.0 (4.34 against 4.80 ns, 0.684 against 0.74 ns), T7 would give about 3.0 ns of latency and 0.6 ns of skew. That is a projection and not a measurement.
 
+T7 was then routed in detail (0 violations after the last iteration) and finished, and its ``base`` variant was extracted by sign-off (``signoff run signoff/ppmrx.toml --only parasitics``, ``PASS parasitics 3 of 3``). ``make clock-report`` with that extraction, before any ECO::
+
+    slow corner:
+    clk registers     14152    2.856    3.157    3.673    0.491    0.816
+    clk macros           24    1.252    1.427    1.594    0.200    0.342
+    macro offset at slow: 1.564 ns
+    fast corner:
+    clk registers     14152    1.238    1.376    1.571    0.193    0.333
+    clk macros           24    0.591    0.693    0.803    0.143    0.212
+    macro offset at fast: 0.573 ns
+
+The register mean at slow is 3.16 ns against sign-off's 4.34 ns for release 1.0, and the spread of the midpoints 0.49 ns. Both offsets hold (1.56 ns at slow, 0.57 ns at fast). The mean is still 0.16 ns over the 3.0 ns target, and the ECO and sign-off's own figure are still to come.
+
 T8 tried to make the macro branch faster at the fast corner, where the offset binds. At global route the latest macro pins (``u_chbuf.g_macro[1]`` and ``[3]``) were reached through a 0.72 ns stage at slow and 0.49 ns at fast, the wire from a column buffer to the leaf of the far macro rows. T8 put a ``sg13g2_buf_16`` halfway along every wire of the branch's upper three levels longer than 500 um, six in all, on T7's placement. At the tree stage the offsets with no delay cell went from 0.186 ns at slow and -0.079 ns at fast (T7) to 0.034 and -0.132 ns, worse at both corners, since the root's long wire to the centre gained a stage for every macro. The loop then needed three delay cells, and the change was dropped. A first version of T8 measured the distances from the macros' origins instead of their clock pins and placed 30 buffers. Its figures are not used.
 
-Not done: no trial was routed in detail or extracted, the fast corner's arrivals were read only from the offset loop, and the macro branch was not made faster than the wide rule makes it, since T6 stopped on the tool's error.
+Not done: only T7 was routed and extracted, and no trial went through the ECO or a sign-off run. Its power was not measured with the workload's activity, and its input pin loads were not measured in Liberty models.
