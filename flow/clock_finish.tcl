@@ -210,10 +210,10 @@ utl::report "Clock: $strays registers moved from trunk nets to a nearby leaf or 
 # therefore takes about 2.3 off the registers' latency at slow, and each that the register tree's wires lose
 # puts back more than it takes. So the three long wires of the macro branch (root to centre, centre to the
 # columns; 3,900 um from the clk pin to the farthest leaf, 0.29 ns of the branch's 0.80 ns at fast when routed
-# on twice the width) take four times the width and twice the spacing, the leaves and the clock input's short
-# wire twice both, and the register tree the default rule. On the same placement (trials T7, T9 and T10) that
-# took the registers' mean arrival at global route from 3.34 to 2.82 ns at slow with one delay cell instead of
-# two, and kept the spread at 0.63 ns.
+# on twice the width) take four times the width and twice the spacing, the leaves twice both, and the register
+# tree the default rule. The clock input buffers come later, beside their pins, on the default rule. On the
+# same placement (trials T7, T9 and T10) that took the registers' mean arrival at global route from 3.34 to
+# 2.82 ns at slow with one delay cell instead of two, and kept the spread at 0.63 ns.
 create_ndr -name clock_trunk -width *2 -spacing *2
 create_ndr -name clock_macro -width *4 -spacing *2
 set wide 0
@@ -221,7 +221,7 @@ foreach net [$block getNets] {
   if {[regexp {^macro_clock(_centre|_column_\d+)?$} [$net getName]]} {
     assign_ndr -ndr clock_macro -net [$net getName]
     incr wide
-  } elseif {[regexp {^(macro_clock.*|clock_input_clk)$} [$net getName]]} {
+  } elseif {[string match macro_clock* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr wide
   }

@@ -145,4 +145,47 @@ The register mean at slow is 3.16 ns against sign-off's 4.34 ns for release 1.0,
 
 T8 tried to make the macro branch faster at the fast corner, where the offset binds. At global route the latest macro pins (``u_chbuf.g_macro[1]`` and ``[3]``) were reached through a 0.72 ns stage at slow and 0.49 ns at fast, the wire from a column buffer to the leaf of the far macro rows. T8 put a ``sg13g2_buf_16`` halfway along every wire of the branch's upper three levels longer than 500 um, six in all, on T7's placement. At the tree stage the offsets with no delay cell went from 0.186 ns at slow and -0.079 ns at fast (T7) to 0.034 and -0.132 ns, worse at both corners, since the root's long wire to the centre gained a stage for every macro. The loop then needed three delay cells, and the change was dropped. A first version of T8 measured the distances from the macros' origins instead of their clock pins and placed 30 buffers. Its figures are not used.
 
-Not done: only T7 was routed and extracted, and no trial went through the ECO or a sign-off run. Its power was not measured with the workload's activity, and its input pin loads were not measured in Liberty models.
+T9 and T10 (2026-12-23, second session) started from T7's placement (``3_place.odb``, MD5 208cb77f, which the 8-thread main build then placed byte for byte) and ran the tree stage with four threads. They came from the routed T7, where the clock path to the latest macro pin at fast (``u_llr_b3``) ran 3,900 um from the ``clk`` pin on the west edge: 0.29 ns of its 0.80 ns was in the three long wires (root to centre, centre to column, column to leaf), with the slew rising from 0.02 to 0.24 ns along the first. A wire keeps most of its delay from slow to fast, while a delay cell loses about 57% of it (2.3 to 1), so the register tree's latency at slow is about its own latency plus 2.3 times what the fast offset lacks. A faster macro wire then takes 2.3 times its fast gain off the register latency, while a faster register tree wire gives back more at fast than it saves at slow. The measurement script is the T7 one: CUGR and ``estimate_parasitics -global_routing`` on the tree stage's database, with ``flow/wire_rc.tcl`` and both corners loaded (the tree stage's own offset loop does not load ``flow/wire_rc.tcl`` and reads larger offsets, for example 0.489 ns at fast for T7).
+
+- T9: the three long macro wires on four times the width and twice the spacing, everything else as T7. The loop stopped at two delay cells with the second at its smallest size.
+- T10: as T9, and the register tree on the default rule, the wide rule kept only on the macro branch's six leaves (11 nets on either rule instead of 67; the clock input cells come after this step, so the pattern for the clock input's net in T7's rule matched nothing). The loop stopped at one delay cell.
+
+.. list-table:: T7, T9 and T10 at global route, same placement
+   :header-rows: 1
+
+   * - Figure
+     - T7
+     - T9
+     - T10
+   * - Tree stage loop: offsets with no delay cell, slow and fast (ns)
+     - 0.186, -0.079
+     - 0.373, 0.104
+     - 0.429, 0.170
+   * - Tree stage loop: delay cells, final offsets slow and fast (ns)
+     - 2 (``dlygate4sd3``, ``dlygate4sd3``), 1.489, 0.489
+     - 2 (``dlygate4sd3``, ``dlygate4sd1``), 1.292, 0.501
+     - 1 (``dlygate4sd3``), 1.157, 0.490
+   * - Register arrival at slow, mean (early to late) (ns)
+     - 3.339 (3.000 to 3.984)
+     - 2.951 (2.632 to 3.577)
+     - 2.815 (2.497 to 3.419)
+   * - Spread of the midpoints at slow (ns)
+     - 0.636
+     - 0.636
+     - 0.627
+   * - Macro pins at slow, early and late (ns)
+     - 1.393, 2.169
+     - 1.323, 1.866
+     - 1.297, 1.903
+   * - Offset at fast, this script (ns)
+     - 0.316
+     - 0.366
+     - 0.322
+   * - ``clk`` cells; clock power yardstick (mW)
+     - 2,030; 22.5
+     - not measured
+     - 2,029; 22.5
+
+The yardstick uses placement parasitics, which see no routing rule, so it cannot tell T7 from T10. T10 went into the flow (``flow/clock_finish.tcl``). Only T7 has been routed in detail; T9 and T10 stopped at the tree stage.
+
+Not done: only T7 was routed and extracted among the trials, and no trial went through the ECO or a sign-off run. Its power was not measured with the workload's activity, and its input pin loads were not measured in Liberty models.
