@@ -258,9 +258,10 @@ FINAL_DB ?= $(FINAL)/6_final.odb
 final-figures:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/final_figures.tcl > $(CHECKS)/final_figures.log 2>&1; \
-	  status=$$?; grep -E '^(cell area|utilization|hold buffers|clock tree|spare cells|FAIL|final figures)' $(CHECKS)/final_figures.log; exit $$status
+	  status=$$?; grep -E '^(cell area|utilization|hold buffers|clock tree|spare cells|input cells|FAIL|final figures)' $(CHECKS)/final_figures.log; exit $$status
 
-# The figures must fail on a copy with a tenth more area in hold buffers.
+# The figures must fail on a copy with a tenth more area in hold buffers, a spare input left open and one
+# input cell moved away from its pin and unfixed, and the moved input cell must be among the findings.
 final-figures-bad:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(FINAL_DB) BAD_DB=$(CHECKS)/final_bad.odb $(OPENROAD) -exit tests/cases/final_bad.tcl
@@ -268,6 +269,8 @@ final-figures-bad:
 	  echo "final figures passed a database with a tenth more hold buffer area"; exit 1; \
 	fi
 	@grep '^FAIL' $(CHECKS)/final_bad.log
+	@grep -q '^FAIL input ahb_hwdata\[26\] drives .* not fixed' $(CHECKS)/final_bad.log || \
+	  { echo "final figures missed the moved input cell"; exit 1; }
 
 # small picture of the layout for the documents, fill cells left out
 IMAGE_DB ?= $(PLACED)

@@ -236,30 +236,8 @@ foreach net_name {VDD VSS} {
 }
 
 # data inputs: one fixed cell each, within 50 um of the pin (the clock inputs get theirs with the tree)
-set input_reach 50
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || $name in {clk hclk tck} ||
-      [$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0} {
-    continue
-  }
-  set loads [[$port getNet] getITerms]
-  if {[llength $loads] != 1} {
-    fail "input $name drives [llength $loads] cells, not one"
-    continue
-  }
-  set inst [[lindex $loads 0] getInst]
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set cell_box [$inst getBBox]
-  set distance [expr {[microns [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - ([$cell_box xMin] + [$cell_box xMax]) / 2) +
-    abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - ([$cell_box yMin] + [$cell_box yMax]) / 2)}]]}]
-  if {$distance > $input_reach} {
-    fail "input $name drives [$inst getName] [format %.0f $distance] um from its pin, over $input_reach um"
-  }
-  if {![$inst isFixed]} {
-    fail "input $name drives [$inst getName], which is [$inst getPlacementStatus], not fixed"
-  }
-}
+source scripts/input_cells.tcl
+check_input_cells $block {clk hclk tck}
 
 # scan: every flop but the TAP's tck flops and the spare flops
 source flow/clock_source.tcl

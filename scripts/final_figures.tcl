@@ -63,6 +63,10 @@ if {$clock_count == 0} {
   fail "no clock tree buffers in $database"
 }
 
+# every input, the clocks included, on one fixed cell beside its pin through the ECO
+source scripts/input_cells.tcl
+puts "input cells [check_input_cells $block {}] inputs checked"
+
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / 1e6}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]

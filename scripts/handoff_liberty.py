@@ -6,6 +6,7 @@
   handoff_liberty.py shift MODEL BAD_MODEL PIN TIMING_TYPE PS
   handoff_liberty.py inputs MODEL LIMIT_FF
   handoff_liberty.py load MODEL BAD_MODEL PIN FF
+  handoff_liberty.py clocks MODEL
 """
 
 import re
@@ -263,6 +264,33 @@ def load(model_path, bad_path, pin_name, femtofarads):
     print(f'{pin_name}: {match.group(1)} pF set to {value:.4f} pF')
 
 
+def clocks(model_path):
+    """Each clock pin's load and its clock tree's earliest and latest rising path, for the integration notes."""
+    library = parse(open(model_path).read())
+    unit = library.attributes.get('capacitive_load_unit')
+    scale = {'pf': 1000.0, 'ff': 1.0}.get(unit[0][1].lower()) * float(unit[0][0]) if unit else None
+    if scale is None:
+        raise SystemExit(f"{model_path}: no capacitive_load_unit of pF or fF")
+    found = 0
+    print('clock\tload_ff\tmin_rise_ns\tmax_rise_ns')
+    for pin in model_pins(library):
+        if pin.attributes.get('clock') != 'true':
+            continue
+        paths = {}
+        for timing in pin.find('timing'):
+            kind = timing.attributes.get('timing_type')
+            rises = timing.find('cell_rise')
+            if kind in ('min_clock_tree_path', 'max_clock_tree_path') and rises:
+                paths[kind] = numbers(rises[0].attributes['values'][0])[0]
+        if len(paths) != 2 or 'capacitance' not in pin.attributes:
+            raise SystemExit(f"{model_path}: clock pin {pin.names[0]} lacks its load or a clock tree path")
+        print(f"{pin.names[0]}\t{float(pin.attributes['capacitance']) * scale:.1f}\t"
+              f"{paths['min_clock_tree_path']:.3f}\t{paths['max_clock_tree_path']:.3f}")
+        found += 1
+    if found == 0:
+        raise SystemExit(f"{model_path}: no clock pins")
+
+
 if __name__ == '__main__':
     command = sys.argv[1] if len(sys.argv) > 1 else ''
     if command == 'arcs':
@@ -276,5 +304,7 @@ if __name__ == '__main__':
         sys.exit(inputs(sys.argv[2], float(sys.argv[3])))
     elif command == 'load':
         load(*sys.argv[2:5], float(sys.argv[5]))
+    elif command == 'clocks':
+        clocks(sys.argv[2])
     else:
         raise SystemExit(__doc__)

@@ -1,5 +1,5 @@
-# A copy of a database with a tenth more cell area in added hold buffers and one spare input left open,
-# which the final figures must fail
+# A copy of a database with a tenth more cell area in added hold buffers, one spare input left open, and
+# the cell of one input port moved 200 um away and no longer fixed, which the final figures must fail
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -20,9 +20,18 @@ puts "added $added unplaced hold buffers"
 
 foreach inst [$block getInsts] {
   if {[string match spare_*_nand2_* [$inst getName]]} {
-    [$inst findITerm A] disconnect
+    set iterm [$inst findITerm A]
+    $inst setDoNotTouch 0
+    [$iterm getNet] setDoNotTouch 0
+    $iterm disconnect
     puts "[$inst getName]/A left open"
     break
   }
 }
+set port [$block findBTerm {ahb_hwdata[26]}]
+set input [[lindex [[$port getNet] getITerms] 0] getInst]
+lassign [$input getLocation] x y
+$input setPlacementStatus PLACED
+$input setLocation [expr {$x + 200 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}] $y
+puts "[$input getName] at ahb_hwdata\[26\] moved 200 um and unfixed"
 write_db $::env(BAD_DB)
