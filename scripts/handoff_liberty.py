@@ -7,6 +7,7 @@
   handoff_liberty.py inputs MODEL LIMIT_FF
   handoff_liberty.py load MODEL BAD_MODEL PIN FF
   handoff_liberty.py clocks MODEL
+  handoff_liberty.py ports MODEL LOAD_PF
 """
 
 import re
@@ -291,6 +292,24 @@ def clocks(model_path):
         raise SystemExit(f"{model_path}: no clock pins")
 
 
+def ports(model_path, load):
+    """The largest setup, hold and clock-to-output of each port group (a bus or a lone port), for the notes."""
+    worst = {}
+    for pin, related, kind, edge, value in model_arcs(model_path, load):
+        group = re.sub(r'\[\d+\]$', '', pin)
+        family = {'setup': 'setup', 'hold_': 'hold', 'risin': 'output', 'falli': 'output'}.get(kind[:5])
+        if family is None:
+            continue
+        key = (group, related, family)
+        worst[key] = max(worst.get(key, value), value)
+    if not worst:
+        raise SystemExit(f"{model_path}: no port arcs")
+    print('ports\tclock\tsetup_ns\thold_ns\toutput_ns')
+    for group, related in sorted({(group, related) for group, related, _ in worst}):
+        cells = [worst.get((group, related, family)) for family in ('setup', 'hold', 'output')]
+        print('\t'.join([group, related] + ['' if value is None else f'{value:.3f}' for value in cells]))
+
+
 if __name__ == '__main__':
     command = sys.argv[1] if len(sys.argv) > 1 else ''
     if command == 'arcs':
@@ -306,5 +325,7 @@ if __name__ == '__main__':
         load(*sys.argv[2:5], float(sys.argv[5]))
     elif command == 'clocks':
         clocks(sys.argv[2])
+    elif command == 'ports':
+        ports(sys.argv[2], float(sys.argv[3]))
     else:
         raise SystemExit(__doc__)
