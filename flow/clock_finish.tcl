@@ -204,24 +204,18 @@ foreach net [$block getNets] {
 }
 utl::report "Clock: $strays registers moved from trunk nets to a nearby leaf or a buffer of their own"
 
-# wide rules on the macro branch
-# The fast corner sets the offset's delay cells, and a delay cell costs about 2.3 times as much at slow as it
-# gives at fast, where a wire keeps most of its delay. Each picosecond that the macro branch loses at fast
-# therefore takes about 2.3 off the registers' latency at slow, and each that the register tree's wires lose
-# puts back more than it takes. So the three long wires of the macro branch (root to centre, centre to the
-# columns; 3,900 um from the clk pin to the farthest leaf, 0.29 ns of the branch's 0.80 ns at fast when routed
-# on twice the width) take four times the width and twice the spacing, the leaves twice both, and the register
-# tree the default rule. The clock input buffers come later, beside their pins, on the default rule. On the
-# same placement (trials T7, T9 and T10) that took the registers' mean arrival at global route from 3.34 to
-# 2.82 ns at slow with one delay cell instead of two, and kept the spread at 0.63 ns.
+# wide rule on the long clock wires
+# The trunks, the macro branch and the register tree's upper levels take twice the width and spacing. On the
+# macro branch that cut the mean arrival at global route from 1.98 to 1.70 ns at slow. Four times the width on
+# the macro branch's three long wires, with the register tree on the default rule, took the registers' mean at
+# global route from 3.34 to 2.82 ns at slow with one delay cell less (trial T10), but the router could not
+# take the wider wire from a column buffer south across the macro rows: it went round by the east edge, 0.46 ns
+# at fast, and the routed offset at fast fell to 0.02 ns. So all long clock wires keep twice the width.
 create_ndr -name clock_trunk -width *2 -spacing *2
-create_ndr -name clock_macro -width *4 -spacing *2
 set wide 0
 foreach net [$block getNets] {
-  if {[regexp {^macro_clock(_centre|_column_\d+)?$} [$net getName]]} {
-    assign_ndr -ndr clock_macro -net [$net getName]
-    incr wide
-  } elseif {[string match macro_clock* [$net getName]]} {
+  if {[regexp {^(macro_clock.*|clock_input_clk|clock_trunk|clk_delayed_\d+|clock_(south|north)|clock_(south|north|gate_\d+)_([3-9]|\d\d)_\d+)$} \
+      [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr wide
   }
