@@ -158,8 +158,8 @@ The plan's clock tree section was reviewed again once the register tree of ``clk
      - The fast corner sets the offset, so the delay cells add about twice the slow offset
      - A wire-heavy macro branch scales by 0.63 from slow to fast, the buffers and delay cells of the register tree by 0.42. With two delay cells the slow offset is 1.4 ns and the fast one 0.36 to 0.40 ns, short of 0.45 ns. Three cells give 2.0 and 0.65 ns and put the registers at 3.6 ns at slow.
      - serious
-     - The delay cells are counted at both corners together, on global-route parasitics, in steps of one delay gate size. The macro branch's long wires take four times the width, which cuts their resistance where the fast corner keeps the delay, and the register tree takes the default rule. Repeaters on the macro branch (trial T8) made both offsets worse and were dropped.
-     - Tree stage log (``Clock: macro offset``) and the trials' global route: T5b had 3 delay cells and its registers at 3.93 ns mean at slow, T7 2 cells and 3.34 ns, T10 1 cell and 2.82 ns. The routed figure comes from the next full build's sign-off against the 3.0 ns target.
+     - The delay cells are counted at both corners together, on global-route parasitics, in steps of one delay gate size. The macro branch runs on the wide rule. Repeaters on the macro branch (trial T8) made both offsets worse and were dropped. Four times the width on its long wires (trial T10) routed round by the core's east edge and failed the offset once routed, and was dropped. A faster macro branch is still open.
+     - Tree stage log (``Clock: macro offset``) and the trials' global route: T5b had 3 delay cells and its registers at 3.93 ns mean at slow, T7 2 cells and 3.34 ns. T7 routed: 3.16 ns, offsets 1.56 and 0.57 ns. T10 routed: 2.70 ns, but offsets 0.53 and 0.02 ns. Open against the 3.0 ns target.
    * - C2
      - Hold in shift on functional ``hclk`` to ``clk`` paths
      - In shift both clocks are timed in phase. A configuration flop on ``hclk`` feeding a ``clk`` flop's D pin has -0.35 ns of hold slack at fast with no delay cells and -1.23 ns with three, since the scan flop's hold check on D has no condition on scan enable.

@@ -375,14 +375,14 @@ We build the register tree ourselves, from the registers up. Each level groups t
      - Eight leaf inputs of 3.5 fF across a cluster. Over 400 um it takes a ``sg13g2_buf_16``.
    * - Upper and roots
      - ``sg13g2_buf_16``
-     - The long wires, on the default rule
+     - The long wires, on a rule of twice the width and spacing
    * - Trunk
      - ``sg13g2_buf_16``
      - One buffer beside the south half root drives both half roots. The offset's delay cells sit in front of it.
 
 A gated branch is built first, under its gate, and its top is one buffer beside the gate, or up to three leaves for a branch of 24 registers. The weak ``sg13g2_slgcp_1`` then drives one short wire. Each gate and each twin of the split moves to the centre of its registers before its branch is built, so the enable takes the long wire instead of the gated clock. The gate then joins its half's tree, clustered with the other loads of that level, at the level where its registers come out at the same depth as the ungated ones. A gate counts as one buffer level, or two where it drives the leaves of a small branch across its 24 registers.
 
-The offset's delay cells go between the clock input and the trunk, and their number is judged on global-route parasitics, which see the layers and the routing rules. The fast corner sets that number (review finding C1): a wire keeps most of its delay from slow to fast, while a delay cell keeps about 43% of it. So the register latency at slow is about the register tree's own latency plus 2.3 times what the fast offset lacks without delay cells. Every picosecond that the macro branch saves at fast takes about 2.3 ps off the register latency at slow, and every picosecond that the register tree's wires save gives back more at fast than it saves at slow. The three long wires of the macro branch (from the root at the ``clk`` pin to its centre, and from the centre to the three column buffers) therefore use a routing rule of four times the width and twice the spacing, the macro leaves a rule of twice both, and the register tree and the clock input cells' short wires the default rule.
+The offset's delay cells go between the clock input and the trunk, and their number is judged on global-route parasitics, which see the layers and the wide rule. The fast corner sets that number (review finding C1): a wire keeps most of its delay from slow to fast, while a delay cell keeps about 43% of it, so every picosecond that the macro branch saves at fast takes about 2.3 ps off the register latency at slow. The trunk, the macro branch and the upper levels of the register tree (third level up) use a routing rule of twice the width and spacing, which lowers their resistance and their coupling. Four times the width on the macro branch's long wires cut the register latency at global route by 0.5 ns, but the router took the wider wire from a column buffer round by the east edge of the core instead of across the macro rows, and the macro offset failed once routed, so twice the width is kept.
 
 ``hclk`` and ``tck`` keep the stock builder, with the same cells as above in place of ``sg13g2_buf_16`` throughout.
 

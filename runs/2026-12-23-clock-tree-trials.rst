@@ -186,6 +186,21 @@ T9 and T10 (2026-12-23, second session) started from T7's placement (``3_place.o
      - not measured
      - 2,029; 22.5
 
-The yardstick uses placement parasitics, which see no routing rule, so it cannot tell T7 from T10. T10 went into the flow (``flow/clock_finish.tcl``). Only T7 has been routed in detail; T9 and T10 stopped at the tree stage.
+The yardstick uses placement parasitics, which see no routing rule, so it cannot tell T7 from T10. T10 went into the flow (commit f37c64a) and into a full build of main at eight threads, whose tree stage gave T10's database byte for byte (MD5 71f3414b). That build was stopped in its first ECO round, and T10's rule was taken out again (commit 54143c1), for the reason below.
 
-Not done: only T7 was routed and extracted among the trials, and no trial went through the ECO or a sign-off run. Its power was not measured with the workload's activity, and its input pin loads were not measured in Liberty models.
+The routed ``base`` variant of that build, with sign-off's extraction (``signoff run signoff/ppmrx.toml --only parasitics``), gave in ``scripts/clock_report.tcl``::
+
+    slow corner:
+    clk registers     14152    2.429    2.703    3.108    0.403    0.679
+    clk macros           24    1.221    1.512    2.170    0.781    0.949
+    macro offset at slow: 0.533 ns
+    fast corner:
+    clk registers     14152    1.060    1.191    1.382    0.200    0.322
+    clk macros           24    0.570    0.750    1.174    0.518    0.604
+    macro offset at fast: 0.016 ns
+
+The registers came out at 2.70 ns at slow, but the latest macro pin, ``u_chbuf.g_macro[1]``, came out 0.4 ns later than in T7 and left the offsets at 0.53 and 0.02 ns, far short of 1.0 and 0.45 ns. On its path at fast the wire from ``macro_clock_column_1`` to ``macro_clock_leaf_1`` took 0.463 ns, with 442 fF and a slew of 0.877 ns at the leaf's input. In the routed DEF that net, on the rule of four times the width, runs from the column buffer at (1,379, 1,568) um east along Metal5 to the core's east edge at x = 2,722 um, south on Metal4, and back west along y = 709 um to the leaf at (1,368, 674) um: the wider wire did not find a way south across the macro rows beside its column, where the T7 wire of twice the width went straight. The global route of the tree stage had routed it with congestion allowed (``-allow_congestion``), so the offset loop did not see the detour. The first ECO round then found 108 hold misses at fast, the worst -0.221 ns at the ``A_DIN`` pins of ``u_chbuf.g_macro[3]``, against 9 in T7.
+
+So the macro branch keeps twice the width, and the register tree keeps its wide rule as in T7: T10's gain came with the wider macro wires, and with them out, the register tree's default rule alone is worth about 0.06 ns of fast offset at global route (T9 against T10), less than one step of the delay cells.
+
+Not done: only T7 and T10 were routed and extracted among the trials, and no trial went through the ECO or a sign-off run. Its power was not measured with the workload's activity, and its input pin loads were not measured in Liberty models.
