@@ -348,3 +348,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - 0 markers over the main rules, LVS pass, antenna 1 of 1; every netlist and DEF byte for byte release 1.0's; shift, STIL, hand-off views, procedures, reset and pause checks pass
      - 1.75 mm2, 56.8%, hold buffers 0.87%, spare cells 0.49%; IR 0.95% decoding, 0.88% BIST
      - ``2026-12-23-release-1.0.1.rst``
+   * - Release 1.1 builds: trial T10 routed (f37c64a), T7 and the main build at 54143c1 through the first ECO round
+     - ``eco-parasitics`` failed: 45 of 85,486 nets with no or partial parasitics, the five named all on the wide clock rule; ``make signoff`` exit 2
+     - +0.583 (T7 ECO's own figure at slow)
+     - 0
+     - +0.050 (fast, T7 ECO's own figure)
+     - 0
+     - not run
+     - main build's ``base`` and ``eco`` DEF equal T7's at four threads; T10 routed: registers 2.70 ns, macro offsets 0.53 and 0.02 ns
+     - ``2026-12-23-release-1.1-build.rst``

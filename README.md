@@ -86,14 +86,19 @@ DRC runs the kit's main rules only (`extra_rules = false` in the sign-off config
 
 ## Towards release 1.1
 
-Main after release 1.0.1 carries a new clock tree and a cell at every input pin, for release 1.1. Neither has been routed in detail or signed off yet, so the committed hand-off views are still release 1.0.1's, and `make signoff` on main fails sign-off's `rebuilt` check until a build's views are committed with `make handoff`.
+Main after release 1.0.1 carries a new clock tree and a cell at every input pin, for release 1.1. Both have been routed and taken through a first ECO round but not signed off, so the committed hand-off views are still release 1.0.1's, and `make signoff` on main fails sign-off's `rebuilt` check until a build's views are committed with `make handoff`.
 
 - The breakdown of release 1.0's clock is in `runs/2026-12-23-clock-breakdown.rst` (`make clock-power`, `make clock-branches`). Every tree buffer was a `sg13g2_buf_16`, and the leaves alone drew 20.3 mW of the 50.01 mW.
 - The tree is designed in the plan's clock tree section (`doc/plan.rst`), with a reviewer's findings C1 to C8 in `doc/design_review.rst`. The register tree of `clk` is our own (`flow/clock_tree.tcl`): clusters of eight at every level, `sg13g2_buf_4` leaves, gates at the centre of their registers, a trunk buffer for the two halves, a rule of twice the width and spacing on the long wires, and the macro offset judged on global-route parasitics (`flow/clock_finish.tcl`). `hclk` and `tck` keep the stock builder with the smaller cells.
 - Every data input drives one `sg13g2_buf_4` fixed beside its pin (`flow/port_inputs.tcl`, `flow/place_finish.tcl`), and every clock input one buffer at its pin after the tree. The floorplan check holds each data input's cell within 50 um of its pin and fixed, and passed on T7's placement. `make check-handoff` now fails any model input over 30 fF. Both were seen to fail their broken inputs, and the input check has not yet met a model that passes, since release 1.0.1's has 22 inputs over 30 fF.
 - Trials at the tree stage and global route are in `runs/2026-12-23-clock-tree-trials.rst`. The last one, T7, ran the flow as committed through global route. Against release 1.0 measured the same way, it has 2,030 `clk` tree cells against 3,118, a clock power yardstick of 22.5 against 62.3 mW, register arrivals of 3.34 against 4.80 ns mean at slow, and a spread of 0.64 against 0.74 ns. These are estimates before detailed routing, not sign-off figures. T7 was then routed (0 violations) and extracted by sign-off. Before any ECO, `make clock-report` gave a register mean of 3.16 ns at slow (release 1.0's sign-off: 4.34 ns), a spread of 0.49 ns, and macro offsets of 1.56 and 0.57 ns.
 
-Open for release 1.1: a full build through both ECO rounds and sign-off, the insertion delay target of 3.0 ns (T7 routed is at 3.16 ns, with the fast corner's macro offset setting two delay cells, review finding C1), the input pin loads measured in the new models, the integration notes, and the release run with a renewed record.
+Since then (`runs/2026-12-23-clock-tree-trials.rst`, `runs/2026-12-23-release-1.1-build.rst`):
+- T10 put four times the width on the macro branch's long wires and the default rule on the register tree. At global route it took the register mean from 3.34 to 2.82 ns with one delay cell less, but once routed the wider wire from a column buffer went round by the core's east edge, and the macro offsets came out 0.53 and 0.02 ns against 1.0 and 0.45 ns. The flow went back to T7's rule (commit 54143c1).
+- The main build of 54143c1 at eight threads gave T7's routed `base` and `eco` layouts byte for byte. Its first ECO round reported setup +0.583 ns at slow and hold +0.050 ns at fast, but sign-off's extraction of the `eco` variant failed: 45 of 85,486 nets have no or partial parasitics. The ECO routed all 75 clock nets on a non-default rule again, though none of their pins changed, and the five nets that the report names are among them. The cause is not found, and `make signoff` on main stops there with exit 2 (`signoff/pending`, `eco_wide_rule_nets`).
+- The final figures now hold every input, the clocks included, on one fixed cell within 50 um of its pin, and fail a copy with the `ahb_hwdata[26]` cell moved away. `scripts/handoff_liberty.py` gained `clocks` and `ports` for the integration notes' tables.
+
+Open for release 1.1: the ECO fault above, then the second ECO round and sign-off, the insertion delay target of 3.0 ns (T7 routed is at 3.16 ns before the ECO; four attempts are recorded, and the fast corner's macro offset sets two delay cells, review finding C1), the input pin loads measured in the new models, the hand-off views and integration notes, the renewed record and the release run.
 
 ## RTL freeze
 
