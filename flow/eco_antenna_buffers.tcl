@@ -88,6 +88,6 @@ proc eco_antenna_buffers {drt_args} {
   global_route -end_incremental -allow_congestion
   set rerouted [eco_unroute_changed $before]
   utl::report "ECO antenna: $rerouted nets to route again"
-  detailed_route {*}$drt_args
+  eco_detailed_route $drt_args
   return [llength $pins]
 }

@@ -93,11 +93,11 @@ utl::report "ECO: $rerouted nets to route again"
 # detailed routing of the changed nets, antenna repair and fill
 if {$rerouted > 0} {
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$drt_args
+  eco_detailed_route $drt_args
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
-    detailed_route {*}$drt_args
+    eco_detailed_route $drt_args
     incr rounds
   }
   source flow/eco_antenna_buffers.tcl
