@@ -58,4 +58,39 @@ Cause: not found yet. One probe narrowed it: the ECO's first step alone, ``remov
 
 The main build at eight threads gave the same ECO log figures, the same ``eco`` layout as T7 (``6_final.def`` MD5 0c1e13f3 in both) and the same failure of the extraction, with the same 45 nets.
 
-Not done in this session: the cause and fix of this fault, the second ECO round, sign-off, the hand-off views of the new tree, the record, and the release run.
+Not done in the second session: the cause and fix of this fault, the second ECO round, sign-off, the hand-off views of the new tree, the record, and the release run.
+
+Cause and fix (third session)
+-----------------------------
+
+Five probes ran OpenROAD on a copy of the main build's routed ``base`` (``6_final.odb`` of the second start), each with ``remove_fillers``, the CUGR global route of ``flow/fastroute.tcl`` and then ``detailed_route -droute_end_iter 64`` with no other change, and compared the DEF written before and after detailed routing net by net (7 to 8 threads each, 2026-12-23, 13:09 to 14:10 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Violations the router found before any change
+     - Nets whose DEF changed
+   * - Detailed routing alone
+     - 1,097
+     - 124: all 75 on a non-default rule and 49 of their neighbours
+   * - ``global_route -start_incremental`` and ``-end_incremental`` with no edit between, then detailed routing
+     - 1,097
+     - the same 124
+   * - the rule's nets marked ``FIXED``, or do-not-touch
+     - 1,097
+     - not compared: both were stopped by hand during the following iterations, having found the same 1,097
+   * - the rule taken off the 75 nets during routing and put back after
+     - 5 (spacing within ``macro_clock_centre_net`` and ``clock_north_4_10_net``)
+     - 75: the router wrote every one without the rule's width (``TAPER`` on every path), and routed parts of those two again
+   * - as before, and then each net's wires put back from a second copy of the source database
+     - 5
+     - none
+
+So the detailed router alone reroutes the wide-rule nets: reading them back from the database it finds about 1,100 violations on them before anything has changed, and the neighbours that it moves are the nets beside them. In the rerouted nets the pin vias lose their ``TAPER`` mark, as in ``clock_south_3_2_net`` of the ECO above. The likeliest reading, not traced in the router's source (which this machine does not have), is that it takes the tapered pin vias for vias at the rule's spacing. A probe that kept the rerouted wires on special twin nets in the same database crashed in ``dbWire::append`` once the router had run, so the wires are kept in a second copy of the database read from the file.
+
+The fix is ``eco_detailed_route`` in ``flow/eco_nets.tcl`` (commit e741a55), which every detailed routing step of the ECO now calls: each net that has a rule and still has its wires is routed without its rule, and afterwards gets its rule and the wires of the source database back. A net with a rule whose pins changed has lost its wires and is routed with its rule, and a kept net that the source lacks or whose pins differ there stops the step. What this gives up: while the ECO routes, other nets are spaced from the clock wires by the default rules, not by the rule's double spacing; sign-off's extraction counts their coupling and its DRC judges the spacing.
+
+OpenRCX with sign-off's rules and cut resistances on the last probe's database gave every one of its 85,208 loaded nets one connected resistor network (``spefconn.py``, a probe script that the same run showed finding exactly the 45 split nets in the failed ``eco`` extraction above, and none in sign-off's extraction of the routed ``base``).
+
+The main build was restarted from its routed ``base`` with e741a55 at 14:10 UTC (``make signoff`` in ``/var/cache/ppmrx-m1``).
