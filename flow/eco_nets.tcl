@@ -57,48 +57,26 @@ proc eco_unroute_changed {snapshot} {
   return $rerouted
 }
 
-# Detailed routing of an ECO that leaves the wide-rule clock nets as the source database has them.
-# Read back from the database, a net with a non-default rule looks to the router like about 1,100 violations
-# on the routed block before any change (its tapered pin vias, it seems, taken at the rule's spacing): it
-# routes all 75 such nets and 49 of their neighbours again, and in the first ECO round those nets then reached
-# only some of their loads in sign-off's extraction (runs/2026-12-23-release-1.1-build.rst). So every net that
-# has a rule and still has its wires is routed here without its rule: the router then sees its wires at their
-# width, spaces other nets from them by the default rules, and writes them back without the rule's width. Then
-# each gets its rule and the wires of the source database back. On the routed base, with no other change, the
-# router found 5 spacing violations within two of those nets, routed parts of them again, and after this step
-# the DEF of every net was the source's (runs/2026-12-23-release-1.1-build.rst). A net with a rule whose pins
-# changed has lost its wires and is routed with its rule. One that the source database lacks, or whose pins
-# differ there, stops the step.
+# Detailed routing of an ECO, with every clock net on a non-default rule routed afresh by the same run.
+# The detailed router reads the wires of a net back from the database at the layer's default width, whatever
+# the net's rule (runs/2026-12-23-release-1.1-build.rst, third start):
+# - with the rule kept, it finds about 1,100 violations on those nets before any change, routes all 75 of them
+#   and 49 of their neighbours again in pieces, and sign-off's extraction then found 45 of them open;
+# - with the rule taken off during routing and the wires put back afterwards (commit e741a55), it spaced the
+#   nets that it routed from the wide wires as if they were of default width, and sign-off's routing, DRC and
+#   LVS checks failed on the result (196 spacing violations beside wide-rule wires and two shorts);
+# - with the nets made special and their wires given as obstructions, it crashed in its writer.
+# So the ECO takes the wires off every net with a rule before each detailed routing step, and the router
+# routes them with their rule from the global routes, as it did in the first routing. Their routes change
+# in every such step, and so do their delays; the next ECO round and sign-off's extraction see the result.
 proc eco_detailed_route {drt_args} {
-  set block [ord::get_db_block]
-  set kept {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend kept $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  detailed_route {*}$drt_args
-  if {![info exists ::eco_source_block]} {
-    set source_db [odb::dbDatabase_create]
-    odb::read_db $source_db $::env(ECO_SOURCE)/6_final.odb
-    set ::eco_source_block [[$source_db getChip] getBlock]
-  }
-  foreach {net rule} $kept {
-    set source [$::eco_source_block findNet [$net getName]]
-    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
-      utl::error FLW 920 "ECO: wide-rule net [$net getName] has no wires in the source database"
-    }
-    if {[eco_net_pins $net] ne [eco_net_pins $source]} {
-      utl::error FLW 921 "ECO: wide-rule net [$net getName] has other pins than in the source database"
-    }
-    if {[$net getWire] ne "NULL"} {
+  set fresh 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr fresh
     }
-    set wire [odb::dbWire_create $net]
-    $wire append [$source getWire]
-    $net setNonDefaultRule $rule
   }
-  utl::report "ECO: [expr {[llength $kept] / 2}] wide-rule nets keep the source database's wires"
+  utl::report "ECO: $fresh wide-rule nets routed afresh"
+  detailed_route {*}$drt_args
 }
