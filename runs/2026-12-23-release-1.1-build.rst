@@ -93,4 +93,46 @@ The fix is ``eco_detailed_route`` in ``flow/eco_nets.tcl`` (commit e741a55), whi
 
 OpenRCX with sign-off's rules and cut resistances on the last probe's database gave every one of its 85,208 loaded nets one connected resistor network (``spefconn.py``, a probe script that the same run showed finding exactly the 45 split nets in the failed ``eco`` extraction above, and none in sign-off's extraction of the routed ``base``).
 
-The main build was restarted from its routed ``base`` with e741a55 at 14:10 UTC (``make signoff`` in ``/var/cache/ppmrx-m1``).
+The main build was restarted from its routed ``base`` with e741a55 at 14:10 UTC (``make signoff`` in ``/var/cache/ppmrx-m1``, third start). The next section gives what it found: this fix was not enough.
+
+The third start: sign-off of e741a55's build
+--------------------------------------------
+
+``make signoff`` of the third start ran from 14:10 to about 16:55 UTC at eight threads and ended with exit 2. Both ECO rounds ran, and every one of their detailed routing steps kept the 75 wide-rule nets (``ECO: 75 wide-rule nets keep the source database's wires``; three antenna rounds in between kept 71, 73 and 75, because the antenna repair had taken the wires off a few of them and the router had routed those afresh). From the ECO logs::
+
+    first round   ECO repaired slow: setup 0.583 ns, hold 0.136 ns
+                  ECO repaired fast: setup 3.131 ns, hold 0.050 ns
+    second round  ECO before fast: setup 3.132 ns, hold 0.023 ns
+                  ECO before: 51 slew and 0 capacitance misses
+                  ECO hold: 1 delay cells, 0 endpoints still under the margin
+                  ECO repaired fast: setup 3.132 ns, hold 0.051 ns
+
+Sign-off's extraction passed 3 of 3 on both ECO variants, and ``spefconn.py`` found no split net in the final variant's slow SPEF (85,499 nets). The sign-off run itself (``signoff run signoff/ppmrx.toml --record -D work=build/flow``) then ended::
+
+    FAIL  lvs          10 of 11 items passed, 1346 s
+          fail shorts: 1 shorts: macro_clock_centre_net [macro_clock_column_2/A (2197.68, 1566.81)] with net1171
+          [u_llr_b1.u_sram.u_macro/A_DLY (1373.84, 1456.47)]
+    FAIL  drc          3 of 10 items passed, 1467 s
+          fail rule/M3.b: 37 of '5.17. M3.b: Min. Metal3 space or notch: 0.21 um.' ... and 34 more
+          (also M2.b 2, M3.e 21, M4.b 58, M4.e 30, M5.b 40, M5.e 37)
+    FAIL  routing      4 of 10 items passed, 1765 s
+          fail rules/Metal_Spacing/Metal3: 48 ... _028523_ and clock_north_4_0_net at 1348.588 1835.140 um ...
+          fail shorts: 1 shorts: macro_clock_centre_net to net1171 on Metal2 at 1388.640 1566.600 um
+    SIGNOFF FAIL ppmrx (not signed off): 27 passed; failed: routing, drc, lvs; not applicable: frozen, levels, faults, record
+
+The routed ``base`` of the same build passed sign-off's DRC 3 of 3, LVS 11 of 11 and routing 6 of 6 (``--only drc,lvs`` and ``--only routing`` with ``-D variant=base``, run beside it), so the ECO made every one of these. No wide-rule net's DEF differed between ``base`` and ``eco2``. Of the 196 routing violations, 176 name a net that the ECO routed again, always beside a wide-rule net. In the first one the ECO put a via stack of ``_028523_`` 0.12 um below the 0.4 um Metal3 wire of ``clock_north_4_0_net``: 0.22 um from where that wire's centre line would put a wire of default width. The short is where the router had routed part of ``macro_clock_centre_net`` again for its own spacing finding and then used the space; putting the source wires back undid the first and not the second.
+
+Three more probes on the routed ``base``, each with the wires of the 51 non-clock nets of those violations taken off as an ECO would, and each followed by ``signoff run --only routing`` on its database:
+
+- each wide-rule net on a twin rule of the same widths and the layers' own spacing, its wires put back afterwards: the router still placed the neighbours as before (``_028523_`` at the same point), and the routing check failed (103 spacing violations and a short with ``macro_clock_centre_net``). So the router reads a wire back at the layer's default width whatever the net's rule says, which also explains its 1,097 findings with the rule kept;
+- the wide-rule nets made special, with their shapes given as routing obstructions: the router crashed in its writer (``odb::dbITerm::setAccessPoint`` from ``updateDbAccessPoints``), and before that the nets' guides had to be cleared (DRT-0218);
+- the wide-rule nets' wires taken off, so that the router routes them afresh with their rule as in the first routing: 0 violations after the last iteration, sign-off's routing check passed 6 of 6, and OpenRCX with sign-off's rules gave every loaded net one connected network (``spefconn.py``). 71 of the 75 nets came out with routes other than the first routing's.
+
+The third start's figures, from a sign-off run that failed as above and therefore not a release's figures, were: ``power_mw`` 121.98 and ``clock_power_mw`` 17.82 on the decoding workload, ``clock_latency_ns`` 3.152, ``clock_skew_ns`` 0.486 and ``port_skew_ns`` 0.258 at slow, setup +0.768 ns and hold +0.051 ns, static IR 0.57% (6.8 mV) decoding and 0.54% (6.5 mV) on BIST at 116.41 mW. ``make clock-report`` on the ``eco2`` variant with sign-off's extraction gave registers of ``clk`` at 2.853 to 3.663 ns (mean 3.152) at slow and macro offsets of 1.480 ns at slow and 0.534 ns at fast. ``make final-figures``: utilization 55.0%, hold buffers 209 (0.20% of cell area), 2,030 ``clk`` tree cells (2,223 on all clocks), every input on one fixed cell within 50 um. The new Liberty models (``make handoff-views``) pass the input check with at most 20.5, 21.1 and 22.0 fF (``clk``) at slow, typical and fast, and give ``clk`` an insertion delay of 1.206 to 3.316 ns at slow. The shift simulation, the STIL, hand-off, procedure, reset and pause checks passed and failed their broken inputs. ``make eco-compare`` listed 7 endpoints more than 10 ps below their expected hold (worst 33.8 ps), and ``make eco2-compare`` none. The picture ``runs/ppmrx_layout_1.1_candidate.png`` is ``make layout-image`` of this ``eco2`` variant.
+
+The flow was changed to route the wide-rule nets afresh in every detailed routing step of the ECO (commit 2069f78, ``eco_detailed_route`` in ``flow/eco_nets.tcl``). Its cost: the clock routes change in each step, so their delays move by an amount that only the next extraction shows, and the second ECO round's own change to them is seen only by sign-off.
+
+The fourth start
+----------------
+
+The first ECO round with 2069f78 was started on the same routed ``base`` at 17:36 UTC, to be followed by sign-off's extraction of the ``eco`` variant and its routing, DRC and LVS checks (``/var/cache/ppmrx-m1/run_eco.sh``).

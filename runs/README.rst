@@ -357,3 +357,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - not run
      - main build's ``base`` and ``eco`` DEF equal T7's at four threads; T10 routed: registers 2.70 ns, macro offsets 0.53 and 0.02 ns
      - ``2026-12-23-release-1.1-build.rst``
+   * - Release 1.1 main build, third start: e741a55 (ECO keeps the wide-rule nets' wires) from the routed ``base`` through both ECO rounds and ``make signoff``
+     - ``SIGNOFF FAIL``: routing (196 spacing violations beside wide-rule wires, one short), DRC (225 markers over seven spacing rules), LVS (the same short); 27 passed; ``make signoff`` exit 2
+     - +0.768
+     - 0
+     - +0.051 (fast)
+     - 
+     - routed ``base`` of the same build: DRC 3 of 3, LVS 11 of 11, routing 6 of 6
+     - ``clock_power_mw`` 17.82, ``power_mw`` 121.98, latency 3.152 ns, skew 0.486 ns (figures of a failed run); 55.0%, hold buffers 0.20%, ``clk`` tree 2,030 cells
+     - ``2026-12-23-release-1.1-build.rst``
