@@ -135,4 +135,17 @@ The flow was changed to route the wide-rule nets afresh in every detailed routin
 The fourth start
 ----------------
 
-The first ECO round with 2069f78 was started on the same routed ``base`` at 17:36 UTC, to be followed by sign-off's extraction of the ``eco`` variant and its routing, DRC and LVS checks (``/var/cache/ppmrx-m1/run_eco.sh``).
+The first ECO round with 2069f78 was started on the same routed ``base`` at 17:36 UTC, to be followed by sign-off's extraction of the ``eco`` variant and its routing, DRC and LVS checks (``/var/cache/ppmrx-m1/run_eco.sh``). The ECO's own figures were the same as in the earlier starts (setup +0.583 ns at slow, hold +0.050 ns at fast, 16 delay cells, 1,501 nets routed again), and five of its detailed routing steps routed the wide-rule nets afresh (75, 70, 75, 75 and 75 of them). Sign-off's extraction of the ``eco`` variant passed 3 of 3 (882 s), and ``spefconn.py`` found no split net among 85,486.
+
+But ``make clock-report`` on that variant with sign-off's extraction gave::
+
+    slow corner:
+    clk registers     14152    2.840    3.146    3.657    0.493    0.817
+    clk macros           24    1.236    1.552    2.334    0.922    1.099
+    macro offset at slow: 0.812 ns
+    fast corner:
+    clk registers     14152    1.233    1.372    1.563    0.190    0.330
+    clk macros           24    0.574    0.778    1.289    0.623    0.715
+    macro offset at fast: 0.083 ns
+
+against 1.0 and 0.45 ns (R1), where the third start's ``eco`` variant, with the first routing's clock wires, had 1.478 and 0.534 ns. Routed afresh among the block's other wires, at least one wire of the macro branch now reaches its macros up to 0.66 ns later at slow. So this fix fails R1, and the flow cannot take it to sign-off as it is. The session ended before the routing, DRC and LVS checks of this variant had finished, and before the route of the late macro branch net was read. The way left open is to give the router the wide wires' true shapes while it reads them back, for example as patches on the net, so that their routes stay as the first routing made them.
