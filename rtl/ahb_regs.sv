@@ -120,12 +120,15 @@ module ahb_regs
     logic [15:0]                 bist_cycles;
     logic                        bist_answered;
     logic                        bist_refused;
+    logic                        bist_ran;
     logic [BIST_STATUS_BITS-1:0] bist;
   } status_t;
 
   // hclk side
 
   logic fabric_rst_n;
+  logic fabric_link_rst_n;
+  logic core_link_rst_n;
   logic core_caught_n;
   logic core_up;
   logic copy_rst_n;
@@ -134,17 +137,21 @@ module ahb_regs
 
   // The core flag comes out of fabric reset as ready, so that core registers answer
   // from the first cycle after an ahb_hresetn pulse. status_live covers the case
-  // where the core is in reset too.
+  // where the core is in reset too. The registers, the BIST requester and a pending
+  // restart take fabric_rst_n, so a write or a start in the first cycle is kept; the
+  // handshake ends take fabric_link_rst_n, which waits for the core end to be reset.
   link_reset #(
     .READY_AT_RESET (1'b1)
   ) u_fabric_reset (
     .clk            (hclk),
     .rst_n          (ahb_hresetn),
     .other_rst_n    (core_rst_n),
+    .partner_rst_n  (core_link_rst_n),
     .test_mode      (test_mode),
     .other_caught_n (core_caught_n),
     .other_ready    (core_up),
-    .link_rst_n     (fabric_rst_n)
+    .domain_rst_n   (fabric_rst_n),
+    .link_rst_n     (fabric_link_rst_n)
   );
 
   // the status copy outlives a fabric reset while the core runs
@@ -293,12 +300,18 @@ module ahb_regs
     config_word.restart = restart_pending;
   end
 
-  always_ff @(posedge hclk or negedge fabric_rst_n) begin
-    if (!fabric_rst_n) begin
+  always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
+    if (!fabric_link_rst_n) begin
       config_dirty <= 1'b1;
-      restart_pending <= 1'b0;
     end else begin
       config_dirty <= (config_dirty && !config_load) || write_config;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      restart_pending <= 1'b0;
+    end else begin
       restart_pending <= (restart_pending && !config_load) || (write_now && (data_word == CONTROL) && ahb_hwdata[1]);
     end
   end
@@ -307,7 +320,7 @@ module ahb_regs
     .WIDTH ($bits(config_t))
   ) u_config_send (
     .clk      (hclk),
-    .rst_n    (fabric_rst_n),
+    .rst_n    (fabric_link_rst_n),
     .send     (config_dirty),
     .data_in  (config_word),
     .load     (config_load),
@@ -327,7 +340,7 @@ module ahb_regs
     .WIDTH ($bits(status_t))
   ) u_status_receive (
     .clk        (hclk),
-    .rst_n      (fabric_rst_n),
+    .rst_n      (fabric_link_rst_n),
     .data_rst_n (copy_rst_n),
     .req        (status_req),
     .data_in    (status_held),
@@ -353,14 +366,14 @@ module ahb_regs
   logic                        bist_request;
   logic [BIST_STATUS_BITS-1:0] bist_copy;
 
-  // core end out of reset, seen on hclk
-  logic core_link_rst_n;
+  // the core end has been reset since this end's reset and has seen the request low
+  logic bist_ready;
   logic core_end_up;
 
   sync_2ff u_core_end_up (
     .clk   (hclk),
-    .rst_n (fabric_rst_n),
-    .d     (core_link_rst_n),
+    .rst_n (fabric_link_rst_n),
+    .d     (bist_ready),
     .q     (core_end_up)
   );
 
@@ -372,6 +385,7 @@ module ahb_regs
     .core_status    (status_copy.bist),
     .answered       (status_copy.bist_answered),
     .refused_answer (status_copy.bist_refused),
+    .ran            (status_copy.bist_ran),
     .link_up        (core_end_up),
     .request        (bist_request),
     .status         (bist_copy)
@@ -473,9 +487,11 @@ module ahb_regs
     .clk            (clk),
     .rst_n          (core_rst_n),
     .other_rst_n    (fabric_reset_to_core_n),
+    .partner_rst_n  (fabric_link_rst_n),
     .test_mode      (test_mode),
     .other_caught_n (),
     .other_ready    (),
+    .domain_rst_n   (),
     .link_rst_n     (core_link_rst_n)
   );
 
@@ -552,15 +568,19 @@ module ahb_regs
   // BIST request of this port
   logic bist_answered;
   logic bist_refused;
+  logic bist_ran;
 
   bist_responder u_bist_responder (
     .clk      (clk),
     .rst_n    (core_link_rst_n),
     .request  (bist_request),
     .accepted (bist_accepted),
+    .running  (bist_status[2]),
     .bist_req (bist_req),
     .answered (bist_answered),
-    .refused  (bist_refused)
+    .refused  (bist_refused),
+    .ready    (bist_ready),
+    .ran      (bist_ran)
   );
 
   // Events are kept until a status round carries them, so none is lost while the
@@ -594,6 +614,7 @@ module ahb_regs
     status_word.bist_cycles = bist_cycles;
     status_word.bist_answered = bist_answered;
     status_word.bist_refused = bist_refused;
+    status_word.bist_ran = bist_ran;
     status_word.bist = bist_status;
   end
 

@@ -1,8 +1,10 @@
 // A requester's own copy of the BIST status, and its request to the core.
 // From a start until the core's answer arrives the copy shows busy and hides done and
-// pass, and done stays hidden after a refusal or a reset until a run is seen going, so
-// a read never returns the result of a run from before the request. A start that comes
-// before the core has seen the previous request fall waits, already showing busy.
+// pass. Done stays hidden after a start, a refusal or a reset until a round shows that
+// a run has gone since this port's request reached the core or since the core end's
+// reset (ran), so a read never returns the result of a run from before the request,
+// and the result shows even when no round arrived while the run went. A start that
+// comes before the core has seen the previous request fall waits, already showing busy.
 module bist_requester
   import ppmrx_pkg::*;
 (
@@ -13,6 +15,7 @@ module bist_requester
   input  logic [BIST_STATUS_BITS-1:0] core_status,
   input  logic                        answered,
   input  logic                        refused_answer,
+  input  logic                        ran,
   input  logic                        link_up,
   output logic                        request,
   output logic [BIST_STATUS_BITS-1:0] status
@@ -59,21 +62,22 @@ module bist_requester
         closing <= 1'b1;
         refused <= refused_answer;
         busy <= !refused_answer;
-        if (running) begin
+        if (ran) begin
           hidden <= 1'b0;
         end
       end else if (!waiting && update) begin
-        if (running) begin
+        if (ran) begin
           hidden <= 1'b0;
-        end else begin
+        end
+        if (!running) begin
           busy <= 1'b0;
         end
       end
     end
   end
 
-  // A request waits until the core end is out of reset, because that end only takes a
-  // rising request, and it leaves reset later than this end after a reset of this domain.
+  // A request waits until the core end has been reset since this end's reset and has
+  // seen the request low (link_up), because that end only takes a rising request.
   assign request = request_held && link_up;
 
   always_comb begin

@@ -4,9 +4,12 @@ module bist_responder (
   input  logic rst_n,
   input  logic request,
   input  logic accepted,
+  input  logic running,
   output logic bist_req,
   output logic answered,
-  output logic refused
+  output logic refused,
+  output logic ready,
+  output logic ran
 );
 
   logic request_sync;
@@ -30,6 +33,8 @@ module bist_responder (
       deciding <= 1'b0;
       answered <= 1'b0;
       refused <= 1'b0;
+      ready <= 1'b0;
+      ran <= 1'b0;
     end else begin
       request_last <= request_sync;
       bist_req <= request_sync && !request_last;
@@ -40,6 +45,12 @@ module bist_responder (
       end else if (!request_sync) begin
         answered <= 1'b0;
       end
+      // the request has been seen low since reset, so its next rise is taken as new
+      if (!request_sync) begin
+        ready <= 1'b1;
+      end
+      // a run has gone since this port's request reached the core or since reset
+      ran <= running || (ran && !bist_req);
     end
   end
 

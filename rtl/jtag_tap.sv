@@ -150,19 +150,24 @@ module jtag_tap
 
   assign bist_start = (state == UPDATE_DR) && (instruction == MBIST) && dr_shift[0];
 
+  logic core_link_rst_n;
+
   link_reset u_tck_reset (
     .clk            (tck),
     .rst_n          (trst_n),
     .other_rst_n    (core_rst_n),
+    .partner_rst_n  (core_link_rst_n),
     .test_mode      (test_mode),
     .other_caught_n (),
     .other_ready    (),
+    .domain_rst_n   (),
     .link_rst_n     (tck_rst_n)
   );
 
   typedef struct packed {
     logic                        answered;
     logic                        refused;
+    logic                        ran;
     logic [BIST_STATUS_BITS-1:0] bist;
   } status_t;
 
@@ -172,6 +177,16 @@ module jtag_tap
   logic    status_req;
   logic    status_ack;
   logic    bist_request;
+  logic    bist_ready;
+  logic    core_end_up;
+
+  // the core end has been reset since this end's reset and has seen the request low
+  sync_2ff u_core_end_up (
+    .clk   (tck),
+    .rst_n (tck_rst_n),
+    .d     (bist_ready),
+    .q     (core_end_up)
+  );
 
   hold_receiver #(
     .WIDTH ($bits(status_t))
@@ -194,13 +209,13 @@ module jtag_tap
     .core_status    (status_copy.bist),
     .answered       (status_copy.answered),
     .refused_answer (status_copy.refused),
-    .link_up        (1'b1),
+    .ran            (status_copy.ran),
+    .link_up        (core_end_up),
     .request        (bist_request),
     .status         (bist_copy)
   );
 
   // core end
-  logic    core_link_rst_n;
   logic    core_end_trst_n;
   status_t status_word;
 
@@ -213,9 +228,11 @@ module jtag_tap
     .clk            (clk),
     .rst_n          (core_rst_n),
     .other_rst_n    (core_end_trst_n),
+    .partner_rst_n  (tck_rst_n),
     .test_mode      (test_mode),
     .other_caught_n (),
     .other_ready    (),
+    .domain_rst_n   (),
     .link_rst_n     (core_link_rst_n)
   );
 
@@ -224,9 +241,12 @@ module jtag_tap
     .rst_n    (core_link_rst_n),
     .request  (bist_request),
     .accepted (bist_accepted),
+    .running  (bist_status[2]),
     .bist_req (bist_req),
     .answered (status_word.answered),
-    .refused  (status_word.refused)
+    .refused  (status_word.refused),
+    .ready    (bist_ready),
+    .ran      (status_word.ran)
   );
 
   assign status_word.bist = bist_status;

@@ -76,8 +76,13 @@ reason = "toggle request and acknowledge of the held-register crossings, each th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_bist_requester.request_held", "u_tap.u_bist_requester.request_held"]
-gated_by = ["u_regs.u_core_end_up.q"]
-reason = "BIST start request, held until the core answers, through a two-flop synchronizer; the AHB-Lite request waits until its copy of the core end's reset is released"
+gated_by = ["u_regs.u_core_end_up.q", "u_tap.u_core_end_up.q"]
+reason = "BIST start request, held until the core answers, through a two-flop synchronizer; it waits until the core end, reset since the requester's end was, has seen the request low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bist_responder.ready", "u_tap.u_bist_responder.ready"]
+reason = "the core end's flag that it has seen the request low since its reset, a level that only rises, through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -88,21 +93,24 @@ reason = "held words: the sender loads them with the request toggle and keeps th
 scheme = "other"
 from = ["trst_n"]
 to = ["u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.jtag_tdo", "u_tap.jtag_tdo_en", "u_tap.state",
-      "u_tap.test_mode", "u_tap.u_bist_requester.*", "u_tap.u_status_receive.*"]
+      "u_tap.test_mode", "u_tap.u_bist_requester.*", "u_tap.u_status_receive.*", "u_tap.u_core_end_up.*",
+      "u_tap.u_tck_reset.*"]
 modes = ["func", "bist", "jtag"]
-reason = "trst_n clears every tck flop at once, as IEEE 1149.1 has TRST* do; it is released with TMS high, and five tck edges with TMS high bring the TAP to Test-Logic-Reset from any state"
+reason = "trst_n clears every tck flop at once, as IEEE 1149.1 has TRST* do. From Test-Logic-Reset with TMS low only the state changes, and every other flop that trst_n clears takes its reset value again there or waits on the tck end's link reset, so a release near a tck edge leaves the TAP in Test-Logic-Reset or in Run-Test/Idle, and both are valid"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "trst_n", "u_regs.fabric_up", "u_test.u_core_reset.released", "u_regs.u_core_reset.u_settle.q",
-        "u_regs.u_core_end_up.q"]
+from = ["rst_n", "trst_n", "ahb_hresetn", "u_regs.fabric_up", "u_test.u_core_reset.released", "u_regs.u_core_reset.u_settle.q",
+        "u_regs.u_core_end_up.q", "u_regs.u_fabric_reset.u_settle.q", "u_tap.u_tck_reset.u_settle.q", "u_tap.u_core_reset.u_settle.q",
+        "u_regs.u_fabric_reset.partner_reset", "u_regs.u_core_reset.partner_reset", "u_tap.u_tck_reset.partner_reset",
+        "u_tap.u_core_reset.partner_reset"]
 modes = ["func", "bist", "jtag"]
-reason = "each domain's reset reaches another domain only through a reset synchronizer that asserts at once and releases on that domain's clock"
+reason = "each domain's reset, and each crossing end's link reset, reaches another domain only through a reset synchronizer that asserts at once and releases on that domain's clock"
 
 # test modes, where the resets come from the pins
 [[crossing]]
 scheme = "other"
-from = ["u_regs.u_core_end_up.q"]
+from = ["u_regs.u_core_end_up.q", "u_tap.u_core_end_up.q"]
 modes = ["capture"]
 reason = "in capture mode the core end's reset follows the pins, and a capture cycle lasts one clk edge, so a capture into the request synchronizer is not timed across domains"
 
