@@ -256,9 +256,9 @@ Memory BIST
 
 A run tests all twelve macros at once with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) over 1,024 addresses. The 512-word macros skip the upper half. A run takes at most 12,000 ``clk`` cycles.
 
-A run can be requested from AHB-Lite (``BIST_CONTROL``) or from the TAP (the ``MBIST`` instruction). Each requester keeps its own copy of the status. When a requester issues a request, its copy shows done 0, pass 0 and busy 1 at once, before the core has seen the request. Its copy is then updated only from status that the core sends after it has accepted or refused that request. So a read straight after a request never returns the result of an earlier run. A second request from the same port before the core has answered the first is part of the first.
+A run can be requested from AHB-Lite (``BIST_CONTROL``) or from the TAP (the ``MBIST`` instruction). Each requester keeps its own copy of the status. When a requester issues a request, its copy shows done 0, pass 0 and busy 1 at once, before the core has seen the request. Its copy is then updated only from status that the core sends after it has accepted or refused that request, and it shows done and pass only from a run that was going when the request reached the core or started after that. So a read straight after a request never returns the result of an earlier run, and the result shows even when no status reached the port while the run went. The same holds after a reset of either of the port's domains. A second request from the same port before the core has answered the first is part of the first.
 
-The core accepts a request only while no run is going and the decoder is idle: no codeword stored, decoded or being delivered. ``STATUS[3]`` shows this, and software clears ``CONTROL.ENABLE`` and waits for ``STATUS[3]`` to fall before it asks for a run. A request that is not accepted is refused: the requester's copy shows refused 1, busy 0 and done 0, and nothing else changes. Requests from both ports in the same ``clk`` cycle take the AHB-Lite one, and refuse the TAP one. At any other time the first to reach the core is accepted and the second refused.
+The core accepts a request only while no run is going and the decoder is idle: no codeword stored, decoded or being delivered. ``STATUS[3]`` shows this, and software clears ``CONTROL.ENABLE`` and waits for ``STATUS[3]`` to fall before it asks for a run. A request that is not accepted is refused. The requester's copy then shows refused 1, busy 0 and done 0, and nothing else changes. If the other port's run was going, the copy shows that run's result once it ends. Requests from both ports in the same ``clk`` cycle take the AHB-Lite one, and refuse the TAP one. At any other time the first to reach the core is accepted and the second refused.
 
 When an accepted run ends, both requesters' copies show done 1, the pass flag, the twelve fail flags and the first failing addresses, and ``IRQ_STATUS[3]`` is set. The requester whose run it was shows busy 0. A run leaves the channel buffer and LLR memories with unknown contents, so the acquisition starts again afterwards. Tags that arrive during a run are dropped and counted.
 

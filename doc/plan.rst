@@ -209,10 +209,12 @@ Crossings
 Configuration crosses from ``hclk`` to ``clk`` as a set of held registers qualified by a toggle that passes a two-flop synchronizer (``sync_2ff``). Status crosses back the same way. The BIST requests from the TAP and from AHB-Lite reach the core as a request with an acknowledge, and the BIST status returns to each requester through the same kind of handshake. The paths of a crossing are bounded at 9.71 ns, one core period, so the held data settles before the toggle can be seen on the far side. The handshakes follow these rules:
 
 * Both ends of every handshake are held in reset while either domain is in reset.
+* After a reset of its own domain, each end also stays in reset until the other end has been reset, so that it never takes an answer from, or raises a request to, an end that still holds its state from before that reset.
 * After any reset the core takes the whole configuration once, so its settings do not depend on how many writes came before the reset.
 * The core-in-reset flag is set asynchronously in the ``hclk`` domain when the core reset asserts. It passes two ``hclk`` flops before it steers any AHB-Lite logic, so every flop of the slave sees it on the same edge.
 * The acknowledge that ends a core-register access passes one more flop than the flag. When a core reset and an acknowledge arrive together, the flag wins and the access ends with a clean two-cycle ERROR.
-* A BIST requester clears done and pass in its own status copy when it issues a request. It then updates the copy only from status that the core sent after accepting or refusing that request.
+* A BIST requester clears done and pass in its own status copy when it issues a request. It then updates the copy only from status that the core sent after accepting or refusing that request, and shows done and pass only after the core has reported a run since the request reached it.
+* A BIST request rises only once the core end has been reset since the requester's end was and has seen the request low.
 * The TAP's BIST request stays up until it is acknowledged, so a Test-Logic-Reset of the TAP cannot look like a new request.
 
 Resets

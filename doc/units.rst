@@ -152,7 +152,7 @@ Test and control
 
 ``ahb_regs`` (u_regs) is the AHB-Lite slave on ``hclk``. It holds the fabric registers, passes the configuration to the core through a held register with a toggle handshake, counts the core's events in the core domain, and returns status the same way. Its outputs ``cfg_*`` are in the core domain and its inputs ``st_*`` and ``ev_*`` come from the core domain. ``bist_req`` is a pulse in the core domain, ``bist_accepted`` the core's answer to it, and ``bist_status`` the core's current BIST status, as in the ``MBIST`` data register.
 
-``jtag_tap`` (u_tap) runs on ``tck`` and is reset by ``trst_n`` alone. It holds ``test_mode``. Its MBIST request reaches the core as a pulse on ``bist_req`` through a request and acknowledge handshake, and it takes ``bist_status`` back the same way.
+``jtag_tap`` (u_tap) runs on ``tck``, and its state, instruction and ``test_mode`` are reset by ``trst_n`` alone. The two ends of its link to the core have their own resets (Crossings and resets of the control units, section Resets of the two ends). Its MBIST request reaches the core as a pulse on ``bist_req`` through a request and acknowledge handshake, and it takes ``bist_status`` back the same way.
 
 ``mbist_ctrl`` (u_mbist) arbitrates the two requests, answers each one on ``accepted_ahb`` or ``accepted_tap`` in the next cycle (high if it was accepted), runs March C- on all twelve macros through ``cmd``, and gathers their ``result``. ``status`` holds done, pass, busy, refused, the fail flags and the first failing addresses.
 
