@@ -64,7 +64,7 @@ proportional  p = e x min(W' x 2^-PROP_SHIFT, 64 units)            -63.875 to +6
 integral      the width gains e x min(W' x 2^-INT_SHIFT, 2 units)  W' between 63.9375 and 65,600 units
 ============  ===================================================  =========================================
 
-A slot width written over AHB-Lite while the receiver runs restarts the integral path from the new value. Per symbol the loop is the usual second-order loop with the gains
+A write that changes the width in effect restarts the integral path from the new value. A write of the width in effect changes nothing. Per symbol the loop is the usual second-order loop with the gains
 
 .. math::
 

@@ -105,6 +105,8 @@ Clocks
      - up to 20 MHz
      - Asynchronous to both. It may stop when the TAP is not in use.
 
+Each clock may run at any frequency up to its rated one, in any ratio to the others.
+
 .. list-table:: Clock insertion delay in the Liberty models of the rebuild of ``runs/2026-12-21-spare-cells-rebuild.rst`` (ns, earliest and latest sink)
    :header-rows: 1
 

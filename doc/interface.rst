@@ -33,6 +33,8 @@ Clocks and resets
      - in
      - TAP reset, active low, asynchronous. It drives the TAP's flops directly, with no synchronizer.
 
+Each clock may run at any frequency up to its rated one, in any ratio to the others.
+
 Time tags
 ---------
 
@@ -58,7 +60,7 @@ The tracker produces at most one slot per cycle, so ``SLOT_WIDTH`` is never less
 Lock and framing
 ----------------
 
-Once enabled, the slot tracker pulls its slot clock onto the photons and reports lock (``STATUS[0]``). The acquisition waits for lock and then for a photon. It folds the slot counts over 2^FOLD_LOG2 symbols to find the guard gap (``STATUS[1]``), then searches for the marker (``STATUS[2]``) and frames codewords from then on. The wait for a photon is repeated at every start of the acquisition (``CONTROL.ENABLE`` rising, ``CONTROL.RESTART``, or the missed markers below), so ``STATUS[1]`` is set no earlier than 2^FOLD_LOG2 symbols after the first tag accepted since that start with ``STATUS[0]`` set. A restart written during a pause in the tags therefore folds from the first photon after the pause.
+Once enabled, the slot tracker pulls its slot clock onto the photons and reports lock (``STATUS[0]``). Clearing ``ENABLE`` clears ``STATUS[0]`` without setting ``IRQ_STATUS[4]``. The acquisition waits for lock and then for a photon. It folds the slot counts over 2^FOLD_LOG2 symbols to find the guard gap (``STATUS[1]``), then searches for the marker (``STATUS[2]``) and frames codewords from then on. The wait for a photon is repeated at every start of the acquisition (``CONTROL.ENABLE`` rising, ``CONTROL.RESTART``, or the missed markers below), so ``STATUS[1]`` is set no earlier than 2^FOLD_LOG2 symbols after the first tag accepted since that start with ``STATUS[0]`` set. A restart written during a pause in the tags therefore folds from the first photon after the pause.
 
 When photons stop arriving, the slot clock runs on and the acquisition keeps its frame, so a short outage costs only the symbols it covers. While background photons still arrive, the tracker's loop runs on them. Once no tag at all has arrived for 256 slots, the tracker holds its slot width at a running average of its rate over about 2^14 slots until the next tag (Front end, section Pauses in the tags). ``STATUS[0]`` keeps its value through a pause in the tags, because lock is judged only on photon pairs. Lock lost (``IRQ_STATUS[4]``) is therefore never reported during a pause, only once photons arrive again, while photons without slot structure, such as background alone, can report it at any time. In either case the codeword that spans the outage is still decoded and delivered, and its ``out_crc_fail`` shows whether it decoded. The acquisition starts again only after ``MISS_LIMIT`` markers are missed in a row, or on ``CONTROL.RESTART``.
 
@@ -119,9 +121,9 @@ AHB-Lite
      - out
      - Interrupt, active high, level: any bit set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. On ``hclk``.
 
-The slave inserts no wait states on an OKAY transfer. Only 32-bit accesses to word addresses are supported. A transfer of another size, or to an address that is not in the map, ends with a two-cycle ERROR response, and a write then changes nothing. Writes to read-only bits are ignored. A transfer is accepted in the first ``hclk`` cycle after ``ahb_hresetn`` rises.
+The slave inserts no wait states on an OKAY transfer. Only 32-bit accesses to word addresses are supported. A transfer of another size, or to an address that is not in the map, ends with a two-cycle ERROR response, and a write then changes nothing. Writes to read-only bits are ignored. Bits that no field names read as 0, and writes to them are ignored. A transfer is accepted in the first ``hclk`` cycle after ``ahb_hresetn`` rises.
 
-Registers are of two kinds. Fabric registers are held on ``hclk`` and are always accessible. Core registers show the state of the core. Reads return a copy that is at most a few ``clk`` cycles old, and writes are passed to the core. The fall of ``rst_n`` reaches the AHB-Lite logic through two ``hclk`` flops, so an access to a core register whose address phase is sampled at the first two rising edges of ``hclk`` after the fall may still end OKAY with the last copy. From the third edge on, an access to a core register ends with a two-cycle ERROR response, and a write to it is discarded, until the core has left reset and its status has reached the fabric side again, about six ``hclk`` cycles after the core's own release. One more edge can pass before the ERROR responses begin when the synchronizer that sees the fall goes metastable, which simulation does not show. A reset of the fabric side alone does not touch the core registers, which answer OKAY from the first cycle after ``ahb_hresetn`` rises.
+Registers are of two kinds. Fabric registers are held on ``hclk`` and are always accessible. Core registers show the state of the core. Reads return a copy that is at most 8 ``hclk`` cycles plus 8 ``clk`` cycles old, and writes are passed to the core. The fall of ``rst_n`` reaches the AHB-Lite logic through two ``hclk`` flops, so an access to a core register whose address phase is sampled at the first two rising edges of ``hclk`` after the fall may still end OKAY with the last copy. From the third edge on, an access to a core register ends with a two-cycle ERROR response, and a write to it is discarded, until the core has left reset and its status has reached the fabric side again, at most 4 ``clk`` cycles plus 10 ``hclk`` cycles after ``rst_n`` rises, or after ``ahb_hresetn`` rises when the two resets overlapped. One more edge can pass before the ERROR responses begin when the synchronizer that sees the fall goes metastable, which simulation does not show. A reset of the fabric side alone does not touch the core registers, which answer OKAY from the first cycle after ``ahb_hresetn`` rises.
 
 Configuration reaches the core as a whole. A write is seen by the core within 16 ``clk`` cycles after the write ends. After any reset of either domain the core takes the whole configuration once, so its settings are those read back over AHB-Lite, whatever writes came before the reset.
 
@@ -199,7 +201,7 @@ Configuration reaches the core as a whole. A write is seen by the core within 16
      - core
      - RO
      - 0
-     - [0] slot tracker locked, [1] guard gap found, [2] marker found, [3] decoder busy (a codeword is stored, decoded or delivered), [4] BIST run going.
+     - [0] slot tracker locked, [1] guard gap found, [2] marker found, [3] decoder busy (a codeword is stored, decoded or delivered, not one still arriving), [4] BIST run going.
    * - 0x044
      - ``CODEWORDS``
      - core
@@ -241,7 +243,7 @@ Configuration reaches the core as a whole. A write is seen by the core within 16
      - core
      - RO
      - 0
-     - ``clk`` cycles taken by the last completed run, counted from the cycle after the core accepts the request to the run's last cycle. A complete run takes 10,249.
+     - ``clk`` cycles taken by the last completed run, counted from the cycle after the core accepts the request to the run's last cycle. A complete run takes 10,249. It takes the run's count one ``clk`` cycle after done is set, so a read right after done is first seen can still return the previous value.
    * - 0x080 + 4k
      - ``BIST_FAIL_ADDR`` k, k = 0 to 11
      - core
@@ -258,7 +260,7 @@ A run tests all twelve macros at once with March C- (up w0; up r0 w1; up r1 w0; 
 
 A run can be requested from AHB-Lite (``BIST_CONTROL``) or from the TAP (the ``MBIST`` instruction). Each requester keeps its own copy of the status. When a requester issues a request, its copy shows done 0, pass 0 and busy 1 at once, before the core has seen the request. Its copy is then updated only from status that the core sends after it has accepted or refused that request, and it shows done and pass only from a run that was going when the request reached the core or started after that. So a read straight after a request never returns the result of an earlier run, and the result shows even when no status reached the port while the run went. The same holds after a reset of either of the port's domains. A second request from the same port before the core has answered the first is part of the first.
 
-The core accepts a request only while no run is going and the decoder is idle: no codeword stored, decoded or being delivered. ``STATUS[3]`` shows this, and software clears ``CONTROL.ENABLE`` and waits for ``STATUS[3]`` to fall before it asks for a run. A request that is not accepted is refused. The requester's copy then shows refused 1, busy 0 and done 0, and nothing else changes. If the other port's run was going, the copy shows that run's result once it ends. Requests from both ports in the same ``clk`` cycle take the AHB-Lite one, and refuse the TAP one. At any other time the first to reach the core is accepted and the second refused.
+The core accepts a request only while no run is going and the decoder is idle: no codeword stored, decoded or being delivered. A codeword that is still arriving does not count, so a run accepted then loses it. ``STATUS[3]`` shows this, and software clears ``CONTROL.ENABLE`` and waits for ``STATUS[3]`` to fall before it asks for a run. A request that is not accepted is refused. The requester's copy then shows refused 1, busy 0 and done 0, and nothing else changes. If the other port's run was going, the copy shows that run's result once it ends. The refused flag stays until that port's next request or a reset of its domains. Requests from both ports in the same ``clk`` cycle take the AHB-Lite one, and refuse the TAP one. At any other time the first to reach the core is accepted and the second refused. Each request reaches the core at the third ``clk`` edge after it rises, one edge later when a synchronizer resolves late. The AHB-Lite request rises at the ``hclk`` edge that ends the data phase of the write, and the TAP's at the rising ``tck`` edge that leaves Update-DR. After a reset of either of its domains, a request can rise a few cycles later, once the core end of its link has been reset and is ready for it.
 
 When an accepted run ends, both requesters' copies show done 1, the pass flag, the twelve fail flags and the first failing addresses, and ``IRQ_STATUS[3]`` is set. The requester whose run it was shows busy 0. A run leaves the channel buffer and LLR memories with unknown contents, so the acquisition starts again afterwards. Tags that arrive during a run are dropped and counted.
 
@@ -294,7 +296,7 @@ The TAP follows IEEE 1149.1. Its instruction register has 4 bits, captures 0b000
      - 32 bits, 0x10A5_C001. The manufacturer field is zero until chip integration sets it.
    * - 0b1000
      - ``MBIST``
-     - 136 bits. Capture-DR loads the TAP's status copy: [0] done, [1] pass, [2] busy, [3] refused, [15:4] fail flags of macros 0 to 11, and the first failing address of macro ``k`` in [10k+25:10k+16]. Update-DR with bit 0 set requests a run.
+     - 136 bits. Capture-DR loads the TAP's status copy: [0] done, [1] pass, [2] busy, [3] refused, [15:4] fail flags of macros 0 to 11, and the first failing address of macro ``k`` in [10k+25:10k+16]. Update-DR with bit 0 set requests a run. The copy is updated only while ``tck`` runs. After ``tck`` has been stopped, run it for at least 16 cycles before Capture-DR.
    * - 0b1001
      - ``SCAN_MODE``
      - 1-bit bypass. While this instruction is held, the block is in test mode.
@@ -336,6 +338,6 @@ Resets of one domain
    * - ``rst_n`` alone
      - The core stops at once. Tags are ignored, ``out_valid`` falls, and stored, decoding and undelivered codewords are lost. A BIST run stops without a result. Core registers answer with ERROR. Fabric registers keep their values and are taken by the core once after the reset ends. Each requester's BIST copy shows busy 0 and done 0.
    * - ``ahb_hresetn`` alone
-     - The fabric registers return to their reset values, and the core then takes that configuration, so the receiver is disabled. Codewords already stored are still decoded and delivered. A BIST run goes on, and its result reaches the AHB-Lite copy if the request came from the TAP; an AHB-Lite copy starts at done 0 and busy 0.
+     - The fabric registers return to their reset values, and the core then takes that configuration, so the receiver is disabled. Codewords already stored are still decoded and delivered. A BIST run goes on, and its result reaches the AHB-Lite copy whichever port requested it. The AHB-Lite copy starts at done 0 and busy 0.
    * - ``trst_n`` alone
-     - The TAP returns to Test-Logic-Reset with IDCODE, and test mode ends. A BIST run goes on and its result is readable over AHB-Lite. The TAP's copy starts at done 0 and busy 0.
+     - The TAP returns to Test-Logic-Reset with IDCODE, and test mode ends. A BIST run goes on and its result is readable over AHB-Lite. The TAP's copy starts at done 0 and busy 0 and shows the result when the run ends.

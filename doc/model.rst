@@ -53,7 +53,7 @@ Operating point
 
 We keep the background at Kb = 0.2 photons per slot and move Ks. With eight iterations, W = 32 and ``CHANNEL_SCALE`` 12, the frame error rate falls from 0.24 at Ks = 2.05 to 0.019 at Ks = 2.10, so the decoding threshold sits near Ks = 2.1. The floating-point decoder without saturation is worse here (frame error rate 0.27 at Ks = 2.10 and 0.03 at 2.15, whole block, 100 frames each), most likely because the 6-bit limit damps the overconfident extrinsic LLRs of max-log.
 
-The test cases run at Ks = 2.5, which is 0.8 dB above the threshold. There the fixed-point decoder decoded all of 1,000 frames within four iterations. Every frame still failed after the first iteration, 997 after the second and 47 after the third, so the decoder does real work and eight iterations leave a wide margin.
+The test cases run at Ks = 2.5, which is 0.8 dB above the threshold. There the fixed-point decoder decoded all of 1,000 frames within four iterations. Every frame still failed after the first iteration, 997 after the second and 47 after the third, so the decoder does real work and eight iterations leave a wide margin. These rates are for ideal slot counts. The tracker's phase error moves some photons into neighbouring slots, and the block's own rate at a given iteration count is not specified.
 
 Window
 ------
@@ -129,7 +129,7 @@ Max-log decoding does not change when all metrics are scaled, so ``CHANNEL_SCALE
    * - 15
      - 33
 
-Scales of 11 to 14 put the limit between 2.2 and 2.8 counts and are about ten times better than scales up to 10. We use 12, in the middle of that range. Note that the reset value of ``DECODE_CONFIG.CHANNEL_SCALE`` is 4, so software must program 12. The best value depends on Ks/Kb, so it should be measured again for an operating point far from this one.
+Scales of 11 to 14 put the limit between 2.2 and 2.8 counts and are about ten times better than scales up to 10. We use 12, in the middle of that range. The reset value of ``DECODE_CONFIG.CHANNEL_SCALE`` is 12. The best value depends on Ks/Kb, so it should be measured again for an operating point far from this one.
 
 Bit-exact decoder models
 ------------------------

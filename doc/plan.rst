@@ -21,7 +21,7 @@ After reset, software writes the slot width, loop gains, acquisition settings an
 
 The slot tracker (``u_tracker``) takes up to four tags per cycle and runs a slot-clock NCO. Each tag gives an early/late error against the NCO phase, and a proportional-integral loop filter corrects the phase. A tag reaches the NCO phase it corrects within six cycles, which keeps the loop stable at the narrowest slots. The tracker emits at most one completed slot per cycle with its photon count saturated to 2 bits. A loop correction can move the NCO across more than one slot boundary in a cycle, so completed slots wait in a short queue and leave one per cycle. :doc:`frontend` sizes the queue from the peak phase excursion.
 
-The acquisition (``u_acq``) first folds the slot counts over the 20 slot phases of a symbol until the four empty guard slots stand out. It then correlates each slot rotation against the codeword sync marker. Once the marker is found it frames symbols, drops the guard slots and packs two symbols into each 64-bit word, 1,890 words per codeword, which go into a free half of the channel buffer.
+The acquisition (``u_acq``) first folds the slot counts over the 20 slot phases of a symbol until the four empty guard slots stand out. It then correlates the symbols of the one slot rotation that the guard gap gives against the codeword sync marker, at every symbol. Once the marker is found it frames symbols, drops the guard slots and packs two symbols into each 64-bit word, 1,890 words per codeword, which go into a free half of the channel buffer.
 
 The decode control (``decode_control``, ``u_ctrl``) takes a full half and runs the iterations. Each iteration is an inner pass, which reads the channel counts and the a priori LLRs and writes extrinsic LLRs, followed by an outer pass, which reads those and writes new a priori LLRs. On the last outer pass the outer decoder writes hard decisions instead. The decode control then drains the decisions, checks the CRC-32 and delivers 236 words. While one codeword is decoded the next one fills the other half of the channel buffer.
 
