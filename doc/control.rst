@@ -143,7 +143,7 @@ Note that the TAP returns to IDCODE after ``trst_n`` or Test-Logic-Reset, so ``M
 Core-register ERRORs after ``rst_n``
 ------------------------------------
 
-The fall of ``rst_n`` reaches the AHB-Lite logic through the two settle flops of the ``hclk`` end's ``link_reset``. An access whose address phase is sampled at the first two ``hclk`` edges after the fall may still end OKAY with the last copy. From the third edge on, a core-register access ends with the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then both high) and a write is discarded. The core registers answer OKAY again once the core is out of reset and a status round has landed, at most 4 ``clk`` cycles plus 10 ``hclk`` cycles after ``rst_n`` rises, or after ``ahb_hresetn`` rises when the two resets overlapped. Fabric registers answer OKAY throughout.
+The fall of ``rst_n`` reaches the AHB-Lite logic through the two settle flops of the ``hclk`` end's ``link_reset``. An access whose address phase is sampled at the first two ``hclk`` edges after the fall may still end OKAY with the last copy. From the third edge on, a core-register access ends with the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then both high) and a write is discarded. The core registers answer OKAY again once the core is out of reset and a status round has landed, at the rated clocks at most 4 ``clk`` cycles plus 10 ``hclk`` cycles after ``rst_n`` rises, or after ``ahb_hresetn`` rises when the two resets overlapped. A much slower ``clk`` takes longer. Fabric registers answer OKAY throughout.
 
 Test mode
 ---------

@@ -123,9 +123,9 @@ AHB-Lite
 
 The slave inserts no wait states on an OKAY transfer. Only 32-bit accesses to word addresses are supported. A transfer of another size, or to an address that is not in the map, ends with a two-cycle ERROR response, and a write then changes nothing. Writes to read-only bits are ignored. Bits that no field names read as 0, and writes to them are ignored. A transfer is accepted in the first ``hclk`` cycle after ``ahb_hresetn`` rises.
 
-Registers are of two kinds. Fabric registers are held on ``hclk`` and are always accessible. Core registers show the state of the core. Reads return a copy that is at most 8 ``hclk`` cycles plus 8 ``clk`` cycles old, and writes are passed to the core. The fall of ``rst_n`` reaches the AHB-Lite logic through two ``hclk`` flops, so an access to a core register whose address phase is sampled at the first two rising edges of ``hclk`` after the fall may still end OKAY with the last copy. From the third edge on, an access to a core register ends with a two-cycle ERROR response, and a write to it is discarded, until the core has left reset and its status has reached the fabric side again, at most 4 ``clk`` cycles plus 10 ``hclk`` cycles after ``rst_n`` rises, or after ``ahb_hresetn`` rises when the two resets overlapped. One more edge can pass before the ERROR responses begin when the synchronizer that sees the fall goes metastable, which simulation does not show. A reset of the fabric side alone does not touch the core registers, which answer OKAY from the first cycle after ``ahb_hresetn`` rises.
+Registers are of two kinds. Fabric registers are held on ``hclk`` and are always accessible. Core registers show the state of the core. Reads return a copy that is at most 8 ``hclk`` cycles plus 8 ``clk`` cycles old, and writes are passed to the core. The fall of ``rst_n`` reaches the AHB-Lite logic through two ``hclk`` flops, so an access to a core register whose address phase is sampled at the first two rising edges of ``hclk`` after the fall may still end OKAY with the last copy. From the third edge on, an access to a core register ends with a two-cycle ERROR response, and a write to it is discarded, until the core has left reset and its status has reached the fabric side again, at the rated clocks at most 4 ``clk`` cycles plus 10 ``hclk`` cycles after ``rst_n`` rises, or after ``ahb_hresetn`` rises when the two resets overlapped. A much slower ``clk`` takes longer. One more edge can pass before the ERROR responses begin when the synchronizer that sees the fall goes metastable, which simulation does not show. A reset of the fabric side alone does not touch the core registers, which answer OKAY from the first cycle after ``ahb_hresetn`` rises.
 
-Configuration reaches the core as a whole. A write is seen by the core within 16 ``clk`` cycles after the write ends. After any reset of either domain the core takes the whole configuration once, so its settings are those read back over AHB-Lite, whatever writes came before the reset.
+Configuration reaches the core as a whole. At the rated clocks a write is seen by the core within 16 ``clk`` cycles after the write ends. After any reset of either domain the core takes the whole configuration once, so its settings are those read back over AHB-Lite, whatever writes came before the reset.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -296,7 +296,7 @@ The TAP follows IEEE 1149.1. Its instruction register has 4 bits, captures 0b000
      - 32 bits, 0x10A5_C001. The manufacturer field is zero until chip integration sets it.
    * - 0b1000
      - ``MBIST``
-     - 136 bits. Capture-DR loads the TAP's status copy: [0] done, [1] pass, [2] busy, [3] refused, [15:4] fail flags of macros 0 to 11, and the first failing address of macro ``k`` in [10k+25:10k+16]. Update-DR with bit 0 set requests a run. The copy is updated only while ``tck`` runs. After ``tck`` has been stopped, run it for at least 16 cycles before Capture-DR.
+     - 136 bits. Capture-DR loads the TAP's status copy: [0] done, [1] pass, [2] busy, [3] refused, [15:4] fail flags of macros 0 to 11, and the first failing address of macro ``k`` in [10k+25:10k+16]. Update-DR with bit 0 set requests a run. The copy is updated only while ``tck`` runs. After ``tck`` has been stopped, run it for at least 16 cycles before Capture-DR, which holds at the rated clocks.
    * - 0b1001
      - ``SCAN_MODE``
      - 1-bit bypass. While this instruction is held, the block is in test mode.

@@ -50,6 +50,7 @@ Open items and weaknesses (each miss with its figure also stands as a row of `si
 - The ECO's hold estimate still misses on rerouted nets whose coupling capacitance changes. In the release run, 26 of the 81 endpoints of the first round came out more than 10 ps below their expectation, the worst 29.7 ps, and 1 of the 13 endpoints of the second round did (14.3 ps). Hold at fast still stayed at +0.049 ns, above the +0.020 ns aim. Three different changes to the estimate have been tried. The first judged port paths from sign-off's launch register. The second took the stage gain with the extracted slew (`runs/2026-12-21-eco-hold-estimate.rst`). The third judged each cut net without its coupling capacitance (`ECO_HOLD_BOUND=1`, `make eco-bound-trial`, `runs/2026-12-22-eco-hold-bound.rst`). The third is the best figure: in a first round on the release build, 5 of 81 endpoints came out more than 10 ps below, the worst 12.0 ps, and 12 came out more than 10 ps above. The limit is the coupling of the new routes, which is known only once they are routed. Release 1.0 was built with the bound off, and the bound was not taken to sign-off.
 - The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`. The bench cannot see 2 and 104 from the specification, since they act only in scan shift, and the shift simulation catches both on the netlist. 27 and 102 stand with written arguments, not proofs.
 - Some inputs load the chip's driver with the wire to their port buffer, which the placer put near the logic. In the release's slow model the load is up to 216 fF at `ahb_hwdata[26]`, and 195 fF at `hclk`.
+- Three latencies of the Interface that are given in cycles hold at the rated clocks, not at every ratio that it allows: the first OKAY of the core registers after `rst_n` (4 `clk` plus 10 `hclk` cycles), a configuration write reaching the core (16 `clk` cycles) and the `tck` cycles to run before Capture-DR after a stop (16). A zero-delay simulation of the registers, outside the repository, gave 720 ns to the first OKAY at `clk` 10 MHz with `hclk` 50 MHz, against 600 ns by that formula.
 - The acquisition correlates the marker only in the slot rotation of the guard gap that the fold found, while the requirements ask for a correlation at every slot rotation.
 - The supported length of a pause in the tags (Interface, section Lock and framing) rests on one tested pause of 30,000 cycles.
 - The antenna buffer step's report-parse error path has never been seen to fail.
