@@ -9,8 +9,26 @@ module ahb_regs_tb;
   logic ahb_hresetn = 1'b0;
   logic test_mode = 1'b0;
 
-  always #4.855 clk = !clk;
-  always #10 hclk = !hclk;
+  // Clocks. clk_half sets the core clock, and clk_stretch lengthens one low phase so
+  // that the next rising edge of clk lands where a test wants it against hclk.
+  localparam realtime HCLK_PERIOD = 20.0;
+
+  realtime clk_half = 4.855;
+  realtime clk_stretch = 0.0;
+  realtime hclk_rise = 0.0;
+
+  always begin
+    #(clk_half);
+    clk = !clk;
+    if (!clk && clk_stretch > 0.0) begin
+      #(clk_stretch);
+      clk_stretch = 0.0;
+    end
+  end
+
+  always #(HCLK_PERIOD / 2.0) hclk = !hclk;
+
+  always @(posedge hclk) hclk_rise = $realtime;
 
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -338,6 +356,215 @@ module ahb_regs_tb;
     end
   endtask
 
+  // runs and clk cycles
+  int runs = 0;
+  int clk_cycles = 0;
+
+  always @(posedge clk) begin
+    clk_cycles++;
+    if (accepted_ahb || accepted_tap) begin
+      runs++;
+    end
+  end
+
+  // whole configuration in the core, without the restart pulse
+  typedef logic [130:0] config_word_t;
+
+  localparam config_word_t CONFIG_RESET = {1'b0, 32'h0040_0000, 5'd7, 5'd18, 4'd8, 8'h18, 4'd2,
+                                           64'h27D8_4B1E_A590_F6C3, 4'd8, 4'd12};
+  localparam config_word_t CONFIG_ENABLED = {1'b1, CONFIG_RESET[129:0]};
+
+  function automatic config_word_t config_now();
+    return {cfg_enable, cfg_slot_width, cfg_prop_shift, cfg_int_shift, cfg_fold_log2, cfg_marker_threshold,
+            cfg_miss_limit, cfg_marker, cfg_iterations, cfg_channel_scale};
+  endfunction
+
+  task automatic read_config(output config_word_t word);
+    logic [31:0] control;
+    logic [31:0] slot_width;
+    logic [31:0] loop_gain;
+    logic [31:0] acq_config;
+    logic [31:0] marker0;
+    logic [31:0] marker1;
+    logic [31:0] decode_config;
+    read_word(CONTROL, control);
+    read_word(SLOT_WIDTH, slot_width);
+    read_word(LOOP_GAIN, loop_gain);
+    read_word(ACQ_CONFIG, acq_config);
+    read_word(MARKER0, marker0);
+    read_word(MARKER1, marker1);
+    read_word(DECODE_CONFIG, decode_config);
+    word = {control[0], slot_width, loop_gain[4:0], loop_gain[12:8], acq_config[3:0], acq_config[15:8],
+            acq_config[19:16], marker1, marker0, decode_config[3:0], decode_config[11:8]};
+  endtask
+
+  // While watched, the core holds the reset configuration or the expected one, nothing else
+  logic         config_watch = 1'b0;
+  config_word_t config_expected = CONFIG_RESET;
+  int           config_strays = 0;
+
+  always @(negedge clk) begin
+    if (config_watch && config_now() != CONFIG_RESET && config_now() != config_expected) begin
+      config_strays++;
+      if (config_strays <= 8) begin
+        $display("FAIL %0t: core configuration %h is neither the reset one nor %h", $time, config_now(),
+                 config_expected);
+      end
+    end
+  end
+
+  // both resets low, clk set to the given period, released, and the first round landed
+  task automatic power_up(input realtime clk_period);
+    int ready_cycles;
+    idle_phase();
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    clk_half = clk_period / 2.0;
+    repeat (4) @(posedge clk);
+    @(posedge hclk);
+    #1;
+    ahb_hresetn = 1'b1;
+    rst_n = 1'b1;
+    wait_core_ready(ready_cycles);
+    repeat (40) @(posedge clk);
+    check(config_now() == CONFIG_RESET, "reset configuration in the core after power-up");
+  endtask
+
+  // Stretches one low phase of clk so that its next rising edge leads a rising hclk
+  // edge by lead, and returns at that clk edge.
+  task automatic align_clk(input realtime lead);
+    realtime clk_next;
+    realtime hclk_next;
+    @(posedge clk);
+    clk_next = $realtime + 2.0 * clk_half;
+    hclk_next = hclk_rise;
+    while (hclk_next - lead < clk_next) begin
+      hclk_next += HCLK_PERIOD;
+    end
+    clk_stretch = hclk_next - lead - clk_next;
+    @(posedge clk);
+  endtask
+
+  // ahb_hresetn from 50 ps after that clk edge until just after the hclk edge it leads
+  task automatic short_fabric_reset(input realtime lead, output string label);
+    realtime clk_edge;
+    realtime fall;
+    align_clk(lead);
+    clk_edge = $realtime;
+    #0.05;
+    fall = $realtime;
+    ahb_hresetn = 1'b0;
+    @(posedge hclk);
+    label = $sformatf("clk %0.0f MHz, clk edge %0.3f ns before hclk, ahb_hresetn low %0.3f ns",
+                      500.0 / clk_half, $realtime - clk_edge, $realtime + 0.01 - fall);
+    #0.01;
+    ahb_hresetn = 1'b1;
+  endtask
+
+  // CONTROL = 1 in the first cycle after a short ahb_hresetn
+  task automatic first_write_after_short_reset(input realtime lead);
+    string label;
+    int    latency;
+    int    strays;
+    strays = config_strays;
+    config_expected = CONFIG_ENABLED;
+    config_watch = 1'b1;
+    short_fabric_reset(lead, label);
+    address_phase(1'b1, CONTROL, 3'b010);
+    @(posedge hclk);
+    #1;
+    idle_phase();
+    data_phase(32'h1);
+    check(!response_error, $sformatf("%s: first-cycle write of CONTROL ends OKAY", label));
+    latency = 0;
+    while (!cfg_enable && latency < 16) begin
+      @(posedge clk);
+      latency++;
+    end
+    check(cfg_enable, $sformatf("%s: core still disabled 16 clk cycles after the first-cycle write of CONTROL = 1",
+                                label));
+    expect_word(CONTROL, 32'h1);
+    repeat (40) @(posedge clk);
+    config_watch = 1'b0;
+    check(config_now() == CONFIG_ENABLED, $sformatf("%s: core configuration %h after the first-cycle write",
+                                                    label, config_now()));
+    check(config_strays == strays, $sformatf("%s: no stray core configuration", label));
+    if (cfg_enable) begin
+      $display("%s: ENABLE in the core %0d clk cycles after the first-cycle write", label, latency);
+    end
+  endtask
+
+  // BIST_CONTROL = 1 in the first cycle after ahb_hresetn rises
+  task automatic start_in_first_cycle(input string label);
+    int          runs_before;
+    int          start_cycle;
+    int          elapsed;
+    logic [31:0] status;
+    runs_before = runs;
+    address_phase(1'b1, BIST_CONTROL, 3'b010);
+    @(posedge hclk);
+    #1;
+    idle_phase();
+    data_phase(32'h1);
+    check(!response_error, $sformatf("%s: first-cycle start ends OKAY", label));
+    start_cycle = clk_cycles;
+    do begin
+      repeat (20) @(posedge hclk);
+      read_word(BIST_STATUS, status);
+      elapsed = clk_cycles - start_cycle;
+    end while (!status[0] && !status[3] && elapsed < 12000);
+    if (runs == runs_before + 1 && status[3:0] == 4'b0011 && elapsed <= 12000) begin
+      $display("%s: first-cycle start ran, BIST_STATUS %h after %0d clk cycles", label, status, elapsed);
+    end else begin
+      check(1'b0, $sformatf("%s: first-cycle start gives %0d runs and BIST_STATUS %h after %0d clk cycles",
+                            label, runs - runs_before, status, elapsed));
+    end
+  endtask
+
+  // Short rst_n pulses over one hclk period. Each follows one more write, so the
+  // configuration rounds before them alternate between odd and even counts.
+  task automatic short_core_resets(input realtime clk_period);
+    config_word_t written;
+    config_word_t read_back;
+    int           strays;
+    int           strays_before;
+    string        label;
+    power_up(clk_period);
+    write_word(CONTROL, 32'h1);
+    write_word(SLOT_WIDTH, 32'h0047_1234);
+    write_word(LOOP_GAIN, 32'h0000_0A05);
+    write_word(ACQ_CONFIG, 32'h0003_2006);
+    write_word(MARKER0, 32'h9C3E_5A71);
+    write_word(MARKER1, 32'h16D4_B8F2);
+    write_word(DECODE_CONFIG, 32'h0000_0905);
+    repeat (40) @(posedge clk);
+    read_config(written);
+    check(config_now() == written, "written configuration in the core before the rst_n pulses");
+    config_expected = written;
+    strays_before = config_strays;
+    for (int k = 0; k < 24; k++) begin
+      label = $sformatf("clk %0.0f MHz, rst_n low %0.1f ns at %0.2f ns after hclk, pulse %0d", 1000.0 / clk_period,
+                        0.5 + 2.5 * (k % 4), 0.05 + 0.83 * k, k);
+      write_word(SLOT_WIDTH, 32'h0047_1234);
+      repeat (40) @(posedge clk);
+      strays = config_strays;
+      config_watch = 1'b1;
+      @(posedge hclk);
+      #(0.05 + 0.83 * k);
+      rst_n = 1'b0;
+      #(0.5 + 2.5 * (k % 4));
+      rst_n = 1'b1;
+      repeat (100) @(posedge clk);
+      config_watch = 1'b0;
+      read_config(read_back);
+      check(read_back == written && config_now() == written,
+            $sformatf("%s: core configuration %h against %h read back", label, config_now(), read_back));
+      check(config_strays == strays, $sformatf("%s: no stray core configuration", label));
+    end
+    $display("clk %0.0f MHz: 24 short rst_n pulses, %0d stray core configurations", 1000.0 / clk_period,
+             config_strays - strays_before);
+  endtask
+
   // main sequence
   logic [31:0] value;
   int          cycles;
@@ -347,6 +574,10 @@ module ahb_regs_tb;
   int          traffic_errors = 0;
   int          traffic_reads = 0;
   int          early_okays = 0;
+  string       label;
+  realtime     clock_periods [2] = '{1000.0 / 95.0, 40.0};
+  realtime     leads [4] = '{0.21, 0.45, 0.7, 0.94};
+  realtime     bist_leads [2] = '{0.21, 0.94};
 
   initial begin
     repeat (4) @(posedge hclk);
@@ -764,6 +995,40 @@ module ahb_regs_tb;
     check(dut.fabric_rst_n && dut.core_link_rst_n, "ahb_hresetn pin releases both ends at once in test mode");
     test_mode = 1'b0;
 
+    // short ahb_hresetn, then a configuration write in the first cycle
+    foreach (clock_periods[c]) begin
+      foreach (leads[k]) begin
+        power_up(clock_periods[c]);
+        first_write_after_short_reset(leads[k]);
+      end
+    end
+
+    // short ahb_hresetn, then a BIST start in the first cycle
+    foreach (clock_periods[c]) begin
+      foreach (bist_leads[k]) begin
+        power_up(clock_periods[c]);
+        short_fabric_reset(bist_leads[k], label);
+        start_in_first_cycle(label);
+      end
+    end
+
+    // clk slower than hclk: ahb_hresetn of one to four hclk cycles, then a start
+    for (int width = 1; width <= 4; width++) begin
+      power_up(40.0);
+      @(posedge hclk);
+      #1;
+      ahb_hresetn = 1'b0;
+      repeat (width) @(posedge hclk);
+      #0.01;
+      ahb_hresetn = 1'b1;
+      start_in_first_cycle($sformatf("clk 25 MHz, ahb_hresetn low %0d hclk cycles", width));
+    end
+
+    // short rst_n, then the core takes the configuration that reads back
+    short_core_resets(9.71);
+    short_core_resets(1000.0 / 95.0);
+    short_core_resets(40.0);
+
     check(protocol_errors == 0, "AHB-Lite response rules");
     repeat (10) @(posedge hclk);
     if (errors == 0) begin
@@ -797,7 +1062,7 @@ module ahb_regs_tb;
   end
 
   initial begin
-    #5ms;
+    #10ms;
     $display("BENCH FAIL, watchdog");
     $finish;
   end

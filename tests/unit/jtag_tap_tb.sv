@@ -16,8 +16,17 @@ module jtag_tap_tb;
   logic core_rst_n;
   logic cg_test_en;
 
+  // tck stops low while tck_running is clear
+  bit tck_running = 1'b1;
+
   always #4.855 clk = !clk;
-  always #25 tck = !tck;
+
+  always begin
+    #25;
+    if (tck_running || tck) begin
+      tck = !tck;
+    end
+  end
 
   logic          req_ahb = 1'b0;
   logic          bist_req_tap;
@@ -110,12 +119,22 @@ module jtag_tap_tb;
     end
   end
 
-  // count the core's accepted runs
+  // count the core's accepted runs, and note when runs and TAP requests reach it
   int runs = 0;
+  int clk_cycles = 0;
+  int ahb_accepted_cycle = 0;
+  int tap_request_cycle = 0;
 
   always @(posedge clk) begin
+    clk_cycles++;
     if (accepted_tap || accepted_ahb) begin
       runs++;
+    end
+    if (accepted_ahb) begin
+      ahb_accepted_cycle = clk_cycles;
+    end
+    if (bist_req_tap) begin
+      tap_request_cycle = clk_cycles;
     end
   end
 
@@ -218,10 +237,25 @@ module jtag_tap_tb;
     end
   endtask
 
+  // Requests a run, clocks two cycles in Run-Test/Idle, then stops tck until 12,000 clk
+  // cycles after the request, and restarts it for 200 cycles before the capture.
+  task automatic start_with_tck_stopped(output logic [BIST_STATUS_BITS-1:0] captured);
+    start_bist();
+    repeat (2) move(1'b0);
+    tck_running = 1'b0;
+    repeat (12000) @(posedge clk);
+    check(!bist_running, "no run going when tck restarts");
+    tck_running = 1'b1;
+    repeat (200) move(1'b0);
+    read_bist(captured);
+  endtask
+
   logic [BIST_STATUS_BITS-1:0] data;
   logic [3:0] ir;
   logic       bit_out;
   int         runs_before;
+  int         refusal_delays [2] = '{0, 2600};
+  string      label;
 
   initial begin
     repeat (3) @(negedge tck);
@@ -460,6 +494,37 @@ module jtag_tap_tb;
     read_bist(data);
     check(data == '0, $sformatf("TAP copy after rst_n during an AHB-Lite run %h", data[15:0]));
     check(runs == runs_before + 1 && !bist_running, "rst_n stops the AHB-Lite run and starts none");
+
+    // tck stopped from Update-DR until after the run's end
+    runs_before = runs;
+    start_with_tck_stopped(data);
+    check(runs == runs_before + 1, "one run while tck was stopped");
+    if (data[15:0] == 16'h0003) begin
+      $display("run with tck stopped: copy %h at the capture", data[15:0]);
+    end else begin
+      check(1'b0, $sformatf("run with tck stopped: copy %h at the capture, expected 0003", data[15:0]));
+    end
+
+    // refused while an AHB-Lite run goes, tck stopped until after that run's end
+    foreach (refusal_delays[k]) begin
+      runs_before = runs;
+      @(negedge clk);
+      req_ahb = 1'b1;
+      @(negedge clk);
+      req_ahb = 1'b0;
+      repeat (refusal_delays[k]) @(negedge clk);
+      @(negedge tck);
+      #1;
+      start_with_tck_stopped(data);
+      check(runs == runs_before + 1, "only the AHB-Lite run went while tck was stopped");
+      label = $sformatf("refused %0d clk cycles into an AHB-Lite run with tck stopped: copy %h at the capture",
+                        tap_request_cycle - ahb_accepted_cycle, data[15:0]);
+      if (data[15:0] == 16'h000B) begin
+        $display("%s", label);
+      end else begin
+        check(1'b0, {label, ", expected 000b"});
+      end
+    end
 
     check(tdo_edge_errors == 0, "TDO changes on the falling edge only");
     check(runt_resets == 0, "no reset of the link's core end from trst_n shorter than a clk period");
