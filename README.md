@@ -108,6 +108,8 @@ Open for release 1.1: an ECO that keeps the wide clock wires and is seen by the 
 
 The RTL was frozen from commit 5b80f4a, the slot tracker's fix for a full queue (`runs/2026-12-20-tracker-overflow.rst`). Later RTL changes need a reason from a report, a review or a failing test. The freeze moved to commit 3a75508, whose front-end change answers the two failing cases of `make pause-check` (`tests/pause/README.rst`). The TAP's link to the core changed after it: in test mode the link's core end no longer takes `trst_n`, which removes the reset pulse of no defined width that a fall of `trst_n` put on its flops (Control, section Test mode). The reason is the review finding on that pulse, and the TAP unit bench now fails on it.
 
+The crossings changed at commit 2811f06. A fabric reset that ended before the core end of the crossings had been reset lost the first configuration write or hung a BIST start, and the TAP's copy never showed done after a run through which `tck` stopped. Each end of a crossing now waits after its own reset until the other end has been reset, a BIST request rises only once the core end has seen it low, and the core end tells each requester whether a run has gone since its request (Control, section Resets of the two ends). The unit benches of the registers and the TAP fail on the RTL before that commit and pass on it (`tests/unit/control.sh`). The layout of release 1.0.1 has the older crossings, so release 1.1 is a new run through sign-off.
+
 The outline comes from the routed block of `build/flow6` (first sign-off run), whose RTL is that of commit f2b5d09. The tracker fix takes 29 cells of the slot tracker's 6,465 away in a synthesis of that unit alone, which does not move these figures.
 
 | Figure | Value |
