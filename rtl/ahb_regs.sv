@@ -483,11 +483,25 @@ module ahb_regs
 
   assign fabric_reset_to_core_n = test_mode ? ahb_hresetn : fabric_up;
 
+  // The core end sees the fabric end's link reset through a flop too, since that reset follows the pin.
+  logic fabric_link_up;
+  logic fabric_link_to_core_n;
+
+  always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
+    if (!fabric_link_rst_n) begin
+      fabric_link_up <= 1'b0;
+    end else begin
+      fabric_link_up <= 1'b1;
+    end
+  end
+
+  assign fabric_link_to_core_n = test_mode ? fabric_link_rst_n : fabric_link_up;
+
   link_reset u_core_reset (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .other_rst_n    (fabric_reset_to_core_n),
-    .partner_rst_n  (fabric_link_rst_n),
+    .partner_rst_n  (fabric_link_to_core_n),
     .test_mode      (test_mode),
     .other_caught_n (),
     .other_ready    (),
