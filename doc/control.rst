@@ -57,7 +57,7 @@ Resets of the two ends
 
 Each end has its own ``link_reset``, which gives two resets. The domain reset (``domain_rst_n``) is low while the end's own reset is low, and also while the other domain's reset is low. The other domain's reset is caught at once by a ``reset_sync`` on the end's clock, which stretches a short pulse to at least two edges, and then passes two more flops. So an end enters its domain reset two of its own clock edges after the other domain's reset falls, in step with its clock, and leaves it four edges after that reset rises.
 
-The handshake flops take the link reset (``link_rst_n``). It follows the domain reset, and after a reset of the end's own domain it also stays low until the other end of the crossing has been seen in reset. The other end's link reset is caught at once by a second ``reset_sync``, passes two flops and sets a flag that only the end's own reset clears, so a short reset of the other end is not missed. The link reset therefore rises no earlier than three edges after the end's own reset rises and three edges after the other end's reset is caught. A reset of the other domain needs no such wait, because it resets the other end directly. Neither end can then take an answer from, or raise a request to, an end that still holds its state from before its own reset. An end whose own domain is reset drops ``req`` to 0 at once, so a round in flight across the reset can only deliver zeros to the other end.
+The handshake flops take the link reset (``link_rst_n``). It follows the domain reset, and after a reset of the end's own domain it also stays low until the other end of the crossing has been seen in reset. The other end's link reset is caught at once by a second ``reset_sync``, the fabric end's through an ``hclk`` flop (``fabric_link_up``) that clears with it, as ``fabric_up`` does for ``ahb_hresetn``, passes two flops and sets a flag that only the end's own reset clears, so a short reset of the other end is not missed. The link reset therefore rises no earlier than three edges after the end's own reset rises and three edges after the other end's reset is caught. A reset of the other domain needs no such wait, because it resets the other end directly. Neither end can then take an answer from, or raise a request to, an end that still holds its state from before its own reset. An end whose own domain is reset drops ``req`` to 0 at once, so a round in flight across the reset can only deliver zeros to the other end.
 
 .. list-table::
    :header-rows: 1
