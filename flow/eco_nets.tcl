@@ -57,26 +57,119 @@ proc eco_unroute_changed {snapshot} {
   return $rerouted
 }
 
-# Detailed routing of an ECO, with every clock net on a non-default rule routed afresh by the same run.
-# The detailed router reads the wires of a net back from the database at the layer's default width, whatever
-# the net's rule (runs/2026-12-23-release-1.1-build.rst, third start):
-# - with the rule kept, it finds about 1,100 violations on those nets before any change, routes all 75 of them
-#   and 49 of their neighbours again in pieces, and sign-off's extraction then found 45 of them open;
-# - with the rule taken off during routing and the wires put back afterwards (commit e741a55), it spaced the
-#   nets that it routed from the wide wires as if they were of default width, and sign-off's routing, DRC and
-#   LVS checks failed on the result (196 spacing violations beside wide-rule wires and two shorts);
-# - with the nets made special and their wires given as obstructions, it crashed in its writer.
-# So the ECO takes the wires off every net with a rule before each detailed routing step, and the router
-# routes them with their rule from the global routes, as it did in the first routing. Their routes change
-# in every such step, and so do their delays; the next ECO round and sign-off's extraction see the result.
-proc eco_detailed_route {drt_args} {
-  set fresh 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr fresh
+# The segments that a wide-rule net has on its rule, as {layer x1 y1 x2 y2} at the rule's width.
+proc eco_wide_rule_rects {net} {
+  set rule [$net getNonDefaultRule]
+  set half_widths [dict create]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      dict set half_widths [$layer getName] [expr {[$layer_rule getWidth] / 2}]
     }
   }
-  utl::report "ECO: $fresh wide-rule nets routed afresh"
+  set rects {}
+  set previous {}
+  set on_rule 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+      set on_rule 0
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set on_rule 1
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}]
+      lassign $point x y
+      set layer [[$decoder getLayer] getName]
+      if {$on_rule && $previous ne "" && [lindex $previous 2] eq $layer && [dict exists $half_widths $layer]} {
+        lassign $previous x0 y0
+        set half [dict get $half_widths $layer]
+        lappend rects [list $layer [expr {min($x0, $x) - $half}] [expr {min($y0, $y) - $half}] \
+          [expr {max($x0, $x) + $half}] [expr {max($y0, $y) + $half}]]
+      }
+      set previous [list $x $y $layer]
+    } elseif {($op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA) && $previous ne ""} {
+      lset previous 2 [[$decoder getLayer] getName]
+    }
+  }
+  return $rects
+}
+
+# Detailed routing of an ECO that keeps the wide-rule clock nets' wires as the source database has them.
+# The detailed router reads a net's wires back from the database at the layer's default width, whatever the
+# net's rule (runs/2026-12-23-release-1.1-build.rst). With the rule kept it finds about 1,100 violations on
+# those nets and routes them again, in pieces or afresh, and they come out later at the macros. So each net
+# is routed without its rule, which the router then leaves alone, and its segments on the rule get patches at
+# the rule's width, so that other nets are spaced from the wires as drawn. Afterwards each gets its rule and
+# the source database's wires back, which drops the patches. A net with a rule whose pins changed has lost
+# its wires and is routed with its rule. The vias of each kept net are compared before and after, and a net
+# whose vias the router moved is named, since its neighbours were then routed beside another route.
+proc eco_detailed_route {drt_args} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lappend kept $net [eco_wire_vias $net] [$net getNonDefaultRule]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    foreach rect [eco_wide_rule_rects $net] {
+      lassign $rect layer x1 y1 x2 y2
+      set x [expr {($x1 + $x2) / 2}]
+      set y [expr {($y1 + $y2) / 2}]
+      $encoder newPath [$tech findLayer $layer] ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+    }
+    $encoder end
+    $net setNonDefaultRule NULL
+  }
   detailed_route {*}$drt_args
+  if {![info exists ::eco_source_block]} {
+    set source_db [odb::dbDatabase_create]
+    odb::read_db $source_db $::env(ECO_SOURCE)/6_final.odb
+    set ::eco_source_block [[$source_db getChip] getBlock]
+  }
+  set moved 0
+  foreach {net vias rule} $kept {
+    $net setNonDefaultRule $rule
+    if {[$net getWire] eq "NULL" || [eco_wire_vias $net] ne $vias} {
+      utl::warn FLW 922 "ECO: the router moved vias of wide-rule net [$net getName]"
+      incr moved
+    }
+    set source [$::eco_source_block findNet [$net getName]]
+    if {$source eq "NULL" || [$source getWire] eq "NULL" || [eco_net_pins $net] ne [eco_net_pins $source]} {
+      utl::error FLW 921 "ECO: wide-rule net [$net getName] has no wires or other pins in the source database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append [$source getWire]
+  }
+  utl::report "ECO: [expr {[llength $kept] / 3}] wide-rule nets keep the source database's wires, $moved had vias moved by the router"
+}
+
+# A net's vias as sorted names and corners.
+proc eco_wire_vias {net} {
+  set vias {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set name [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+        set box [$shape getBox]
+        lappend vias [list $name [$box xMin] [$box yMin]]
+      }
+    }
+  }
+  return [lsort $vias]
 }
