@@ -101,8 +101,8 @@ reason = "trst_n clears every tck flop at once, as IEEE 1149.1 has TRST* do. Fro
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "trst_n", "u_regs.fabric_up", "u_regs.fabric_link_up", "u_tap.u_core_end_up.q", "u_test.u_core_reset.released", "u_regs.u_core_reset.u_settle.q",
-        "u_regs.u_core_end_up.q", "u_regs.u_fabric_reset.u_settle.q", "u_tap.u_tck_reset.u_settle.q", "u_tap.u_core_reset.u_settle.q",
-        "u_regs.u_fabric_reset.partner_reset", "u_regs.u_core_reset.partner_reset", "u_tap.u_tck_reset.partner_reset",
+        "u_regs.u_core_end_up.q", "u_tap.u_tck_reset.u_settle.q", "u_tap.u_core_reset.u_settle.q",
+        "u_regs.u_core_reset.partner_reset", "u_tap.u_tck_reset.partner_reset",
         "u_tap.u_core_reset.partner_reset"]
 modes = ["func", "bist", "jtag"]
 reason = "each domain's reset, and each crossing end's link reset, reaches another domain only through a reset synchronizer that asserts at once and releases on that domain's clock"

@@ -1,0 +1,52 @@
+Release 1.1 build with the crossing fix
+=======================================
+
+The RTL changed in the crossings (commits 2811f06 and b32b6a3), so release 1.1 needed a new run from synthesis. The same build takes the ECO that keeps the wide-rule clock nets' wires (commit 01a471f). Work started from an empty ``/var/cache`` on a new machine, so every database here was built in this session.
+
+Crossings
+---------
+
+Two crossing faults were reported with their failing cases. A fabric reset that ended before the core end of the crossings had been reset let the configuration sender take the core end's old acknowledge and load the first write as a second round, which the core end never saw. The BIST request rose the same way before the responder had been reset. And the TAP's requester cleared its hidden flag only on a round that showed a run going, which never arrives when ``tck`` stops through the run.
+
+The fix (Control, sections Resets of the two ends and BIST requesters and responder) holds each end's handshake flops after a reset of its own domain until the other end has been seen in reset. The responder's ``ready`` flag lets a request rise only once the core end has sampled it low, and its ``ran`` flag tells the requester that a run has gone since its request or reset. The unit benches got a test for each reported case (commit 73a66cf). Before the fix the TAP bench failed all three new cases (copy 0x0000 against 0x0003, 0x0008 against 0x000B) and the register bench failed the first-cycle write at clk 95 and 25 MHz and the first-cycle start at 25 MHz. After it both benches pass, with the top-level bench (15 of 15), coverage (10 of 10) and mutants (2 of 2) of ``signoff run``.
+
+The first base build of 2811f06 (``/var/cache/ppmrx-m1``, 05:00 to 06:33 UTC) failed sign-off's crossings check on its routed netlist, 11 of 15::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_tap.u_core_end_up.q (tck) to u_tap.u_bist_responder.u_request.meta (clk)
+    fail reset/rst_n: ahb_hresetn to u_regs.config_dirty: stage 1 of 2 (u_regs.config_dirty) must feed one flip-flop of its own clock and nothing else ...
+
+The second finding came from the fabric end's link reset reaching the core end's catch straight from the ``ahb_hresetn`` pin, which the SDC times on ``hclk`` with a 10 ns input delay against the one-period bound of the crossing. Commit b32b6a3 passes it through an ``hclk`` flop, as ``fabric_up`` already did for the fabric reset, and lists that flop and the TAP's ``ready`` synchronizer. That build was stopped and started again from synthesis.
+
+Wide-rule nets in the ECO
+-------------------------
+
+The routed ``base`` of a build of 6e65d44 (``/var/cache/ppmrx-probe``) served for probes. Each probe ran CUGR, cut the wires of about 1,160 signal nets near the wide-rule clock nets (5% of those whose driver lies in a 20 um bin that holds such a wire, seed 7), ran the ECO's detailed routing and compared the vias of the 75 wide-rule nets before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Router's violations by iteration
+     - Wide-rule nets with vias moved
+     - Sign-off's routing check after the source wires were put back
+   * - Rule kept, patches at the rule's width
+     - 1,776, 885, 869, 1,517, 12, 7, 7, 0
+     - 67 of 75 (62 of the 67 on ``clock_trunk`` and 5 of the 8 of ``hclk`` and ``tck`` on the double-spacing rules)
+     - stopped after its first tiles, which held spacing markers such as ``macro_clock_leaf_0_net`` to ``net26260`` on Metal3
+   * - Rule taken off, patches at the rule's width grown by the rule's extra spacing
+     - 1,063, 69, 42, 677, 86, 17, 0
+     - 34 of 75
+     - not run
+   * - Rule taken off, patches at the rule's width
+     - 1,149, 53, 23, 0
+     - 0 of 75
+     - PASS, 6 of 6 (note: "nets with a non-default rule were held to the LEF's spacing, not to that rule's")
+
+So the router leaves a net alone when it has no rule, and the patches make it space the routes that it lays from the wires as drawn. A grown patch meets other nets and pins that the first routing placed closer than the rule's spacing, which is legal, and the router moves the net to clear them. The ECO takes the third form (commit 01a471f). Since the wide-rule nets keep the first routing's wires exactly, their delays are those of the routed ``base``.
+
+Not checked by the probes: DRC and LVS, and the rule's double spacing from new routes, which the router did not see and sign-off's routing check does not hold.
+
+Main build of b32b6a3
+---------------------
+
+``make gds`` and ``make routed-parasitics`` in a clone of b32b6a3 from 06:41 UTC, then the ECO rounds and the sign-off steps of ``make signoff`` with the ECO of 01a471f (``/var/cache/ppmrx-m1/run_eco.sh``).
