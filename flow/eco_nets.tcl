@@ -97,24 +97,39 @@ proc eco_wide_rule_rects {net} {
   return $rects
 }
 
-# Detailed routing of an ECO that keeps the wide-rule clock nets' wires as the source database has them.
+# Detailed routing of an ECO that keeps the wide-rule clock nets' wires as they are.
 # The detailed router reads a net's wires back from the database at the layer's default width, whatever the
 # net's rule (runs/2026-12-23-release-1.1-build.rst). With the rule kept it finds about 1,100 violations on
 # those nets and routes them again, in pieces or afresh, and they come out later at the macros. So each net
-# is routed without its rule, which the router then leaves alone, and its segments on the rule get patches at
-# the rule's width, so that other nets are spaced from the wires as drawn. Afterwards each gets its rule and
-# the source database's wires back, which drops the patches. A net with a rule whose pins changed has lost
-# its wires and is routed with its rule. The vias of each kept net are compared before and after, and a net
-# whose vias the router moved is named, since its neighbours were then routed beside another route.
+# that has wires is routed without its rule, which the router then leaves alone, and its segments on the rule
+# get patches at the rule's width, so that other nets are spaced from the wires as drawn. Its wires are kept
+# on a copy of the block beforehand. Afterwards each gets its rule back, and its kept wires when the router
+# moved none of its vias, which drops the patches. A net whose vias the router moved, for example to reach
+# a diode that antenna repair added, keeps the router's wires with the patches and is named. A net with a
+# rule and no wires, one whose pins changed, is routed with its rule.
 proc eco_detailed_route {drt_args} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
+  if {![info exists ::eco_copy_block]} {
+    set copy_db [odb::dbDatabase_create]
+    odb::read_db $copy_db $::env(ECO_SOURCE)/6_final.odb
+    set ::eco_copy_block [[$copy_db getChip] getBlock]
+  }
   set kept {}
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
-    lappend kept $net [eco_wire_vias $net] [$net getNonDefaultRule]
+    set copy [$::eco_copy_block findNet [$net getName]]
+    if {$copy eq "NULL"} {
+      utl::error FLW 921 "ECO: wide-rule net [$net getName] is not in the source database"
+    }
+    if {[$copy getWire] ne "NULL"} {
+      odb::dbWire_destroy [$copy getWire]
+    }
+    [odb::dbWire_create $copy] append [$net getWire]
+    lappend kept $net [eco_wire_vias $net] $rule
     set encoder [odb::dbWireEncoder]
     $encoder append [$net getWire]
     foreach rect [eco_wide_rule_rects $net] {
@@ -129,28 +144,18 @@ proc eco_detailed_route {drt_args} {
     $net setNonDefaultRule NULL
   }
   detailed_route {*}$drt_args
-  if {![info exists ::eco_source_block]} {
-    set source_db [odb::dbDatabase_create]
-    odb::read_db $source_db $::env(ECO_SOURCE)/6_final.odb
-    set ::eco_source_block [[$source_db getChip] getBlock]
-  }
   set moved 0
   foreach {net vias rule} $kept {
     $net setNonDefaultRule $rule
     if {[$net getWire] eq "NULL" || [eco_wire_vias $net] ne $vias} {
-      utl::warn FLW 922 "ECO: the router moved vias of wide-rule net [$net getName]"
+      utl::warn FLW 922 "ECO: the router moved vias of wide-rule net [$net getName], which keeps the router's wires"
       incr moved
+      continue
     }
-    set source [$::eco_source_block findNet [$net getName]]
-    if {$source eq "NULL" || [$source getWire] eq "NULL" || [eco_net_pins $net] ne [eco_net_pins $source]} {
-      utl::error FLW 921 "ECO: wide-rule net [$net getName] has no wires or other pins in the source database"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    [odb::dbWire_create $net] append [$source getWire]
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append [[$::eco_copy_block findNet [$net getName]] getWire]
   }
-  utl::report "ECO: [expr {[llength $kept] / 3}] wide-rule nets keep the source database's wires, $moved had vias moved by the router"
+  utl::report "ECO: [expr {[llength $kept] / 3 - $moved}] wide-rule nets keep their wires, $moved keep the router's"
 }
 
 # A net's vias as sorted names and corners.
