@@ -50,3 +50,22 @@ Main build of b32b6a3
 ---------------------
 
 ``make gds`` and ``make routed-parasitics`` in a clone of b32b6a3 from 06:41 UTC, then the ECO rounds and the sign-off steps of ``make signoff`` with the ECO of 01a471f (``/var/cache/ppmrx-m1/run_eco.sh``).
+
+The base came out at 07:55 UTC. On it, sign-off's crossings check passed 15 of 15 (after the list change of 17432d1), structure 7 of 7, size 2 of 2, equiv 6 of 6, rtl 6 of 6 and gatesim 20 of 20 (``signoff run --only ... -D variant=base``). ``make clock-report`` with sign-off's extraction of the routed base gave::
+
+    slow corner:
+    clk registers     14170    2.830    3.155    3.826    0.665    0.996
+    clk macros           24    1.285    1.515    2.028    0.579    0.744
+    macro offset at slow: 1.127 ns
+    fast corner:
+    clk registers     14170    1.231    1.377    1.612    0.240    0.381
+    clk macros           24    0.612    0.749    1.072    0.377    0.460
+    macro offset at fast: 0.305 ns
+
+The fast offset misses R1's 0.45 ns already on the base. The tree stage had judged it at 0.599 ns on global-route parasitics with two delay cells (``4_1_cts.log``), so the routed clock is about 0.3 ns less early at fast than that estimate. The ECO found 12 hold endpoints failing before repair, the worst -0.161 ns at fast, all in the fabric registers rather than at the macros.
+
+First ECO round with 01a471f (08:02 to 08:35 UTC): setup +0.346 ns at slow and hold +0.050 ns at fast after repair, 1,525 nets routed again, and the three detailed routing steps (the first and two antenna rounds, which inserted 30 and 2 diodes) kept 74, 72 and 75 of the wide-rule nets. In the third step the router moved vias of ``macro_clock_leaf_1_net``. Sign-off's extraction of the ``eco`` variant then failed::
+
+    fail slow_1p08V_125C: 1 of 85527 loaded nets have no or partial parasitics (unrouted or open?): macro_clock_leaf_1_net
+
+Detailed placement had moved two of that net's antenna diodes (``ANTENNA_150`` by 0.48 um, ``ANTENNA_151`` by 4.32 um), so the ECO had taken off its wires and routed it afresh in the first step. The third step then put back the wires of the source database, which still ran to the diodes' old places. Since commit 81064b3 each step keeps the wires that a net has at its own start, on a copy of the block, and a net whose vias the router moved keeps the router's wires. The round was started again at 08:51 UTC.
