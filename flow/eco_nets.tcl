@@ -6,6 +6,12 @@ proc eco_net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
+# A net's pins with the locations of their cells.
+proc eco_net_places {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[$iterm getInst] getLocation]}]]
+}
+
 # Cell locations and the pins of every signal net, taken before a step changes the block.
 proc eco_net_snapshot {} {
   set block [ord::get_db_block]
@@ -115,6 +121,20 @@ proc eco_detailed_route {drt_args} {
     odb::read_db $copy_db $::env(ECO_SOURCE)/6_final.odb
     set ::eco_copy_block [[$copy_db getChip] getBlock]
   }
+  # Antenna repair takes the wires off some wide-rule nets whose pins it leaves as they were. Routed afresh
+  # with their rule they came out with spacing violations and later at the macros, so they get back the
+  # wires that they kept in the last step.
+  set put_back 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] eq "NULL" && [info exists ::eco_kept_places]
+        && [dict exists $::eco_kept_places $name] && [dict get $::eco_kept_places $name] eq [eco_net_places $net]} {
+      [odb::dbWire_create $net] append [[$::eco_copy_block findNet $name] getWire]
+      incr put_back
+    }
+  }
+  utl::report "ECO: $put_back wide-rule nets get back the wires that antenna repair took off"
+  set ::eco_kept_places [dict create]
   set kept {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -154,6 +174,7 @@ proc eco_detailed_route {drt_args} {
     }
     odb::dbWire_destroy [$net getWire]
     [odb::dbWire_create $net] append [[$::eco_copy_block findNet [$net getName]] getWire]
+    dict set ::eco_kept_places [$net getName] [eco_net_places $net]
   }
   utl::report "ECO: [expr {[llength $kept] / 3 - $moved}] wide-rule nets keep their wires, $moved keep the router's"
 }
