@@ -69,3 +69,14 @@ First ECO round with 01a471f (08:02 to 08:35 UTC): setup +0.346 ns at slow and h
     fail slow_1p08V_125C: 1 of 85527 loaded nets have no or partial parasitics (unrouted or open?): macro_clock_leaf_1_net
 
 Detailed placement had moved two of that net's antenna diodes (``ANTENNA_150`` by 0.48 um, ``ANTENNA_151`` by 4.32 um), so the ECO had taken off its wires and routed it afresh in the first step. The third step then put back the wires of the source database, which still ran to the diodes' old places. Since commit 81064b3 each step keeps the wires that a net has at its own start, on a copy of the block, and a net whose vias the router moved keeps the router's wires. The round was started again at 08:51 UTC.
+
+The restarted round (08:51 to 09:27 UTC) kept all wide-rule nets in each step (74, 72 and 75, none with vias moved), and sign-off's extraction of the ``eco`` variant passed 3 of 3. But sign-off's routing check of that variant (``signoff run --only routing,drc,lvs -D variant=eco``) failed on 93 spacing markers::
+
+    fail rules/Metal_Spacing/Metal3: 8 in .../routing/violations.txt: VSS and macro_clock at 1226.720 1678.160 um, VSS and macro_clock at 426.720 1678.160 um, ...
+    fail rules/Metal_Spacing/Metal5: 58 in .../routing/violations.txt: VSS and macro_clock at 927.545 1678.055 um, clock_gate_19_1_0_net and clock_north_4_0_net ...
+
+70 of them name ``macro_clock``, 17 ``clock_north_4_0_net`` and 6 ``macro_clock_centre_net``. These are the three nets that the second step did not keep: antenna repair between the steps (30 diodes) had taken their wires off without changing their pins, and the router routed them afresh with their rule. ``macro_clock`` came out along y = 1,678 um with a jog round every VSS stripe, where the first routing had run it along y = 1,563 um. Its DRC and LVS were stopped unfinished, as was the second ECO round.
+
+Commit ea9486f gives such a net back the wires that it kept in the previous step, when its pins and their cells are where they were. That round was started at 10:21 UTC and stopped a minute later for the landing, so the fix has not run.
+
+Not done in this session: a first ECO round with ea9486f, the second round, the sign-off run and the hand-off views of this build. The routed base of b32b6a3 and its sign-off extraction are in ``/var/cache/ppmrx-m1`` and can seed the next start (``run_eco.sh`` there runs the rest of ``make signoff``).
