@@ -366,3 +366,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - routed ``base`` of the same build: DRC 3 of 3, LVS 11 of 11, routing 6 of 6
      - ``clock_power_mw`` 17.82, ``power_mw`` 121.98, latency 3.152 ns, skew 0.486 ns (figures of a failed run); 55.0%, hold buffers 0.20%, ``clk`` tree 2,030 cells
      - ``2026-12-23-release-1.1-build.rst``
+   * - Build of b32b6a3 (crossing fix) from synthesis, first ECO round with 01a471f and 81064b3
+     - first ECO round; sign-off's extraction of ``eco`` 3 of 3, routing check 5 of 9 (93 spacing markers on three wide-rule nets routed afresh)
+     - +0.346 (ECO's own figure)
+     - 0
+     - +0.050 (fast, ECO's own figure)
+     - 
+     - routing check 93 markers; DRC and LVS not finished
+     - routed ``base``: crossings 15 of 15, gatesim 20 of 20, macro offsets 1.127 and 0.305 ns
+     - ``2026-12-24-release-1.1-crossings-build.rst``
