@@ -80,3 +80,5 @@ The restarted round (08:51 to 09:27 UTC) kept all wide-rule nets in each step (7
 Commit ea9486f gives such a net back the wires that it kept in the previous step, when its pins and their cells are where they were. That round was started at 10:21 UTC and stopped a minute later for the landing, so the fix has not run.
 
 Not done in this session: a first ECO round with ea9486f, the second round, the sign-off run and the hand-off views of this build. The routed base of b32b6a3 and its sign-off extraction are in ``/var/cache/ppmrx-m1`` and can seed the next start (``run_eco.sh`` there runs the rest of ``make signoff``).
+
+No layout picture of this build is committed: its ECO variants were cleared for the restarts, and its routed base was not drawn. The last committed candidate picture is still the third start's (``ppmrx_layout_1.1_candidate.png``, 2026-12-23).
