@@ -264,10 +264,15 @@ foreach pin $endpoints {
     }
   }
 
+  # The cell goes at the pin itself. At the corner of the load's outline, as before, a macro pin's cell went
+  # to the macro's far corner: in the first try of the b32b6a3 build the cells in front of macro 3's A_DIN
+  # pins, whose pins lie on its top edge, were placed at its lower left, 340 to 530 um away, and the long
+  # wires they drove gave those pins slews of up to 1.8 ns at slow.
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
   set made [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin] \
-    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
     -buffer_name eco_hold_ -net_name eco_hold_net_]
   if {[catch {get_full_name $made} made_name]} {
     utl::error FLW 906 "ECO hold: the cell in front of $pin was not made ($made)."
