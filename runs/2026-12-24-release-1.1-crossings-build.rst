@@ -79,6 +79,47 @@ The restarted round (08:51 to 09:27 UTC) kept all wide-rule nets in each step (7
 
 Commit ea9486f gives such a net back the wires that it kept in the previous step, when its pins and their cells are where they were. That round was started at 10:21 UTC and stopped a minute later for the landing, so the fix has not run.
 
+Sign-off run with ea9486f
+-------------------------
+
+The next session started ``run_eco.sh`` again at 11:47 UTC with commit ea9486f, on the same routed base and its extraction. Both ECO rounds ran to the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before repair (slow setup, fast hold)
+     - After repair (ECO's own figures)
+     - Hold cells
+     - Nets routed again
+     - Wide-rule nets put back, then kept in each routing step
+   * - First (11:47 to 12:24 UTC)
+     - +0.049 ns, -0.161 ns, 12 hold endpoints failing
+     - +0.346 ns, +0.050 ns
+     - 38
+     - 1,525
+     - 0 then 74; 3 then 75; 0 then 75
+   * - Second (12:33 to 12:58 UTC)
+     - +0.433 ns, +0.009 ns
+     - +0.433 ns, +0.051 ns
+     - 15
+     - 182
+     - 0 then 74; 1 then 75
+
+``signoff run signoff/ppmrx.toml --record -D work=build/flow`` on the ``eco2`` variant (13:09 to 13:39 UTC) then passed routing (6 of 6), DRC (3 of 3) and LVS (11 of 11) for the first time on a build with the wide-rule clock nets, and 28 checks in all. It failed on two::
+
+    FAIL  electrical   31 of 46 items passed
+        fail slew/func/slow_1p08V_125C: 13 pins over; worst u_chbuf.g_macro[3].u_sram.u_macro/A_DIN[40] 1.815 ns (at most 0.5952), u_chbuf.g_macro[3].u_sram.u_macro/A_DIN[37] 1.788 ns (at most 0.5952)
+    FAIL  slack        83 of 93 items passed
+        fail hold/func/fast_1p32V_m40C: -0.19392 ns (at least 0), u_regs.u_config_receive.data_out[52]$_DFFE_PN0P_/Q to u_regs.u_config_receive.data_out[48]$_DFFE_PN1P_/SCD; 4 of 31984 endpoints miss, by 0.6959 ns in all
+
+The same pins and endpoints fail in every mode, and at typ too. Setup was +0.426 ns and ``power_mw`` 122.07 on the decoding workload. The BIST workload's power and IR passed (116.59 mW), and so did the project's checks run beside it: final figures (259 hold buffers, 0.24% of cell area; 2,228 clock tree buffers, 2,035 on ``clk``), the shift simulation and its cut chain, the STIL, hand-off, test procedure, reset and pause checks with their broken inputs.
+
+Both failures come from the second round, which the database shows:
+
+- The slew misses are the pins that the second round gave a hold cell. The cell was placed at the corner of the load's outline (``getBBox`` of the instance), which for a macro is its lower left, while macro 3's pins lie on its top edge (it is mirrored, MX). The buffers in front of ``A_DIN[40]``, ``[37]``, ``[41]``, ``[26]``, ``[5]`` and ``[0]`` stood at x = 955 to 968 um, y = 7.6 to 26.5 um, in the channel left of macro 3, and each ``sg13g2_buf_1`` drove 840 to 920 um of wire back up to its pin (``eco_hold_net_37077``, 916 um). The hold step's own estimate had shown it (stages of 0.23 to 0.71 ns), and the first round had done the same at other A_DIN pins of macro 3. Commit c2f0a15 places the cell at the pin.
+- The hold misses are on the capture clock. ``clock_south_2_42_net``, which has no wide rule and whose pins and cells did not change, grew from 761 um after the first round to 2,275 um after the second: it now runs east along Metal5 at y = 590 um to x = 2,678 um, round macro ``u_llr_b3``, where it had crossed the 40 um channel west of that macro on Metal4. Its leaf ``clock_south_1_335`` then clocks ``data_out[48]`` about 0.3 ns late at fast. A probe run of the second round up to its detailed routing (``FLOW_VARIANT=probe2``) showed that the net still had its wires when detailed routing began; 40 other nets with unchanged pins had lost theirs to repair. So the detailed router or antenna repair rerouted it. Among the nets that the round did cut and route again, the write-data nets in front of the misplaced hold cells grew as those cells explain (``u_chbuf.g_macro[0].u_sram.din[40]`` from 188 to 929 um), and two others, ``net36979`` (951 to 3,064 um) and ``net36301`` (1,201 to 2,717 um), were not looked into. Why the router took the clock net round the macro was not found in this session.
+
 Not done in this session: a first ECO round with ea9486f, the second round, the sign-off run and the hand-off views of this build. The routed base of b32b6a3 and its sign-off extraction are in ``/var/cache/ppmrx-m1`` and can seed the next start (``run_eco.sh`` there runs the rest of ``make signoff``).
 
 No layout picture of this build is committed: its ECO variants were cleared for the restarts, and its routed base was not drawn. The last committed candidate picture is still the third start's (``ppmrx_layout_1.1_candidate.png``, 2026-12-23).
