@@ -96,7 +96,7 @@ if {$rerouted > 0} {
   eco_detailed_route $drt_args
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
-    repair_antennas
+    eco_repair_antennas
     eco_detailed_route $drt_args
     incr rounds
   }

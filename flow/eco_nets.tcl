@@ -179,6 +179,40 @@ proc eco_detailed_route {drt_args} {
   utl::report "ECO: [expr {[llength $kept] / 3 - $moved}] wide-rule nets keep their wires, $moved keep the router's"
 }
 
+# Antenna repair that leaves other nets' wires alone. repair_antennas takes the wires off some nets whose pins
+# and cells it does not change. In the second ECO round of the b32b6a3 build it unrouted
+# clock_south_2_42_net, which got no diode, and the router then laid it afresh along the guides of the
+# ECO's own global route, round the east of macro u_llr_b3: 2,288 um where the routed base had 761 um, and a
+# leaf clock 0.3 ns late at fast (runs/2026-12-24-release-1.1-crossings-build.rst). Here the block is kept
+# in a file beforehand, and each net that lost its wires with its pins and their cells where they were gets
+# those wires back. Nets that got a diode have a new pin and are routed again.
+proc eco_repair_antennas {} {
+  set block [ord::get_db_block]
+  set kept [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set kept [$net getName] [eco_net_places $net]
+    }
+  }
+  set file $::env(RESULTS_DIR)/eco_before_antennas.odb
+  write_db $file
+  repair_antennas
+  set copy_db [odb::dbDatabase_create]
+  odb::read_db $copy_db $file
+  set copy_block [[$copy_db getChip] getBlock]
+  set put_back 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getWire] eq "NULL" && [dict exists $kept $name] && [dict get $kept $name] eq [eco_net_places $net]} {
+      [odb::dbWire_create $net] append [[$copy_block findNet $name] getWire]
+      incr put_back
+    }
+  }
+  odb::dbDatabase_destroy $copy_db
+  file delete $file
+  utl::report "ECO: $put_back nets get back the wires that antenna repair took off with their pins unchanged"
+}
+
 # A net's vias as sorted names and corners.
 proc eco_wire_vias {net} {
   set vias {}
