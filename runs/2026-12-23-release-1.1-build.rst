@@ -128,7 +128,7 @@ Three more probes on the routed ``base``, each with the wires of the 51 non-cloc
 - the wide-rule nets made special, with their shapes given as routing obstructions: the router crashed in its writer (``odb::dbITerm::setAccessPoint`` from ``updateDbAccessPoints``), and before that the nets' guides had to be cleared (DRT-0218);
 - the wide-rule nets' wires taken off, so that the router routes them afresh with their rule as in the first routing: 0 violations after the last iteration, sign-off's routing check passed 6 of 6, and OpenRCX with sign-off's rules gave every loaded net one connected network (``spefconn.py``). 71 of the 75 nets came out with routes other than the first routing's.
 
-The third start's figures, from a sign-off run that failed as above and therefore not a release's figures, were: ``power_mw`` 121.98 and ``clock_power_mw`` 17.82 on the decoding workload, ``clock_latency_ns`` 3.152, ``clock_skew_ns`` 0.486 and ``port_skew_ns`` 0.258 at slow, setup +0.768 ns and hold +0.051 ns, static IR 0.57% (6.8 mV) decoding and 0.54% (6.5 mV) on BIST at 116.41 mW. ``make clock-report`` on the ``eco2`` variant with sign-off's extraction gave registers of ``clk`` at 2.853 to 3.663 ns (mean 3.152) at slow and macro offsets of 1.480 ns at slow and 0.534 ns at fast. ``make final-figures``: utilization 55.0%, hold buffers 209 (0.20% of cell area), 2,030 ``clk`` tree cells (2,223 on all clocks), every input on one fixed cell within 50 um. The new Liberty models (``make handoff-views``) pass the input check with at most 20.5, 21.1 and 22.0 fF (``clk``) at slow, typical and fast, and give ``clk`` an insertion delay of 1.206 to 3.316 ns at slow. The shift simulation, the STIL, hand-off, procedure, reset and pause checks passed and failed their broken inputs. ``make eco-compare`` listed 7 endpoints more than 10 ps below their expected hold (worst 33.8 ps), and ``make eco2-compare`` none. The picture ``runs/ppmrx_layout_1.1_candidate.png`` is ``make layout-image`` of this ``eco2`` variant.
+The third start's figures, from a sign-off run that failed as above and therefore not a release's figures, were: ``power_mw`` 121.98 and ``clock_power_mw`` 17.82 on the decoding workload, ``clock_latency_ns`` 3.152, ``clock_skew_ns`` 0.486 and ``port_skew_ns`` 0.258 at slow, setup +0.768 ns and hold +0.051 ns, static IR 0.57% (6.8 mV) decoding and 0.54% (6.5 mV) on BIST at 116.41 mW. ``make clock-report`` on the ``eco2`` variant with sign-off's extraction gave registers of ``clk`` at 2.853 to 3.663 ns (mean 3.152) at slow and macro offsets of 1.480 ns at slow and 0.534 ns at fast. ``make final-figures``: utilization 55.0%, hold buffers 209 (0.20% of cell area), 2,030 ``clk`` tree cells (2,223 on all clocks), every input on one fixed cell within 50 um. The new Liberty models (``make handoff-views``) pass the input check with at most 20.5, 21.1 and 22.0 fF (``clk``) at slow, typical and fast, and give ``clk`` an insertion delay of 1.206 to 3.316 ns at slow. The shift simulation, the STIL, hand-off, procedure, reset and pause checks passed and failed their broken inputs. ``make eco-compare`` listed 7 endpoints more than 10 ps below their expected hold (worst 33.8 ps), and ``make eco2-compare`` none. The picture ``runs/ppmrx_layout_1.1_candidate.png`` was ``make layout-image`` of this ``eco2`` variant (on 2026-12-24 the file was replaced by the picture of a later build, ``runs/2026-12-24-release-1.1-crossings-build.rst``).
 
 The flow was changed to route the wide-rule nets afresh in every detailed routing step of the ECO (commit 2069f78, ``eco_detailed_route`` in ``flow/eco_nets.tcl``). Its cost: the clock routes change in each step, so their delays move by an amount that only the next extraction shows, and the second ECO round's own change to them is seen only by sign-off.
 

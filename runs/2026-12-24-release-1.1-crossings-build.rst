@@ -122,4 +122,45 @@ Both failures come from the second round, which the database shows:
 
 Not done in this session: a first ECO round with ea9486f, the second round, the sign-off run and the hand-off views of this build. The routed base of b32b6a3 and its sign-off extraction are in ``/var/cache/ppmrx-m1`` and can seed the next start (``run_eco.sh`` there runs the rest of ``make signoff``).
 
-No layout picture of this build is committed: its ECO variants were cleared for the restarts, and its routed base was not drawn. The last committed candidate picture is still the third start's (``ppmrx_layout_1.1_candidate.png``, 2026-12-23).
+No layout picture of the first try is committed: its ECO variants were cleared for the restarts, and its routed base was not drawn.
+
+Second try with c2f0a15
+-----------------------
+
+The ECO variants and their extractions were cleared, and ``run_eco.sh`` ran again from 14:31 UTC on the same routed base with c2f0a15. With the cells at the pins, the hold step's stages at macro 3's A_DIN pins came out at 0.03 to 0.10 ns, where the first try had 0.23 to 0.80 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before repair (slow setup, fast hold)
+     - Slew misses after repair (ECO's estimate)
+     - Hold cells
+     - Nets routed again
+     - Diodes by antenna round
+   * - First (14:31 to 15:15 UTC)
+     - +0.049 ns, -0.161 ns
+     - 11 (first try: 58)
+     - 38
+     - 1,531
+     - 21, 1
+   * - Second (15:29 to 16:09 UTC)
+     - +0.482 ns, +0.005 ns
+     - 8 (first try: 44)
+     - 36
+     - 137
+     - 8, 18
+
+Every detailed routing step kept all 75 wide-rule nets (74 in the first step of the first round, whose 75th was routed afresh with new pins). Sign-off's extraction of the ``eco`` variant passed 3 of 3.
+
+``clock_south_2_42_net`` came out round ``u_llr_b3`` again, 2,288 um after the second round. A traced copy of the second round (``eco_hold.tcl`` with each routing, placement and antenna command wrapped to print the net's wire, ``FLOW_VARIANT=probe3``) showed the net with its 761 um of wire through global routing, detailed placement and the first detailed routing, and without wires straight after ``repair_antennas``, which inserted 8 diodes on two other nets. The next detailed routing then laid it along its guides. Those guides come from the ECO's own global route: in the routed base the net's guides spanned x = 1,793 to 2,074 um (through the channel west of ``u_llr_b3``), and after the ECO's global route they spanned x = 1,922 to 2,700 um (round its east side). Commit 334fcb3 keeps the block in a file across each antenna repair and gives each net that lost its wires with its pins and cells unchanged those wires back. It was tried on a stub that took one net's wires off, and has not run in an ECO round.
+
+``signoff run signoff/ppmrx.toml --record -D work=build/flow`` on the ``eco2`` variant (16:27 to 17:05 UTC) ended ``SIGNOFF FAIL ppmrx (not signed off): 29 passed; failed: slack``. Electrical passed (46 of 46) this time, with routing (6 of 6), DRC (3 of 3), LVS (11 of 11), crossings (15 of 15) and gatesim (20 of 20). Setup was +0.483 ns and ``power_mw`` 122.06 on the decoding workload. Slack failed on hold::
+
+    fail hold/func/fast_1p32V_m40C: -0.22062 ns (at least 0), u_regs.u_config_receive.data_out[33]$_DFFE_PN0P_/Q to u_regs.u_config_receive.data_out[32]$_DFFE_PN1P_/SCD; 4 of 31984 endpoints miss, by 0.8268 ns in all
+
+The four endpoints are in every mode, at typ (-0.151 ns) too, and lie behind the leaves of ``clock_south_2_42_net``. ``make eco2-compare`` found 15 endpoints more than 10 ps below the second round's expectation: ``data_out[20]`` and ``data_out[25]`` by 277 and 275 ps (the same leaf clock), 12 data inputs of macro 3 by 11 to 48 ps, and ``u_acq.held[1]`` by 13 ps. ``make eco-compare`` had found 26 in the first round, 22 of them at macro 3's data inputs (25 to 68 ps). The BIST workload's power and IR passed (116.58 mW). The final figures, shift simulation, STIL, test procedure, reset and pause checks passed, each with its broken input. ``make check-handoff`` failed: the input check passed (at most 19.8, 20.5 and 21.4 fF, at ``clk``), but the liberty check found the ``tck`` falling-edge arcs of ``jtag_tdo_en`` 10.4 to 11.4 ps off flat timing at typ and fast, against its 10 ps tolerance (1 and 2 of 670 arcs). That was not looked into further.
+
+``make clock-report`` on the ``eco2`` variant with sign-off's extraction of it gave macro offsets of 1.111 ns at slow and 0.295 ns at fast, and a latest ``clk`` register arrival of 3.906 ns at slow, where the base had 3.826 ns.
+
+``runs/ppmrx_layout_1.1_candidate.png`` now shows the ``eco2`` variant of this second try (``make layout-image IMAGE_DB=.../eco2/6_final.odb``, fill cells left out), in place of the third start's picture of 2026-12-23. It is a candidate's picture from a build that has not passed sign-off.

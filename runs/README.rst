@@ -375,3 +375,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - routing check 93 markers; DRC and LVS not finished
      - routed ``base``: crossings 15 of 15, gatesim 20 of 20, macro offsets 1.127 and 0.305 ns
      - ``2026-12-24-release-1.1-crossings-build.rst``
+   * - Build of b32b6a3, both ECO rounds with ea9486f, then again with c2f0a15 (hold cells at the pin), and ``signoff run --record``
+     - first try: ``SIGNOFF FAIL``, slack and electrical (13 slew misses at macro 3's data inputs, up to 1.815 ns); second try: ``SIGNOFF FAIL ppmrx: 29 passed; failed: slack``
+     - +0.483
+     - 0
+     - -0.221 (fast; 4 endpoints behind ``clock_south_2_42_net``, unrouted by antenna repair and laid round ``u_llr_b3``)
+     - 
+     - routing 6 of 6, DRC 3 of 3, LVS 11 of 11, electrical 46 of 46 (second try)
+     - ``power_mw`` 122.06; macro offsets 1.111 and 0.295 ns; hold buffers 0.25%; ``check-handoff`` failed on 1 and 2 of 670 arcs (``jtag_tdo_en``)
+     - ``2026-12-24-release-1.1-crossings-build.rst``

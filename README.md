@@ -101,10 +101,10 @@ Since then (`runs/2026-12-23-clock-tree-trials.rst`, `runs/2026-12-23-release-1.
 - Probes on the routed `base` (`runs/2026-12-23-release-1.1-build.rst`, third start) found the cause: the detailed router reads a wide-rule net's wires back from the database at the layer's default width. With the rule kept it routes those nets again in pieces, which the extraction then finds open. With the rule taken off and the wires put back afterwards (commit e741a55) the extraction passed, but the router had spaced the ECO's nets from the wide wires as if they were narrow. The third start's sign-off run failed on routing (196 spacing violations beside wide wires), DRC and LVS (one short), where the routed `base` passed all three. Its other figures were `clock_power_mw` 17.82, `power_mw` 121.98, `clock_latency_ns` 3.152, `clock_skew_ns` 0.486, setup +0.768 ns and hold +0.051 ns, with macro offsets of 1.480 and 0.534 ns and new models with at most 22.0 fF on any input. These come from a failed sign-off run and are not release figures.
 - Since commit 2069f78 the ECO routes the wide-rule nets afresh in each detailed routing step, as the first routing did. On the routed `base` with the 51 neighbours of those violations cut, that passed sign-off's routing check and extracted with no split net. In the fourth start its first ECO round extracted cleanly, but the freshly routed macro branch brought the macro offset down to 0.812 ns at slow and 0.083 ns at fast, against 1.0 and 0.45 ns (R1). So this fix fails too, and the ECO needs a way to keep the first routing's clock wires that the router also sees at their true width.
 - Since commit 01a471f the ECO routes each wide-rule net without its rule, with patches at the rule's width on its wide segments, and then gives it back its rule and the source database's wires (`runs/2026-12-24-release-1.1-crossings-build.rst`). On the routed `base` of 6e65d44 with 1,156 neighbouring nets cut, the router converged to no violation, moved no via of the 75 nets, and sign-off's routing check passed 6 of 6. Sign-off's routing check holds those nets to the LEF's spacing, and the rule's double spacing from new routes is not held.
-- The crossings changed in the RTL (section RTL freeze), so release 1.1 needs a build from synthesis. The build of b32b6a3 on 2026-12-24 (`runs/2026-12-24-release-1.1-crossings-build.rst`) passed sign-off's crossings, structure, size, equiv, rtl and gatesim checks on its routed base, where the macro offset came out at 1.127 ns at slow but 0.305 ns at fast against 0.45 ns (R1). Its first ECO round left one wide-rule net open where antenna diodes had moved (fixed in 81064b3), and once started again it failed sign-off's routing check on 93 spacing markers of three wide-rule nets that antenna repair had taken off and the router had routed afresh. Commit ea9486f puts such wires back, and has not run yet.
+- The crossings changed in the RTL (section RTL freeze), so release 1.1 needs a build from synthesis. The build of b32b6a3 on 2026-12-24 (`runs/2026-12-24-release-1.1-crossings-build.rst`) passed sign-off's crossings, structure, size, equiv, rtl and gatesim checks on its routed base, where the macro offset came out at 1.127 ns at slow but 0.305 ns at fast against 0.45 ns (R1). Its first ECO round left one wide-rule net open where antenna diodes had moved (fixed in 81064b3), and once started again it failed sign-off's routing check on 93 spacing markers of three wide-rule nets that antenna repair had taken off and the router had routed afresh. Commit ea9486f puts such wires back. With it the sign-off run of that build passed routing, DRC and LVS, and failed on slew at macro 3's data inputs, whose hold cells the ECO had placed at the macro's far corner (fixed in c2f0a15), and on hold at fast on a leaf clock that antenna repair had unrouted and the router had laid round macro `u_llr_b3`. Run again with c2f0a15, it passed 29 checks, electrical among them, and failed only slack: hold -0.221 ns at fast on four endpoints behind that leaf clock. Commit 334fcb3 gives such nets back their wires, and has not run in an ECO round.
 - The final figures now hold every input, the clocks included, on one fixed cell within 50 um of its pin, and fail a copy with the `ahb_hwdata[26]` cell moved away. `scripts/handoff_liberty.py` gained `clocks` and `ports` for the integration notes' tables.
 
-Open for release 1.1: the first ECO round with ea9486f on the routed base of b32b6a3, then the second round and a sign-off run that passes, the macro offset at fast (0.305 ns on that base against 0.45 ns, R1), the insertion delay target of 3.0 ns (3.152 ns in the third start; four attempts are recorded, and the fast corner's macro offset sets two delay cells, review finding C1), the hand-off views and integration notes from that build, the renewed record and the release run.
+Open for release 1.1: both ECO rounds with 334fcb3 on the routed base of b32b6a3 and a sign-off run that passes, the macro offset at fast (0.305 ns on that base and 0.295 ns after its ECO rounds, against 0.45 ns, R1), the insertion delay target of 3.0 ns (3.152 ns in the third start; four attempts are recorded, and the fast corner's macro offset sets two delay cells, review finding C1), the hand-off views and integration notes from that build, the renewed record and the release run.
 
 ## RTL freeze
 
