@@ -164,3 +164,5 @@ The four endpoints are in every mode, at typ (-0.151 ns) too, and lie behind the
 ``make clock-report`` on the ``eco2`` variant with sign-off's extraction of it gave macro offsets of 1.111 ns at slow and 0.295 ns at fast, and a latest ``clk`` register arrival of 3.906 ns at slow, where the base had 3.826 ns.
 
 ``runs/ppmrx_layout_1.1_candidate.png`` now shows the ``eco2`` variant of this second try (``make layout-image IMAGE_DB=.../eco2/6_final.odb``, fill cells left out), in place of the third start's picture of 2026-12-23. It is a candidate's picture from a build that has not passed sign-off.
+
+The pending row ``eco_wide_rule_nets`` was dropped after the second try, since its routing, DRC and LVS checks passed. The rule's double spacing from the ECO's new routes, which neither the router nor sign-off's routing check holds, stays listed in the README.
