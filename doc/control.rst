@@ -136,7 +136,7 @@ The responder also keeps a flag ``ran`` for its port, which goes out in every st
    * - Accepted run ends
      - done 1, pass, fail flags and addresses, busy 0
    * - Reset of either end's domains
-     - all 0, done hidden until a run has gone since the reset
+     - done, pass, busy and refused 0, fail flags and addresses those of the core's last run; done hidden until a run has gone since the core end left reset
 
 Note that the TAP returns to IDCODE after ``trst_n`` or Test-Logic-Reset, so ``MBIST`` must be loaded again before its copy is read. Read through the MBIST layout, the IDCODE 0x10A5_C001 looks like done 1 with fail flags on macros 10 and 11 (0xC00).
 

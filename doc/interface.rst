@@ -258,7 +258,7 @@ Memory BIST
 
 A run tests all twelve macros at once with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) over 1,024 addresses. The 512-word macros skip the upper half. A run takes at most 12,000 ``clk`` cycles.
 
-A run can be requested from AHB-Lite (``BIST_CONTROL``) or from the TAP (the ``MBIST`` instruction). Each requester keeps its own copy of the status. When a requester issues a request, its copy shows done 0, pass 0 and busy 1 at once, before the core has seen the request. Its copy is then updated only from status that the core sends after it has accepted or refused that request, and it shows done and pass only from a run that was going when the request reached the core or started after that. So a read straight after a request never returns the result of an earlier run, and the result shows even when no status reached the port while the run went. The same holds after a reset of either of the port's domains. A second request from the same port before the core has answered the first is part of the first.
+A run can be requested from AHB-Lite (``BIST_CONTROL``) or from the TAP (the ``MBIST`` instruction). Each requester keeps its own copy of the status. When a requester issues a request, its copy shows done 0, pass 0 and busy 1 at once, before the core has seen the request. Its copy is then updated only from status that the core sends after it has accepted or refused that request, and it shows done and pass only from a run that was going when the request reached the core or started after that. So a read straight after a request never returns the result of an earlier run, and the result shows even when no status reached the port while the run went. After a reset of either of the port's domains it shows done and pass only from a run that ends more than the bound of Resets of one domain after the reset rises. A second request from the same port before the core has answered the first is part of the first.
 
 The core accepts a request only while no run is going and the decoder is idle: no codeword stored, decoded or being delivered. A codeword that is still arriving does not count, so a run accepted then loses it. ``STATUS[3]`` shows this, and software clears ``CONTROL.ENABLE`` and waits for ``STATUS[3]`` to fall before it asks for a run. A request that is not accepted is refused. The requester's copy then shows refused 1, busy 0 and done 0, and nothing else changes. If the other port's run was going, the copy shows that run's result once it ends. The refused flag stays until that port's next request or a reset of its domains. Requests from both ports in the same ``clk`` cycle take the AHB-Lite one, and refuse the TAP one. At any other time the first to reach the core is accepted and the second refused. Each request reaches the core at the third ``clk`` edge after it rises, one edge later when a synchronizer resolves late. The AHB-Lite request rises at the ``hclk`` edge that ends the data phase of the write, and the TAP's at the rising ``tck`` edge that leaves Update-DR. After a reset of either of its domains, a request can rise a few cycles later, once the core end of its link has been reset and is ready for it.
 
@@ -338,6 +338,6 @@ Resets of one domain
    * - ``rst_n`` alone
      - The core stops at once. Tags are ignored, ``out_valid`` falls, and stored, decoding and undelivered codewords are lost. A BIST run stops without a result. Core registers answer with ERROR. Fabric registers keep their values and are taken by the core once after the reset ends. Each requester's BIST copy shows busy 0 and done 0.
    * - ``ahb_hresetn`` alone
-     - The fabric registers return to their reset values, and the core then takes that configuration, so the receiver is disabled. Codewords already stored are still decoded and delivered. A BIST run goes on, and its result reaches the AHB-Lite copy whichever port requested it. The AHB-Lite copy starts at done 0 and busy 0.
+     - The fabric registers return to their reset values, and the core then takes that configuration, so the receiver is disabled. Codewords already stored are still decoded and delivered. A BIST run goes on. Its result reaches the AHB-Lite copy whichever port requested it if the run ends more than one ``hclk`` cycle and six ``clk`` cycles after ``ahb_hresetn`` rises, and a run that ends sooner can leave that copy at done 0 and pass 0 until the next run. The AHB-Lite copy starts at done 0 and busy 0.
    * - ``trst_n`` alone
-     - The TAP returns to Test-Logic-Reset with IDCODE, and test mode ends. A BIST run goes on and its result is readable over AHB-Lite. The TAP's copy starts at done 0 and busy 0 and shows the result when the run ends.
+     - The TAP returns to Test-Logic-Reset with IDCODE, and test mode ends. A BIST run goes on and its result is readable over AHB-Lite. The TAP's copy starts at done 0 and busy 0. It shows the result if the run ends more than six ``clk`` cycles after ``trst_n`` rises, and a run that ends sooner can leave it at done 0 and pass 0 until the next run.
