@@ -52,7 +52,7 @@ The models cover the functional mode (``func``) only. For the test modes the chi
 
 The models are written from ``func``'s constraints without ``set_driving_cell``, ``set_load`` and the 5% OCV derates. ``write_timing_model`` counts a driving cell or a port load into every arc, and it leaves derates out in any case, so the chip applies its own OCV to the block's arcs as it does to its own paths. The writer also leaves out the wire of an output's own net (up to 40 fF here), so the target gives each output that wire as its load before the model is written. The output tables are then indexed by the load outside the block.
 
-``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. In the release 1.0 run (``runs/2026-12-22-release-1.0.rst``, fifth start, as in the fourth) the largest difference over the 670 arcs was 2.2 ps at slow, 1.9 ps at typical and 1.0 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later. On main after release 1.0.1 the same target also fails any input pin over 30 fF in any model, and its broken view is the slow model with 216 fF on ``ahb_hwdata[26]``. The models of release 1.0.1 fail that check on 22 inputs, which release 1.1 is to fix.
+``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. In the release 1.0 run (``runs/2026-12-22-release-1.0.rst``, fifth start, as in the fourth) the largest difference over the 670 arcs was 2.2 ps at slow, 1.9 ps at typical and 1.0 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later. The same target also fails any input pin over 30 fF in any model, and its broken view is the slow model with 216 fF on ``ahb_hwdata[26]``. On the committed models of the signed-off build of b32b6a3 (``runs/2026-12-24-release-1.1-crossings-build.rst``, third try) the input check passes (at most 19.8, 20.5 and 21.4 fF at slow, typical and fast), the largest difference at slow is 14.3 ps within its 1% limit, and the check fails on the ``tck`` falling-edge arcs of ``jtag_tdo_en``: 11.4 ps at typical and 10.4 and 10.6 ps at fast, against 10 ps (see Known weaknesses).
 
 Supplies
 --------
@@ -107,27 +107,31 @@ Clocks
 
 Each clock may run at any frequency up to its rated one, in any ratio to the others.
 
-.. list-table:: Clock insertion delay in the Liberty models of the rebuild of ``runs/2026-12-21-spare-cells-rebuild.rst`` (ns, earliest and latest sink)
+.. list-table:: Clock insertion delay in the committed Liberty models, signed-off build of b32b6a3 (``runs/2026-12-24-release-1.1-crossings-build.rst``, third try), from ``scripts/handoff_liberty.py clocks`` (ns, earliest and latest sink; fF, the clock pin's load)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Typical
      - Fast
+     - Pin load (slow, typical, fast)
    * - ``clk``
-     - 1.303 to 4.187
-     - 0.904 to 2.687
-     - 0.660 to 1.887
+     - 1.151 to 3.469
+     - 0.779 to 2.193
+     - 0.563 to 1.469
+     - 19.8, 20.5, 21.4
    * - ``hclk``
-     - 0.817 to 1.211
-     - 0.556 to 0.847
-     - 0.406 to 0.635
+     - 1.088 to 1.646
+     - 0.710 to 1.124
+     - 0.503 to 0.824
+     - 9.6, 10.0, 10.5
    * - ``tck``
-     - 0.504 to 0.829
-     - 0.335 to 0.563
-     - 0.242 to 0.403
+     - 0.909 to 0.911
+     - 0.588 to 0.589
+     - 0.402 to 0.403
+     - 9.2, 9.6, 10.2
 
-The committed models are those of release 1.0 (``runs/2026-12-22-release-1.0.rst``), which the release 1.0.1 run rebuilt byte for byte (``runs/2026-12-23-release-1.0.1.rst``). They differ from the rebuild's in table values by at most 0.7 ps at slow, 6.7 ps at typical and 0.3 ps at fast, which was measured when they were committed in the fourth start. The table above was not rederived from them.
+Every input pin, the clocks included, loads the chip's driver with at most 21.4 fF in these models (``clk`` at fast), since each drives one cell beside its pin.
 
 The earliest ``clk`` sinks are the SRAMs, whose branch runs ahead of the register tree by design (Plan, section Clock tree), so the chip balances its ``clk`` against the latest figure, which is the register tree's.
 
@@ -174,6 +178,157 @@ The budgets are the external part of the clock period. Minimum delays are zero, 
      - ``clk`` in ``shift``
      - 40% of the shift period
      - 20 fF
+
+.. list-table:: Port timing in the committed models at 20 fF, signed-off build of b32b6a3, from ``scripts/handoff_liberty.py ports`` (ns from the clock pin, the largest over a bus's bits; setup and clock-to-output at slow, hold at fast)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup (slow)
+     - Hold (fast)
+     - Clock to output (slow)
+   * - ``ahb_haddr``
+     - ``hclk``
+     - 2.495
+     - 0.369
+     - -
+   * - ``ahb_hrdata``
+     - ``hclk``
+     - -
+     - -
+     - 8.477
+   * - ``ahb_hready``
+     - ``hclk``
+     - 3.010
+     - 0.212
+     - -
+   * - ``ahb_hreadyout``
+     - ``hclk``
+     - -
+     - -
+     - 2.431
+   * - ``ahb_hresetn``
+     - ``hclk``
+     - 3.098
+     - 0.130
+     - -
+   * - ``ahb_hresp``
+     - ``hclk``
+     - -
+     - -
+     - 2.647
+   * - ``ahb_hsel``
+     - ``hclk``
+     - 0.543
+     - 0.399
+     - -
+   * - ``ahb_hsize``
+     - ``hclk``
+     - 2.936
+     - -0.093
+     - -
+   * - ``ahb_htrans``
+     - ``hclk``
+     - 0.547
+     - 0.398
+     - -
+   * - ``ahb_hwdata``
+     - ``hclk``
+     - 1.744
+     - 0.381
+     - -
+   * - ``ahb_hwrite``
+     - ``hclk``
+     - 0.359
+     - 0.024
+     - -
+   * - ``ahb_irq``
+     - ``hclk``
+     - -
+     - -
+     - 3.088
+   * - ``jtag_tdi``
+     - ``tck``
+     - 0.662
+     - 0.121
+     - -
+   * - ``jtag_tdo``
+     - ``tck``
+     - -
+     - -
+     - 1.652
+   * - ``jtag_tdo_en``
+     - ``tck``
+     - -
+     - -
+     - 1.698
+   * - ``jtag_tms``
+     - ``tck``
+     - 0.367
+     - 0.206
+     - -
+   * - ``out_crc_fail``
+     - ``clk``
+     - -
+     - -
+     - 3.680
+   * - ``out_data``
+     - ``clk``
+     - -
+     - -
+     - 3.676
+   * - ``out_last``
+     - ``clk``
+     - -
+     - -
+     - 3.705
+   * - ``out_ready``
+     - ``clk``
+     - 0.376
+     - 0.881
+     - -
+   * - ``out_valid``
+     - ``clk``
+     - -
+     - -
+     - 4.193
+   * - ``rst_n``
+     - ``clk``
+     - -1.956
+     - -
+     - -
+   * - ``scan_in``
+     - ``clk``
+     - -1.946
+     - 1.059
+     - -
+   * - ``scan_in``
+     - ``hclk``
+     - -0.504
+     - 0.467
+     - -
+   * - ``tag_time``
+     - ``clk``
+     - -1.780
+     - 0.918
+     - -
+   * - ``tag_valid``
+     - ``clk``
+     - -1.874
+     - 0.914
+     - -
+   * - ``trst_n``
+     - ``clk``
+     - -1.359
+     - -
+     - -
+   * - ``trst_n``
+     - ``tck``
+     - 2.876
+     - -
+     - -
+
+A negative setup lets the input change after the clock edge at the pin by that much, and a negative hold lets it change before the edge. ``rst_n`` and ``trst_n`` have setup arcs only (their release against the clock), and ``scan_en`` has no arc in these ``func`` models, where it is held low.
 
 Resets
 ------
@@ -395,7 +550,7 @@ Known weaknesses
 These bear on the chip's integration. The README keeps the full list with the runs that found them.
 
 - The Liberty models cover ``func`` only and are nominal. Their arcs carry no OCV derate, so the chip applies its own to the block's arcs, and the test modes are timed flat with the SDC and SPEF of each mode.
-- Some input pins load the chip's driver with the wire to their port buffer, which the placer put near the logic rather than near the pin. In the models of release 1.0 the largest are ``ahb_hwdata[26]`` at 216 fF and ``hclk`` at 195 fF. The models give each pin's capacitance, so the chip's timing sees it, but a weak driver there will have a slow edge.
+- The port buffers of ``jtag_tdo`` and ``jtag_tdo_en`` stand 440 and 448 um from their pins in the committed build, and the models take that wire as a lumped load, so their clock-to-output arcs are up to 11.4 ps later than flat timing gives (12 ps at fast in a probe). The error is on the pessimistic side for setup and the optimistic side for hold at the chip.
 - The SDCs under ``constraints/`` source the sign-off command's helper for the port budgets. A tool without it reads the copies in ``sdc/``, whose reference registers were resolved at the slow corner only.
 - The SVF and the STIL file have been read only by the project's own player, check and bench. No tester or ATPG tool has read them.
 - Leaving test mode needs ``rst_n`` and ``ahb_hresetn`` held low, as the SVF's third part does (Interface, section Scan). The block does not protect itself against another exit.

@@ -166,3 +166,61 @@ The four endpoints are in every mode, at typ (-0.151 ns) too, and lie behind the
 ``runs/ppmrx_layout_1.1_candidate.png`` now shows the ``eco2`` variant of this second try (``make layout-image IMAGE_DB=.../eco2/6_final.odb``, fill cells left out), in place of the third start's picture of 2026-12-23. It is a candidate's picture from a build that has not passed sign-off.
 
 The pending row ``eco_wide_rule_nets`` was dropped after the second try, since its routing, DRC and LVS checks passed. The rule's double spacing from the ECO's new routes, which neither the router nor sign-off's routing check holds, stays listed in the README.
+
+Third try with 334fcb3: signed off
+----------------------------------
+
+The next session cleared the ECO variants and their extractions again and ran ``run_eco.sh`` from 19:30 UTC on the same routed base, with main at 1881cbd (flow as at 334fcb3). The first round's antenna step gave 44 nets back the wires that ``repair_antennas`` had taken off with their pins unchanged ("ECO: 44 nets get back the wires that antenna repair took off with their pins unchanged"), and ``clock_south_2_42_net`` kept its 761.16 um of wire in the ``base``, ``eco`` and ``eco2`` variants (summed from the database's wire shapes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before repair (slow setup, fast hold)
+     - Slew misses after repair (ECO's estimate)
+     - Hold cells
+     - Nets routed again
+     - Diodes
+   * - First (19:30 to 20:04 UTC)
+     - +0.049 ns, -0.161 ns
+     - 11
+     - 38
+     - 1,531
+     - 21 in the first antenna round, none needed after it
+   * - Second (20:17 to 20:40 UTC)
+     - +0.482 ns, +0.015 ns
+     - 8
+     - 28
+     - 120
+     - none needed
+
+Every detailed routing step kept the 75 wide-rule nets' wires (74 in the first step of the first round, as in the second try). ``signoff run signoff/ppmrx.toml --record -D work=build/flow`` on the ``eco2`` variant (20:56 to 21:29 UTC) ended::
+
+    SIGNOFF PASS ppmrx: 30 passed; not applicable: frozen, levels, faults, record
+
+The record line reads "20 figures were written to runs/signoff.csv, not compared". Routing passed 6 of 6, DRC 3 of 3, LVS 11 of 11, electrical 46 of 46, slack 93 of 93, crossings 15 of 15, gatesim 20 of 20 and goals 4 of 4. Sign-off's figures: setup +0.483 ns at slow, hold +0.038 ns at fast, ``power_mw`` 122.02, ``clock_power_mw`` 17.87, ``clock_latency_ns`` 3.151, ``clock_skew_ns`` 0.660, ``ir_drop_pct`` 0.57, ``cell_area_um2`` 1,627,210. The BIST workload's power and IR passed (``--only power,ir``, 116.55 mW). ``make handoff`` wrote the views that are committed with this record.
+
+Project checks run beside it (``run_eco.sh``):
+
+- Final figures passed: 272 hold buffers, 0.25% of cell area; 2,228 clock tree buffers (2,035 on ``clk``, 125 on ``hclk``, 68 on ``tck``); 780 spare cells, 0.54%; utilization 55.0%; 137 inputs on their own cells.
+- Shift simulation passed and failed its cut chain; STIL, test procedures (with the planted fault named), reset check (8 of 8) and pause check (3 of 3) passed, each with its broken input where it has one.
+- ``make eco-compare`` found 26 endpoints more than 10 ps below the first round's expectation, the worst 57.9 ps at ``u_chbuf.g_macro[3].u_sram.u_macro/A_DIN[8]``; ``make eco2-compare`` found 9, the worst 48.0 ps at ``A_DIN[22]`` of the same macro. Both are the listed miss ``eco_hold_estimate``.
+- ``make check-handoff`` failed as in the second try: the ``tck`` falling-edge arcs of ``jtag_tdo_en`` are 11.4 ps off flat timing at typ and 10.4 and 10.6 ps at fast, against the 10 ps tolerance. The inputs passed (at most 19.8, 20.5 and 21.4 fF, at ``clk``).
+
+``make clock-report`` on the ``eco2`` variant with sign-off's extraction gave::
+
+    slow corner:
+    branch             pins    early     mean     late   spread     skew
+    clk registers     14170    2.829    3.151    3.820    0.660    0.991
+    clk macros           24    1.254    1.491    2.023    0.606    0.769
+    macro offset at slow: 1.128 ns
+    fast corner:
+    clk registers     14170    1.231    1.375    1.609    0.237    0.379
+    clk macros           24    0.595    0.737    1.071    0.393    0.475
+    macro offset at fast: 0.304 ns
+
+So R1's early macro clock holds at slow (1.128 against 1.0 ns) and misses at fast (0.304 against 0.45 ns), and the insertion delay target misses (3.151 against 3.0 ns). Both are pending rows.
+
+The cause of the ``jtag_tdo_en`` arcs was found in a probe on the routed base (``/var/cache/ppmrx-probe/tdo``). Port buffering gave each output a buffer before global placement, and the placer pulled the buffers of ``jtag_tdo`` and ``jtag_tdo_en`` to their registers above ``u_llr_b3``, 440 and 448 um from their pins on the south edge. The model writer takes an output's wire as a lumped load on its driver (the set_load that ``scripts/handoff_model.tcl`` gives it), while flat timing sees the wire's resistance: with the writer run at fast on the base, the ``jtag_tdo_en`` rise arc came out 12 ps above flat timing. Without that set_load the writer dropped the wire and came out 0.12 ns short. The other outputs' buffers stood within 235 um of their pins, and their arcs agree within 1.5 ps. A first form of the floorplan check extended to outputs, run on this build's placement, found 17 outputs whose buffer stands over 50 um from the pin (up to 448 um) and, since that form also asked for fixed buffers, 80 unfixed ones.
+
+``runs/ppmrx_layout_1.1_candidate.png`` now shows the ``eco2`` variant of this third try (``make layout-image IMAGE_DB=.../eco2/6_final.odb``, fill cells left out), the signed-off layout.

@@ -384,3 +384,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - routing 6 of 6, DRC 3 of 3, LVS 11 of 11, electrical 46 of 46 (second try)
      - ``power_mw`` 122.06; macro offsets 1.111 and 0.295 ns; hold buffers 0.25%; ``check-handoff`` failed on 1 and 2 of 670 arcs (``jtag_tdo_en``)
      - ``2026-12-24-release-1.1-crossings-build.rst``
+   * - Build of b32b6a3, both ECO rounds again with 334fcb3 (antenna repair gives back the wires that it took off), and ``signoff run --record``
+     - ``SIGNOFF PASS ppmrx: 30 passed``
+     - +0.483
+     - 0
+     - +0.038 (fast)
+     - 
+     - routing 6 of 6, DRC 3 of 3, LVS 11 of 11, electrical 46 of 46
+     - ``power_mw`` 122.02, ``clock_power_mw`` 17.87, latency 3.151 ns; macro offsets 1.128 and 0.304 ns; hold buffers 0.25%, clock tree 2,228 cells; ``check-handoff`` failed on 1 and 2 of 670 arcs (``jtag_tdo_en``)
+     - ``2026-12-24-release-1.1-crossings-build.rst``

@@ -16,7 +16,7 @@ The command gave these reasons for the three that do not apply: "the configurati
 
 What changed since release 1.0 (bac0ac1): the Makefile finds a Python with the `klayout` module by itself, every committed script with a `#!` line has its run bit, `make stage-hashes` records the MD5 of each stage's output, and the README names the environment that the build reads. Nothing in the design, the flow's results or the views changed. Every netlist and DEF of the three variants came out byte for byte as in release 1.0, sign-off's `rebuilt` check passed 7 of 7, and every sign-off figure is release 1.0's, so the targets table below holds for both. Release 1.0's own record and section follow.
 
-Since release 1.0.1, main carries the clock tree and input cells of release 1.1 (section Towards release 1.1), which are not signed off.
+Since release 1.0.1, main carries the clock tree, the input cells and the crossing fix of release 1.1 (section Towards release 1.1). A build of them passed sign-off on 2026-12-24 (`SIGNOFF PASS ppmrx: 30 passed` under `--record`), and its hand-off views and record are committed, but it is not a release: no release run has been made of it, and `make check-handoff` fails on two output arcs.
 
 The release issue of 1.0 asked for `--release --record` in one run, and signoff 1.6d refuses that pair ("CI and releases compare figures with the record; write it in a run of your own"). Each release therefore gives `--release` alone. The record check of release 1.0.1 passed 22 of 22 against `runs/signoff.csv`, which was written by the rebuild's `--record` run (`runs/2026-12-21-spare-cells-rebuild.rst`), and was not written again.
 
@@ -88,7 +88,7 @@ DRC runs the kit's main rules only (`extra_rules = false` in the sign-off config
 
 ## Towards release 1.1
 
-Main after release 1.0.1 carries a new clock tree and a cell at every input pin, for release 1.1. Both have been routed and taken through a first ECO round but not signed off, so the committed hand-off views are still release 1.0.1's, and `make signoff` on main fails sign-off's `rebuilt` check until a build's views are committed with `make handoff`.
+Main after release 1.0.1 carries a new clock tree, a cell at every input pin and the crossing fix, for release 1.1. The build of the crossing fix's RTL (b32b6a3) with the flow of 334fcb3 passed sign-off, and the committed hand-off views, `runs/signoff.csv` and `runs/ppmrx_layout_1.1_candidate.png` are that build's (`runs/2026-12-24-release-1.1-crossings-build.rst`, section Third try with 334fcb3: signed off).
 
 - The breakdown of release 1.0's clock is in `runs/2026-12-23-clock-breakdown.rst` (`make clock-power`, `make clock-branches`). Every tree buffer was a `sg13g2_buf_16`, and the leaves alone drew 20.3 mW of the 50.01 mW.
 - The tree is designed in the plan's clock tree section (`doc/plan.rst`), with a reviewer's findings C1 to C8 in `doc/design_review.rst`. The register tree of `clk` is our own (`flow/clock_tree.tcl`): clusters of eight at every level, `sg13g2_buf_4` leaves, gates at the centre of their registers, a trunk buffer for the two halves, a rule of twice the width and spacing on the long wires, and the macro offset judged on global-route parasitics (`flow/clock_finish.tcl`). `hclk` and `tck` keep the stock builder with the smaller cells.
@@ -102,15 +102,16 @@ Since then (`runs/2026-12-23-clock-tree-trials.rst`, `runs/2026-12-23-release-1.
 - Since commit 2069f78 the ECO routes the wide-rule nets afresh in each detailed routing step, as the first routing did. On the routed `base` with the 51 neighbours of those violations cut, that passed sign-off's routing check and extracted with no split net. In the fourth start its first ECO round extracted cleanly, but the freshly routed macro branch brought the macro offset down to 0.812 ns at slow and 0.083 ns at fast, against 1.0 and 0.45 ns (R1). So this fix fails too, and the ECO needs a way to keep the first routing's clock wires that the router also sees at their true width.
 - Since commit 01a471f the ECO routes each wide-rule net without its rule, with patches at the rule's width on its wide segments, and then gives it back its rule and the source database's wires (`runs/2026-12-24-release-1.1-crossings-build.rst`). On the routed `base` of 6e65d44 with 1,156 neighbouring nets cut, the router converged to no violation, moved no via of the 75 nets, and sign-off's routing check passed 6 of 6. Sign-off's routing check holds those nets to the LEF's spacing, and the rule's double spacing from new routes is not held.
 - The crossings changed in the RTL (section RTL freeze), so release 1.1 needs a build from synthesis. The build of b32b6a3 on 2026-12-24 (`runs/2026-12-24-release-1.1-crossings-build.rst`) passed sign-off's crossings, structure, size, equiv, rtl and gatesim checks on its routed base, where the macro offset came out at 1.127 ns at slow but 0.305 ns at fast against 0.45 ns (R1). Its first ECO round left one wide-rule net open where antenna diodes had moved (fixed in 81064b3), and once started again it failed sign-off's routing check on 93 spacing markers of three wide-rule nets that antenna repair had taken off and the router had routed afresh. Commit ea9486f puts such wires back. With it the sign-off run of that build passed routing, DRC and LVS, and failed on slew at macro 3's data inputs, whose hold cells the ECO had placed at the macro's far corner (fixed in c2f0a15), and on hold at fast on a leaf clock that antenna repair had unrouted and the router had laid round macro `u_llr_b3`. Run again with c2f0a15, it passed 29 checks, electrical among them, and failed only slack: hold -0.221 ns at fast on four endpoints behind that leaf clock. Commit 334fcb3 gives such nets back their wires, and has not run in an ECO round.
+- Run again with 334fcb3, both ECO rounds kept that leaf clock (`clock_south_2_42_net`) at 761 um, and `signoff run --record` on the `eco2` variant ended `SIGNOFF PASS ppmrx: 30 passed; not applicable: frozen, levels, faults, record`: setup +0.483 ns at slow, hold +0.038 ns at fast, `power_mw` 122.02, `clock_power_mw` 17.87, `clock_latency_ns` 3.151, IR drop 0.57%, and routing, DRC, LVS, electrical, crossings and gatesim all passed. The project's checks beside it passed but for `make check-handoff`, whose liberty check finds the `tck` falling-edge arcs of `jtag_tdo_en` 10.4 to 11.4 ps off flat timing at typ and fast, against 10 ps. The cause is the output's port buffer, which the placer left 448 um from its pin, and the model writer, which takes that wire as a lumped load.
 - The final figures now hold every input, the clocks included, on one fixed cell within 50 um of its pin, and fail a copy with the `ahb_hwdata[26]` cell moved away. `scripts/handoff_liberty.py` gained `clocks` and `ports` for the integration notes' tables.
 
-Open for release 1.1: both ECO rounds with 334fcb3 on the routed base of b32b6a3 and a sign-off run that passes, the macro offset at fast (0.305 ns on that base and 0.295 ns after its ECO rounds, against 0.45 ns, R1), the insertion delay target of 3.0 ns (3.152 ns in the third start; four attempts are recorded, and the fast corner's macro offset sets two delay cells, review finding C1), the hand-off views and integration notes from that build, the renewed record and the release run.
+Open for release 1.1: the `jtag_tdo_en` arcs (each output's buffer is to stand beside its pin, as each input's cell does), the macro offset at fast (0.304 ns against 0.45 ns, R1), the insertion delay target of 3.0 ns (3.151 ns; four attempts are recorded, and the fast corner's macro offset sets two delay cells, review finding C1), the clock tree's 2,228 buffers against 2,200, and the release run.
 
 ## RTL freeze
 
 The RTL was frozen from commit 5b80f4a, the slot tracker's fix for a full queue (`runs/2026-12-20-tracker-overflow.rst`). Later RTL changes need a reason from a report, a review or a failing test. The freeze moved to commit 3a75508, whose front-end change answers the two failing cases of `make pause-check` (`tests/pause/README.rst`). The TAP's link to the core changed after it: in test mode the link's core end no longer takes `trst_n`, which removes the reset pulse of no defined width that a fall of `trst_n` put on its flops (Control, section Test mode). The reason is the review finding on that pulse, and the TAP unit bench now fails on it.
 
-The crossings changed at commit 2811f06. A fabric reset that ended before the core end of the crossings had been reset lost the first configuration write or hung a BIST start, and the TAP's copy never showed done after a run through which `tck` stopped. Each end of a crossing now waits after its own reset until the other end has been reset, a BIST request rises only once the core end has seen it low, and the core end tells each requester whether a run has gone since its request (Control, section Resets of the two ends). The unit benches of the registers and the TAP fail on the RTL before that commit and pass on it (`tests/unit/control.sh`). The layout of release 1.0.1 has the older crossings, so release 1.1 is a new run through sign-off.
+The crossings changed at commit 2811f06. A fabric reset that ended before the core end of the crossings had been reset lost the first configuration write or hung a BIST start, and the TAP's copy never showed done after a run through which `tck` stopped. Each end of a crossing now waits after its own reset until the other end has been reset, a BIST request rises only once the core end has seen it low, and the core end tells each requester whether a run has gone since its request (Control, section Resets of the two ends). The unit benches of the registers and the TAP fail on the RTL before that commit and pass on it (`tests/unit/control.sh`). The layout of release 1.0.1 has the older crossings, so release 1.1 is a new run through sign-off. The build of b32b6a3 from synthesis, with the flow of 334fcb3, passed it (section Towards release 1.1); it went through the same `make eco` and `make eco2` as every build, and no ECO script or metal patch was left out of it.
 
 The outline comes from the routed block of `build/flow6` (first sign-off run), whose RTL is that of commit f2b5d09. The tracker fix takes 29 cells of the slot tracker's 6,465 away in a synthesis of that unit alone, which does not move these figures.
 
