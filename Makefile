@@ -214,8 +214,8 @@ check-floorplan:
 	  { echo "the outline moved, so the power taps did too: run make power-sources and commit signoff/ppmrx.power.toml"; exit 1; }
 
 # The check must fail on a placement that breaks the plan (a turned macro, a cell in a halo, a pin on the wrong
-# edge, a scan chain cut off and another cut short). It takes two minutes, so it runs when the check changes
-# rather than in every CI run.
+# edge, a scan chain cut off and another cut short, an output buffer away from its pin). It takes two minutes,
+# so it runs when the check changes rather than in every CI run.
 check-floorplan-bad:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(PLACED) BAD_DB=$(CHECKS)/floorplan_bad.odb $(OPENROAD) -exit tests/cases/floorplan_bad.tcl
@@ -223,6 +223,8 @@ check-floorplan-bad:
 	  echo "floorplan check passed a placement that breaks the plan"; exit 1; \
 	fi
 	@grep -q '^floorplan check: [0-9]* failures' $(CHECKS)/floorplan_bad.log
+	@grep -q '^FAIL output jtag_tdo_en is driven by .* over 50 um' $(CHECKS)/floorplan_bad.log || \
+	  { echo "floorplan check missed the moved output buffer"; exit 1; }
 	@echo "floorplan check on the broken placement: $$(grep -c '^FAIL' $(CHECKS)/floorplan_bad.log) findings, as expected"
 
 # clock arrivals by clock and branch, at each corner; CLOCK_SPEF_DIR gives a routed database sign-off's extraction
@@ -260,8 +262,9 @@ final-figures:
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/final_figures.tcl > $(CHECKS)/final_figures.log 2>&1; \
 	  status=$$?; grep -E '^(cell area|utilization|hold buffers|clock tree|spare cells|input cells|FAIL|final figures)' $(CHECKS)/final_figures.log; exit $$status
 
-# The figures must fail on a copy with a tenth more area in hold buffers, a spare input left open and one
-# input cell moved away from its pin and unfixed, and the moved input cell must be among the findings.
+# The figures must fail on a copy with a tenth more area in hold buffers, a spare input left open, and one
+# input cell moved away from its pin and unfixed and one output buffer moved away from its pin, and both must be
+# among the findings.
 final-figures-bad:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(FINAL_DB) BAD_DB=$(CHECKS)/final_bad.odb $(OPENROAD) -exit tests/cases/final_bad.tcl
@@ -271,6 +274,8 @@ final-figures-bad:
 	@grep '^FAIL' $(CHECKS)/final_bad.log
 	@grep -q '^FAIL input ahb_hwdata\[26\] drives .* not fixed' $(CHECKS)/final_bad.log || \
 	  { echo "final figures missed the moved input cell"; exit 1; }
+	@grep -q '^FAIL output jtag_tdo_en is driven by .* over 50 um' $(CHECKS)/final_bad.log || \
+	  { echo "final figures missed the moved output buffer"; exit 1; }
 
 # small picture of the layout for the documents, fill cells left out
 IMAGE_DB ?= $(PLACED)

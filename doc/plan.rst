@@ -388,7 +388,7 @@ The offset's delay cells go between the clock input and the trunk, and their num
 
 ``hclk`` and ``tck`` keep the stock builder, with the same cells as above in place of ``sg13g2_buf_16`` throughout.
 
-Every clock port drives one buffer beside its pin (``sg13g2_buf_16`` on ``clk``, ``sg13g2_buf_8`` on ``hclk`` and ``tck``), ahead of everything the port drove, so the macro offset stays as built. Every data input likewise drives one ``sg13g2_buf_4`` beside its pin. These cells are fixed and kept out of repair, so that the chip's driver sees at most 30 fF on any input.
+Every clock port drives one buffer beside its pin (``sg13g2_buf_16`` on ``clk``, ``sg13g2_buf_8`` on ``hclk`` and ``tck``), ahead of everything the port drove, so the macro offset stays as built. Every data input likewise drives one ``sg13g2_buf_4`` beside its pin. These cells are fixed and kept out of repair, so that the chip's driver sees at most 30 fF on any input. Every output is driven by one buffer beside its pin, the one that port buffering gave it, and repair leaves the port's net alone, so that no output's timing hangs on a long wire to its pin, which the timing models would take as a lumped load. That buffer stays open to resizing and to legalization.
 
 Hold at the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 # Supply pins of the cells that placement added, on the same rules as the grid
-# global_connect passes over cells kept out of repair, so the input cells are released for it.
+# global_connect passes over cells kept out of repair, so the port cells are released for it.
 set kept [lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
   expr {[$inst isDoNotTouch] ? $inst : ""}}] {}]
 foreach inst $kept {

@@ -235,9 +235,11 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# data inputs: one fixed cell each, within 50 um of the pin (the clock inputs get theirs with the tree)
-source scripts/input_cells.tcl
+# data inputs: one fixed cell each, within 50 um of the pin (the clock inputs get theirs with the tree);
+# outputs: one buffer each, within 50 um of the pin
+source scripts/port_cells.tcl
 check_input_cells $block {clk hclk tck}
+check_output_cells $block
 
 # scan: every flop but the TAP's tck flops and the spare flops
 source flow/clock_source.tcl

@@ -63,9 +63,11 @@ if {$clock_count == 0} {
   fail "no clock tree buffers in $database"
 }
 
-# every input, the clocks included, on one fixed cell beside its pin through the ECO
-source scripts/input_cells.tcl
+# every input, the clocks included, on one fixed cell beside its pin through the ECO, and every output on one
+# buffer beside its pin
+source scripts/port_cells.tcl
 puts "input cells [check_input_cells $block {}] inputs checked"
+puts "output cells [check_output_cells $block] outputs checked"
 
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / 1e6}]

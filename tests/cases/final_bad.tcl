@@ -1,5 +1,6 @@
 # A copy of a database with a tenth more cell area in added hold buffers, one spare input left open, and
-# the cell of one input port moved 200 um away and no longer fixed, which the final figures must fail
+# the cell of one input port moved 200 um away and no longer fixed, and the buffer of one output port moved
+# 200 um away, which the final figures must fail
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -34,4 +35,10 @@ lassign [$input getLocation] x y
 $input setPlacementStatus PLACED
 $input setLocation [expr {$x + 200 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}] $y
 puts "[$input getName] at ahb_hwdata\[26\] moved 200 um and unfixed"
+set port [$block findBTerm jtag_tdo_en]
+set output [[lindex [[$port getNet] getITerms] 0] getInst]
+lassign [$output getLocation] x y
+$output setPlacementStatus PLACED
+$output setLocation $x [expr {$y + 200 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+puts "[$output getName] at jtag_tdo_en moved 200 um"
 write_db $::env(BAD_DB)

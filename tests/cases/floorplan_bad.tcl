@@ -1,4 +1,4 @@
-# A placement that breaks the plan five ways, for the floorplan check's own test
+# A placement that breaks the plan six ways, for the floorplan check's own test
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -54,6 +54,12 @@ $buffer connect $net
 
 # the cell of ahb_hwdata[26] moved 200 um into the core and left unfixed
 set cell [[lindex [[[$block findBTerm {ahb_hwdata[26]}] getNet] getITerms] 0] getInst]
+lassign [$cell getLocation] x y
+$cell setPlacementStatus PLACED
+$cell setLocation $x [expr {$y + 200 * $dbu}]
+
+# the buffer of jtag_tdo_en moved 200 um into the core
+set cell [[lindex [[[$block findBTerm jtag_tdo_en] getNet] getITerms] 0] getInst]
 lassign [$cell getLocation] x y
 $cell setPlacementStatus PLACED
 $cell setLocation $x [expr {$y + 200 * $dbu}]
