@@ -260,7 +260,7 @@ FINAL_DB ?= $(FINAL)/6_final.odb
 final-figures:
 	mkdir -p $(CHECKS)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -exit scripts/final_figures.tcl > $(CHECKS)/final_figures.log 2>&1; \
-	  status=$$?; grep -E '^(cell area|utilization|hold buffers|clock tree|spare cells|input cells|FAIL|final figures)' $(CHECKS)/final_figures.log; exit $$status
+	  status=$$?; grep -E '^(cell area|utilization|hold buffers|clock tree|spare cells|input cells|output cells|FAIL|final figures)' $(CHECKS)/final_figures.log; exit $$status
 
 # The figures must fail on a copy with a tenth more area in hold buffers, a spare input left open, and one
 # input cell moved away from its pin and unfixed and one output buffer moved away from its pin, and both must be

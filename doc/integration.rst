@@ -52,7 +52,7 @@ The models cover the functional mode (``func``) only. For the test modes the chi
 
 The models are written from ``func``'s constraints without ``set_driving_cell``, ``set_load`` and the 5% OCV derates. ``write_timing_model`` counts a driving cell or a port load into every arc, and it leaves derates out in any case, so the chip applies its own OCV to the block's arcs as it does to its own paths. The writer also leaves out the wire of an output's own net (up to 40 fF here), so the target gives each output that wire as its load before the model is written. The output tables are then indexed by the load outside the block.
 
-``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. In the release 1.0 run (``runs/2026-12-22-release-1.0.rst``, fifth start, as in the fourth) the largest difference over the 670 arcs was 2.2 ps at slow, 1.9 ps at typical and 1.0 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later. The same target also fails any input pin over 30 fF in any model, and its broken view is the slow model with 216 fF on ``ahb_hwdata[26]``. On the committed models of the signed-off build of b32b6a3 (``runs/2026-12-24-release-1.1-crossings-build.rst``, third try) the input check passes (at most 19.8, 20.5 and 21.4 fF at slow, typical and fast), the largest difference at slow is 14.3 ps within its 1% limit, and the check fails on the ``tck`` falling-edge arcs of ``jtag_tdo_en``: 11.4 ps at typical and 10.4 and 10.6 ps at fast, against 10 ps (see Known weaknesses).
+``make check-handoff`` reads the LEF with the hand-off netlist into OpenROAD. Every port must have a pin of its direction on the edge of the table in :doc:`plan`, section Placement of the units: ``clk``, ``rst_n`` and the tags on the west, ``out_*`` on the east, and ``hclk``, ``ahb_*``, ``tck``, ``trst_n``, ``jtag_*`` and ``scan_*`` on the south. The VDD and VSS pins must stand at the taps, one shape at each, and every signal pin must carry its antenna area. The same target holds each model against flat timing of the routed block at its corner in ``func``, from the same constraints with the inputs launched at the clock edge. The setup and hold of every input and the clock-to-output of every output at 20 fF must agree within 10 ps or 1%, whichever is larger. In the release 1.0 run (``runs/2026-12-22-release-1.0.rst``, fifth start, as in the fourth) the largest difference over the 670 arcs was 2.2 ps at slow, 1.9 ps at typical and 1.0 ps at fast. ``make check-handoff-bad`` shows that both checks fail on a broken view: the LEF with ``tag_time[17]`` moved to the east edge, the LEF with one VDD tap left out, and the slow model with the setup of ``tag_time[0]`` 50 ps later. The same target also fails any input pin over 30 fF in any model, and its broken view is the slow model with 216 fF on ``ahb_hwdata[26]``. On the committed models (``runs/2026-12-24-output-cells-build.rst``) both checks pass: the inputs carry at most 20.5, 21.2 and 22.0 fF at slow, typical and fast, and the largest differences over the 670 arcs are 0.4, 0.5 and 0.4 ps. In the build before it, whose ``jtag_tdo_en`` buffer stood 448 um from its pin, that output's arcs were 11.4 ps off at typical.
 
 Supplies
 --------
@@ -107,7 +107,7 @@ Clocks
 
 Each clock may run at any frequency up to its rated one, in any ratio to the others.
 
-.. list-table:: Clock insertion delay in the committed Liberty models, signed-off build of b32b6a3 (``runs/2026-12-24-release-1.1-crossings-build.rst``, third try), from ``scripts/handoff_liberty.py clocks`` (ns, earliest and latest sink; fF, the clock pin's load)
+.. list-table:: Clock insertion delay in the committed Liberty models, build with each output's buffer at its pin (``runs/2026-12-24-output-cells-build.rst``), from ``scripts/handoff_liberty.py clocks`` (ns, earliest and latest sink; fF, the clock pin's load)
    :header-rows: 1
 
    * - Clock
@@ -116,22 +116,22 @@ Each clock may run at any frequency up to its rated one, in any ratio to the oth
      - Fast
      - Pin load (slow, typical, fast)
    * - ``clk``
-     - 1.151 to 3.469
-     - 0.779 to 2.193
-     - 0.563 to 1.469
-     - 19.8, 20.5, 21.4
+     - 1.162 to 3.923
+     - 0.781 to 2.502
+     - 0.559 to 1.735
+     - 20.5, 21.2, 22.0
    * - ``hclk``
-     - 1.088 to 1.646
-     - 0.710 to 1.124
-     - 0.503 to 0.824
-     - 9.6, 10.0, 10.5
+     - 1.137 to 1.713
+     - 0.748 to 1.182
+     - 0.531 to 0.868
+     - 9.2, 9.6, 10.1
    * - ``tck``
-     - 0.909 to 0.911
-     - 0.588 to 0.589
-     - 0.402 to 0.403
-     - 9.2, 9.6, 10.2
+     - 0.943 to 0.947
+     - 0.610 to 0.612
+     - 0.419 to 0.420
+     - 9.0, 9.5, 10.0
 
-Every input pin, the clocks included, loads the chip's driver with at most 21.4 fF in these models (``clk`` at fast), since each drives one cell beside its pin.
+Every input pin, the clocks included, loads the chip's driver with at most 22.0 fF in these models (``clk`` at fast), since each drives one cell beside its pin.
 
 The earliest ``clk`` sinks are the SRAMs, whose branch runs ahead of the register tree by design (Plan, section Clock tree), so the chip balances its ``clk`` against the latest figure, which is the register tree's.
 
@@ -179,7 +179,7 @@ The budgets are the external part of the clock period. Minimum delays are zero, 
      - 40% of the shift period
      - 20 fF
 
-.. list-table:: Port timing in the committed models at 20 fF, signed-off build of b32b6a3, from ``scripts/handoff_liberty.py ports`` (ns from the clock pin, the largest over a bus's bits; setup and clock-to-output at slow, hold at fast)
+.. list-table:: Port timing in the committed models at 20 fF, build with each output's buffer at its pin (``runs/2026-12-24-output-cells-build.rst``), from ``scripts/handoff_liberty.py ports`` (ns from the clock pin, the largest over a bus's bits; setup and clock-to-output at slow, hold at fast)
    :header-rows: 1
 
    * - Ports
@@ -189,142 +189,142 @@ The budgets are the external part of the clock period. Minimum delays are zero, 
      - Clock to output (slow)
    * - ``ahb_haddr``
      - ``hclk``
-     - 2.495
-     - 0.369
+     - 1.709
+     - 0.303
      - -
    * - ``ahb_hrdata``
      - ``hclk``
      - -
      - -
-     - 8.477
+     - 8.229
    * - ``ahb_hready``
      - ``hclk``
-     - 3.010
-     - 0.212
+     - 3.055
+     - 0.107
      - -
    * - ``ahb_hreadyout``
      - ``hclk``
      - -
      - -
-     - 2.431
+     - 2.837
    * - ``ahb_hresetn``
      - ``hclk``
-     - 3.098
-     - 0.130
+     - 3.347
+     - 0.115
      - -
    * - ``ahb_hresp``
      - ``hclk``
      - -
      - -
-     - 2.647
+     - 3.599
    * - ``ahb_hsel``
      - ``hclk``
-     - 0.543
-     - 0.399
+     - 0.527
+     - 0.288
      - -
    * - ``ahb_hsize``
      - ``hclk``
-     - 2.936
-     - -0.093
+     - 0.969
+     - 0.076
      - -
    * - ``ahb_htrans``
      - ``hclk``
-     - 0.547
-     - 0.398
+     - 1.095
+     - 0.038
      - -
    * - ``ahb_hwdata``
      - ``hclk``
-     - 1.744
-     - 0.381
+     - 1.975
+     - 0.342
      - -
    * - ``ahb_hwrite``
      - ``hclk``
-     - 0.359
-     - 0.024
+     - 0.160
+     - 0.154
      - -
    * - ``ahb_irq``
      - ``hclk``
      - -
      - -
-     - 3.088
+     - 3.293
    * - ``jtag_tdi``
      - ``tck``
-     - 0.662
-     - 0.121
+     - 0.572
+     - 0.172
      - -
    * - ``jtag_tdo``
      - ``tck``
      - -
      - -
-     - 1.652
+     - 1.797
    * - ``jtag_tdo_en``
      - ``tck``
      - -
      - -
-     - 1.698
+     - 1.710
    * - ``jtag_tms``
      - ``tck``
-     - 0.367
-     - 0.206
+     - 0.368
+     - 0.214
      - -
    * - ``out_crc_fail``
      - ``clk``
      - -
      - -
-     - 3.680
+     - 4.350
    * - ``out_data``
      - ``clk``
      - -
      - -
-     - 3.676
+     - 4.305
    * - ``out_last``
      - ``clk``
      - -
      - -
-     - 3.705
+     - 4.347
    * - ``out_ready``
      - ``clk``
-     - 0.376
-     - 0.881
+     - -0.832
+     - 1.305
      - -
    * - ``out_valid``
      - ``clk``
      - -
      - -
-     - 4.193
+     - 4.769
    * - ``rst_n``
      - ``clk``
-     - -1.956
+     - -2.581
      - -
      - -
    * - ``scan_in``
      - ``clk``
-     - -1.946
-     - 1.059
+     - -2.525
+     - 1.330
      - -
    * - ``scan_in``
      - ``hclk``
-     - -0.504
-     - 0.467
+     - -0.567
+     - 0.510
      - -
    * - ``tag_time``
      - ``clk``
-     - -1.780
-     - 0.918
+     - -2.348
+     - 1.194
      - -
    * - ``tag_valid``
      - ``clk``
-     - -1.874
-     - 0.914
+     - -2.454
+     - 1.194
      - -
    * - ``trst_n``
      - ``clk``
-     - -1.359
+     - -1.920
      - -
      - -
    * - ``trst_n``
      - ``tck``
-     - 2.876
+     - 2.867
      - -
      - -
 
@@ -550,7 +550,6 @@ Known weaknesses
 These bear on the chip's integration. The README keeps the full list with the runs that found them.
 
 - The Liberty models cover ``func`` only and are nominal. Their arcs carry no OCV derate, so the chip applies its own to the block's arcs, and the test modes are timed flat with the SDC and SPEF of each mode.
-- The port buffers of ``jtag_tdo`` and ``jtag_tdo_en`` stand 440 and 448 um from their pins in the committed build, and the models take that wire as a lumped load, so their clock-to-output arcs are up to 11.4 ps later than flat timing gives (12 ps at fast in a probe). The error is on the pessimistic side for setup and the optimistic side for hold at the chip.
 - The SDCs under ``constraints/`` source the sign-off command's helper for the port budgets. A tool without it reads the copies in ``sdc/``, whose reference registers were resolved at the slow corner only.
 - The SVF and the STIL file have been read only by the project's own player, check and bench. No tester or ATPG tool has read them.
 - Leaving test mode needs ``rst_n`` and ``ahb_hresetn`` held low, as the SVF's third part does (Interface, section Scan). The block does not protect itself against another exit.

@@ -223,4 +223,4 @@ So R1's early macro clock holds at slow (1.128 against 1.0 ns) and misses at fas
 
 The cause of the ``jtag_tdo_en`` arcs was found in a probe on the routed base (``/var/cache/ppmrx-probe/tdo``). Port buffering gave each output a buffer before global placement, and the placer pulled the buffers of ``jtag_tdo`` and ``jtag_tdo_en`` to their registers above ``u_llr_b3``, 440 and 448 um from their pins on the south edge. The model writer takes an output's wire as a lumped load on its driver (the set_load that ``scripts/handoff_model.tcl`` gives it), while flat timing sees the wire's resistance: with the writer run at fast on the base, the ``jtag_tdo_en`` rise arc came out 12 ps above flat timing. Without that set_load the writer dropped the wire and came out 0.12 ns short. The other outputs' buffers stood within 235 um of their pins, and their arcs agree within 1.5 ps. A first form of the floorplan check extended to outputs, run on this build's placement, found 17 outputs whose buffer stands over 50 um from the pin (up to 448 um) and, since that form also asked for fixed buffers, 80 unfixed ones.
 
-``runs/ppmrx_layout_1.1_candidate.png`` now shows the ``eco2`` variant of this third try (``make layout-image IMAGE_DB=.../eco2/6_final.odb``, fill cells left out), the signed-off layout.
+``runs/ppmrx_layout_1.1_candidate.png`` showed the ``eco2`` variant of this third try (``make layout-image IMAGE_DB=.../eco2/6_final.odb``, fill cells left out), the signed-off layout, until the build with each output's buffer at its pin replaced it (``2026-12-24-output-cells-build.rst``).

@@ -393,3 +393,12 @@ Each row is one run of the flow or of a sign-off group that decided something. W
      - routing 6 of 6, DRC 3 of 3, LVS 11 of 11, electrical 46 of 46
      - ``power_mw`` 122.02, ``clock_power_mw`` 17.87, latency 3.151 ns; macro offsets 1.128 and 0.304 ns; hold buffers 0.25%, clock tree 2,228 cells; ``check-handoff`` failed on 1 and 2 of 670 arcs (``jtag_tdo_en``)
      - ``2026-12-24-release-1.1-crossings-build.rst``
+   * - Build with each output's buffer at its pin, from synthesis, both ECO rounds and ``signoff run --record``
+     - ``SIGNOFF PASS ppmrx: 30 passed``
+     - +0.597
+     - 0
+     - +0.052 (fast)
+     - 
+     - routing 6 of 6, DRC 3 of 3, LVS 11 of 11, electrical 46 of 46
+     - ``power_mw`` 122.11, ``clock_power_mw`` 17.93, latency 3.757 ns, skew 0.576 ns; macro offsets 1.571 and 0.460 ns; hold buffers 0.24%; ``check-handoff`` passed (0.4, 0.5, 0.4 ps)
+     - ``2026-12-24-output-cells-build.rst``

@@ -16,7 +16,7 @@ The command gave these reasons for the three that do not apply: "the configurati
 
 What changed since release 1.0 (bac0ac1): the Makefile finds a Python with the `klayout` module by itself, every committed script with a `#!` line has its run bit, `make stage-hashes` records the MD5 of each stage's output, and the README names the environment that the build reads. Nothing in the design, the flow's results or the views changed. Every netlist and DEF of the three variants came out byte for byte as in release 1.0, sign-off's `rebuilt` check passed 7 of 7, and every sign-off figure is release 1.0's, so the targets table below holds for both. Release 1.0's own record and section follow.
 
-Since release 1.0.1, main carries the clock tree, the input cells and the crossing fix of release 1.1 (section Towards release 1.1). A build of them passed sign-off on 2026-12-24 (`SIGNOFF PASS ppmrx: 30 passed` under `--record`), and its hand-off views and record are committed, but it is not a release: no release run has been made of it, and `make check-handoff` fails on two output arcs.
+Since release 1.0.1, main carries the clock tree, the input cells and the crossing fix of release 1.1 (section Towards release 1.1). A build of them with each output's buffer at its pin passed sign-off on 2026-12-25 (`SIGNOFF PASS ppmrx: 30 passed` under `--record`), and its hand-off views and record are committed, but it is not a release: no release run has been made of it.
 
 The release issue of 1.0 asked for `--release --record` in one run, and signoff 1.6d refuses that pair ("CI and releases compare figures with the record; write it in a run of your own"). Each release therefore gives `--release` alone. The record check of release 1.0.1 passed 22 of 22 against `runs/signoff.csv`, which was written by the rebuild's `--record` run (`runs/2026-12-21-spare-cells-rebuild.rst`), and was not written again.
 
@@ -88,7 +88,7 @@ DRC runs the kit's main rules only (`extra_rules = false` in the sign-off config
 
 ## Towards release 1.1
 
-Main after release 1.0.1 carries a new clock tree, a cell at every input pin and the crossing fix, for release 1.1. The build of the crossing fix's RTL (b32b6a3) with the flow of 334fcb3 passed sign-off, and the committed hand-off views, `runs/signoff.csv` and `runs/ppmrx_layout_1.1_candidate.png` are that build's (`runs/2026-12-24-release-1.1-crossings-build.rst`, section Third try with 334fcb3: signed off).
+Main after release 1.0.1 carries a new clock tree, a cell at every input pin and the crossing fix, for release 1.1. The build of the crossing fix's RTL (b32b6a3) with the flow of 334fcb3 passed sign-off (`runs/2026-12-24-release-1.1-crossings-build.rst`, section Third try with 334fcb3: signed off). A build with each output's buffer at its pin then passed too, and the committed hand-off views, `runs/signoff.csv` and `runs/ppmrx_layout_1.1_candidate.png` are that build's (`runs/2026-12-24-output-cells-build.rst`).
 
 - The breakdown of release 1.0's clock is in `runs/2026-12-23-clock-breakdown.rst` (`make clock-power`, `make clock-branches`). Every tree buffer was a `sg13g2_buf_16`, and the leaves alone drew 20.3 mW of the 50.01 mW.
 - The tree is designed in the plan's clock tree section (`doc/plan.rst`), with a reviewer's findings C1 to C8 in `doc/design_review.rst`. The register tree of `clk` is our own (`flow/clock_tree.tcl`): clusters of eight at every level, `sg13g2_buf_4` leaves, gates at the centre of their registers, a trunk buffer for the two halves, a rule of twice the width and spacing on the long wires, and the macro offset judged on global-route parasitics (`flow/clock_finish.tcl`). `hclk` and `tck` keep the stock builder with the smaller cells.
@@ -104,8 +104,9 @@ Since then (`runs/2026-12-23-clock-tree-trials.rst`, `runs/2026-12-23-release-1.
 - The crossings changed in the RTL (section RTL freeze), so release 1.1 needs a build from synthesis. The build of b32b6a3 on 2026-12-24 (`runs/2026-12-24-release-1.1-crossings-build.rst`) passed sign-off's crossings, structure, size, equiv, rtl and gatesim checks on its routed base, where the macro offset came out at 1.127 ns at slow but 0.305 ns at fast against 0.45 ns (R1). Its first ECO round left one wide-rule net open where antenna diodes had moved (fixed in 81064b3), and once started again it failed sign-off's routing check on 93 spacing markers of three wide-rule nets that antenna repair had taken off and the router had routed afresh. Commit ea9486f puts such wires back. With it the sign-off run of that build passed routing, DRC and LVS, and failed on slew at macro 3's data inputs, whose hold cells the ECO had placed at the macro's far corner (fixed in c2f0a15), and on hold at fast on a leaf clock that antenna repair had unrouted and the router had laid round macro `u_llr_b3`. Run again with c2f0a15, it passed 29 checks, electrical among them, and failed only slack: hold -0.221 ns at fast on four endpoints behind that leaf clock. Commit 334fcb3 gives such nets back their wires, and has not run in an ECO round.
 - Run again with 334fcb3, both ECO rounds kept that leaf clock (`clock_south_2_42_net`) at 761 um, and `signoff run --record` on the `eco2` variant ended `SIGNOFF PASS ppmrx: 30 passed; not applicable: frozen, levels, faults, record`: setup +0.483 ns at slow, hold +0.038 ns at fast, `power_mw` 122.02, `clock_power_mw` 17.87, `clock_latency_ns` 3.151, IR drop 0.57%, and routing, DRC, LVS, electrical, crossings and gatesim all passed. The project's checks beside it passed but for `make check-handoff`, whose liberty check finds the `tck` falling-edge arcs of `jtag_tdo_en` 10.4 to 11.4 ps off flat timing at typ and fast, against 10 ps. The cause is the output's port buffer, which the placer left 448 um from its pin, and the model writer, which takes that wire as a lumped load.
 - The final figures now hold every input, the clocks included, on one fixed cell within 50 um of its pin, and fail a copy with the `ahb_hwdata[26]` cell moved away. `scripts/handoff_liberty.py` gained `clocks` and `ports` for the integration notes' tables.
+- The signed-off b32b6a3 build's `make check-handoff` failed on the `tck` falling-edge arcs of `jtag_tdo_en`, 10.4 to 11.4 ps off flat timing at typ and fast against 10 ps. The output's port buffer stood 448 um from its pin, and the model writer takes that wire as a lumped load. Since the output-cells commit each output's buffer is moved beside its pin after global placement, and the floorplan check and the final figures fail one over 50 um (both seen to fail on a copy with `jtag_tdo_en`'s buffer moved 200 um). The build of that flow from synthesis (`runs/2026-12-24-output-cells-build.rst`) ended `SIGNOFF PASS ppmrx: 30 passed` under `--record`: setup +0.597 ns at slow, hold +0.052 ns at fast, `power_mw` 122.11, `clock_power_mw` 17.93, `clock_latency_ns` 3.757, `clock_skew_ns` 0.576. `make check-handoff` passed (largest difference 0.4, 0.5 and 0.4 ps at slow, typical and fast), and so did every other project check beside it. `make clock-report` on its `eco2` variant gave macro offsets of 1.571 and 0.460 ns, so R1 holds, but its three delay cells put the register tree later than in the b32b6a3 build.
 
-Open for release 1.1: the `jtag_tdo_en` arcs (each output's buffer is to stand beside its pin, as each input's cell does), the macro offset at fast (0.304 ns against 0.45 ns, R1), the insertion delay target of 3.0 ns (3.151 ns; four attempts are recorded, and the fast corner's macro offset sets two delay cells, review finding C1), the clock tree's 2,228 buffers against 2,200, and the release run.
+Open for release 1.1: the insertion delay target of 3.0 ns (3.757 ns; four attempts are recorded, and the fast corner's macro offset sets the delay cells, review finding C1), the clock tree's 2,228 buffers against 2,200, and the release run.
 
 ## RTL freeze
 
