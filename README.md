@@ -45,7 +45,7 @@ Open in release 1.0, with reasons:
 - The kit's extra DRC decks and density rules are not run.
 - Further weaknesses are listed below.
 
-Open items and weaknesses (each miss with its figure also stands as a row of `signoff/pending`, under a key of the project's own: `eco_hold_estimate`, `input_pin_capacitance`, and the release 1.1 targets `clock_power`, `clock_latency` and `clock_tree_buffers`):
+Open items and weaknesses of release 1.0 (each miss with its figure stood as a row of `signoff/pending`; the file's header says which rows later builds dropped, and the rows that remain are `clock_latency` and `clock_tree_buffers`):
 
 - The ECO's hold estimate still misses on rerouted nets whose coupling capacitance changes. In the release run, 26 of the 81 endpoints of the first round came out more than 10 ps below their expectation, the worst 29.7 ps, and 1 of the 13 endpoints of the second round did (14.3 ps). Hold at fast still stayed at +0.049 ns, above the +0.020 ns aim. Three different changes to the estimate have been tried. The first judged port paths from sign-off's launch register. The second took the stage gain with the extracted slew (`runs/2026-12-21-eco-hold-estimate.rst`). The third judged each cut net without its coupling capacitance (`ECO_HOLD_BOUND=1`, `make eco-bound-trial`, `runs/2026-12-22-eco-hold-bound.rst`). The third is the best figure: in a first round on the release build, 5 of 81 endpoints came out more than 10 ps below, the worst 12.0 ps, and 12 came out more than 10 ps above. The limit is the coupling of the new routes, which is known only once they are routed. Release 1.0 was built with the bound off, and the bound was not taken to sign-off.
 - The mutant survivors 2, 27, 102 and 104 stand with their reasons in `runs/2026-12-20-bench-mutants.rst`. The bench cannot see 2 and 104 from the specification, since they act only in scan shift, and the shift simulation catches both on the netlist. 27 and 102 stand with written arguments, not proofs.
@@ -105,6 +105,23 @@ Since then (`runs/2026-12-23-clock-tree-trials.rst`, `runs/2026-12-23-release-1.
 - Run again with 334fcb3, both ECO rounds kept that leaf clock (`clock_south_2_42_net`) at 761 um, and `signoff run --record` on the `eco2` variant ended `SIGNOFF PASS ppmrx: 30 passed; not applicable: frozen, levels, faults, record`: setup +0.483 ns at slow, hold +0.038 ns at fast, `power_mw` 122.02, `clock_power_mw` 17.87, `clock_latency_ns` 3.151, IR drop 0.57%, and routing, DRC, LVS, electrical, crossings and gatesim all passed. The project's checks beside it passed but for `make check-handoff`, whose liberty check finds the `tck` falling-edge arcs of `jtag_tdo_en` 10.4 to 11.4 ps off flat timing at typ and fast, against 10 ps. The cause is the output's port buffer, which the placer left 448 um from its pin, and the model writer, which takes that wire as a lumped load.
 - The final figures now hold every input, the clocks included, on one fixed cell within 50 um of its pin, and fail a copy with the `ahb_hwdata[26]` cell moved away. `scripts/handoff_liberty.py` gained `clocks` and `ports` for the integration notes' tables.
 - The signed-off b32b6a3 build's `make check-handoff` failed on the `tck` falling-edge arcs of `jtag_tdo_en`, 10.4 to 11.4 ps off flat timing at typ and fast against 10 ps. The output's port buffer stood 448 um from its pin, and the model writer takes that wire as a lumped load. Since the output-cells commit each output's buffer is moved beside its pin after global placement, and the floorplan check and the final figures fail one over 50 um (both seen to fail on a copy with `jtag_tdo_en`'s buffer moved 200 um). The build of that flow from synthesis (`runs/2026-12-24-output-cells-build.rst`) ended `SIGNOFF PASS ppmrx: 30 passed` under `--record`: setup +0.597 ns at slow, hold +0.052 ns at fast, `power_mw` 122.11, `clock_power_mw` 17.93, `clock_latency_ns` 3.757, `clock_skew_ns` 0.576. `make check-handoff` passed (largest difference 0.4, 0.5 and 0.4 ps at slow, typical and fast), and so did every other project check beside it. `make clock-report` on its `eco2` variant gave macro offsets of 1.571 and 0.460 ns, so R1 holds, but its three delay cells put the register tree later than in the b32b6a3 build.
+
+Targets of release 1.1 against the committed build (`runs/2026-12-24-output-cells-build.rst`: sign-off figures from its `--record` run, clock report and final figures on its `eco2` variant), with release 1.0's figures:
+
+| Figure | Release 1.0 | Target | Committed build |
+|---|---|---|---|
+| `clock_power_mw`, decoding workload | 49.96 (rebuild of ee102a3) | at most 37 | 17.93 |
+| `power_mw`, decoding workload | 154.67 | at most 145 | 122.11 |
+| `clock_latency_ns` at slow | 4.32 (rebuild of ee102a3) | at most 3.0 | 3.757, missed |
+| `clock_skew_ns` at slow | 0.684 (rebuild of ee102a3) | at most 0.70 | 0.576 |
+| clock tree buffers and inverters | 3,173 | at most 2,200 | 2,228, missed |
+| input pin capacitance, slow model | up to 216 fF | at most 30 fF | 20.5 fF (`clk`) |
+| setup at slow | +0.633 ns | at least +0.40 ns | +0.597 ns |
+| hold at fast, every mode | +0.049 ns | at least +0.020 ns | +0.052 ns |
+| hold buffers | 0.87% | at most 1.5% | 0.24% |
+| macro clock ahead of registers, routed | 1.84 / 0.59 ns | at least 1.0 / 0.45 ns | 1.571 / 0.460 ns |
+| static IR drop, decoding and BIST | 0.95% / 0.88% | at most 1.6% each | 0.58% / 0.53% (BIST at 116.61 mW) |
+| utilization, chains | 56.8%, 1,840/1,841 | 56% within a point, within 1% | 55.0%; 8 chains of 1,843 and 1,844 rows in `handoff/ppmrx_scan_chains.tsv` |
 
 Open for release 1.1: the insertion delay target of 3.0 ns (3.757 ns; four attempts are recorded, and the fast corner's macro offset sets the delay cells, review finding C1), the clock tree's 2,228 buffers against 2,200, and the release run.
 
