@@ -153,7 +153,7 @@ Configuration reaches the core as a whole. At the rated clocks a write is seen b
      - fabric
      - RW
      - 0x0040_0000
-     - Nominal slot width in converter units, unsigned, 16 integer and 16 fraction bits.
+     - Nominal slot width in converter units, unsigned, 16 integer and 16 fraction bits. Change it with ``ENABLE`` at 0, which starts the tracker afresh at the new width: clear ``ENABLE``, write the width, and set ``ENABLE`` again at least 16 ``clk`` cycles after the clearing write ended (at the rated clocks), so that the core has seen ``ENABLE`` at 0. A change while ``ENABLE`` is 1 restarts the integral path from the new width, but the slot in progress ends at the old width, and its tags can drive the integral path past the loop's pull-out range. So after a change from a wide slot the time to lock again is not bounded.
    * - 0x00C
      - ``LOOP_GAIN``
      - fabric
@@ -338,6 +338,6 @@ Resets of one domain
    * - ``rst_n`` alone
      - The core stops at once. Tags are ignored, ``out_valid`` falls, and stored, decoding and undelivered codewords are lost. A BIST run stops without a result. Core registers answer with ERROR. Fabric registers keep their values and are taken by the core once after the reset ends. Each requester's BIST copy shows busy 0 and done 0.
    * - ``ahb_hresetn`` alone
-     - The fabric registers return to their reset values, and the core then takes that configuration, so the receiver is disabled. Codewords already stored are still decoded and delivered. A BIST run goes on. Its result reaches the AHB-Lite copy whichever port requested it if the run ends more than one ``hclk`` cycle and six ``clk`` cycles after ``ahb_hresetn`` rises, and a run that ends sooner can leave that copy at done 0 and pass 0 until the next run. The AHB-Lite copy starts at done 0 and busy 0.
+     - The fabric registers return to their reset values, and the core then takes that configuration, so the receiver is disabled. Codewords already stored are still decoded and delivered. A BIST run goes on. Its result reaches the AHB-Lite copy whichever port requested it if the run ends more than one ``hclk`` cycle and six ``clk`` cycles after ``ahb_hresetn`` rises, and a run that ends sooner can leave that copy at done 0 and pass 0 until the next run. The AHB-Lite copy starts at done 0 and busy 0. An event of the core that occurs within one ``hclk`` cycle and six ``clk`` cycles after ``ahb_hresetn`` rises can be lost, whichever ``IRQ_STATUS`` bit it would set, and that bit is then not set.
    * - ``trst_n`` alone
      - The TAP returns to Test-Logic-Reset with IDCODE, and test mode ends. A BIST run goes on and its result is readable over AHB-Lite. The TAP's copy starts at done 0 and busy 0. It shows the result if the run ends more than six ``clk`` cycles after ``trst_n`` rises, and a run that ends sooner can leave it at done 0 and pass 0 until the next run.
